@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------------------
+# synth.tcl : gatesyn synthesis of one level
+# ---------------------------------------------------------------------------
+
+set top     $::env(SYNTH_TOP)
+set output  $::env(SYNTH_OUTPUT)
+set report  $::env(SYNTH_REPORT)
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+# The standard cells come first because the first library sets the time unit;
+# macro and partition views follow, slow corner only.
+read_lef -tech $::env(SYNTH_TECH_LEF)
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+# Registers keep their names and polarity so that the equivalence check and
+# the sign-off register checks pair them with the RTL.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+foreach box $::env(SYNTH_BLACKBOXES) {
+    read_rtl -blackbox $box
+}
+read_rtl -top $top {*}$::env(SYNTH_RTL)
+link_design $top
+
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# ---------------------------------------------------------------------------
+# Build and report
+# ---------------------------------------------------------------------------
+synthesize -effort $::env(SYNTH_EFFORT)
+
+write_netlist -flat $output
+
+report_results               > $report
+report_cell_usage -flat     >> $report
+report_design_area          >> $report
+report_checks -path_count 5 >> $report
