@@ -1,0 +1,38 @@
+# ---------------------------------------------------------------------------
+# place.tcl : placement, scan stitching and repair
+# ---------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+read_views slow
+read_db $flow(input)
+read_constraints
+source_hook place_pre
+
+# First placement, then chains by location
+global_placement -timing_driven -density $flow(place_density) -pad_left 1 -pad_right 1
+source $flow(common)/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $flow(place_density) -pad_left 1 -pad_right 1
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Setup repair at the placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $flow(setup_margin)
+detailed_placement
+check_placement -verbose
+
+source_hook place_post
+
+estimate_parasitics -placement
+report_stage_timing
+report_cell_area place
+save_stage

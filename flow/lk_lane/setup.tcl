@@ -1,0 +1,26 @@
+# ---------------------------------------------------------------------------
+# setup.tcl : lane settings by stage
+# ---------------------------------------------------------------------------
+
+# Floorplan
+# The height is 134 rows, so four lanes and the row-stream channel fit the
+# lane column. The width gives the full-size netlist 72% starting utilization
+# after scan insertion.
+set flow(die)              {0 0 1912.32 506.52}
+set flow(core)             {2.88 3.78 1909.44 502.74}
+set flow(macro_halo)       10.0
+set flow(macro_pin_halo)   20.0
+set flow(macro_east_gap)   60.0
+set flow(pin_layer)        Metal3
+set flow(pin_spacing)      0.84
+
+# Scan
+set flow(scan_chains)      4
+set flow(scan_exclude)     {}
+
+# Placement
+set flow(place_density)    0.78
+
+# Routing
+set flow(min_layer)        Metal2
+set flow(max_layer)        Metal5

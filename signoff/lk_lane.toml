@@ -1,0 +1,54 @@
+# ---------------------------------------------------------------------------
+# lk_lane.toml : sign-off configuration of the lane partition
+# ---------------------------------------------------------------------------
+include = "signoff/lk_lane.limits.toml"
+design  = "designs/lk_lane.json"
+
+[files]
+synth = "build/lk_lane/1_synth.v"
+def   = "build/lk_lane/6_final.def"
+gds   = "build/lk_lane/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lk_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lk_lane_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# One set for all four placements: 2.4 ns inside the lane each way. The
+# spine stations shift with the lane, so shift keeps the same budgets.
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 5.296]
+output_ns = [0.0, 5.296]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ---------------------------------------------------------------------------
+# Macros and inserted logic
+# ---------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
