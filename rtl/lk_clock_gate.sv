@@ -1,0 +1,18 @@
+// ---------------------------------------------------------------------------
+// lk_clock_gate.sv : integrated clock gate wrapper
+// ---------------------------------------------------------------------------
+module lk_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cg (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
