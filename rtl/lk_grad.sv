@@ -25,27 +25,30 @@ module lk_grad
   output logic [P-1:0]            double_x,
   output logic                    double_y,
 
-  output logic [23:0]             sum_xx,
-  output logic [23:0]             sum_yy,
-  output logic signed [24:0]      sum_xy
+  output logic [15:0]             sum_xx,
+  output logic [15:0]             sum_yy,
+  output logic signed [16:0]      sum_xy
 );
 
-  localparam int CHUNKS = 8 / P;
+  localparam int CHUNKS     = 8 / P;
+  localparam int CHUNK_BITS = $clog2(CHUNKS);
 
   // ---------------------------------------------------------------------------
   // Three-row line window
   // ---------------------------------------------------------------------------
-  logic [63:0] row_prev;
-  logic [63:0] row_cur;
-  logic [63:0] row_next;
-  logic [63:0] row_done;
-  logic        row_end;
+  // Rows are held as pixel arrays indexed by 3-bit columns, so that no read
+  // can leave a row.
+  logic [7:0][7:0]             row_prev;
+  logic [7:0][7:0]             row_cur;
+  logic [7:0][7:0]             row_next;
+  logic [CHUNKS-1:0][P*8-1:0]  row_done;
+  logic                        row_end;
 
   assign row_end = stream_valid && (stream_chunk == 3'(CHUNKS - 1));
 
   always_comb begin
-    row_done = row_next;
-    row_done[stream_chunk*P*8 +: P*8] = stream_pixels;
+    row_done                               = row_next;
+    row_done[stream_chunk[CHUNK_BITS-1:0]] = stream_pixels;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -74,25 +77,25 @@ module lk_grad
 
   always_comb begin
     for (int m = 0; m < P; m++) begin
-      int          column;
-      int          left;
-      int          right;
+      logic [2:0]  column;
+      logic [2:0]  left;
+      logic [2:0]  right;
       logic [7:0]  pixel_left;
       logic [7:0]  pixel_right;
       logic [7:0]  pixel_up;
       logic [7:0]  pixel_down;
 
-      column           = int'(process_chunk) * P + m;
-      left             = (column == 0) ? 0 : column - 1;
-      right            = (column == 7) ? 7 : column + 1;
-      pixel_left       = row_cur[left*8 +: 8];
-      pixel_right      = row_cur[right*8 +: 8];
-      pixel_up         = (process_row == 3'd0) ? row_cur[column*8 +: 8] : row_prev[column*8 +: 8];
-      pixel_down       = (process_row == 3'd7) ? row_cur[column*8 +: 8] : stream_pixels[m*8 +: 8];
-      tpl_next[m]      = row_cur[column*8 +: 8];
+      column           = 3'(process_chunk * 3'(P)) + 3'(m);
+      left             = (column == 3'd0) ? 3'd0 : column - 3'd1;
+      right            = (column == 3'd7) ? 3'd7 : column + 3'd1;
+      pixel_left       = row_cur[left];
+      pixel_right      = row_cur[right];
+      pixel_up         = (process_row == 3'd0) ? row_cur[column] : row_prev[column];
+      pixel_down       = (process_row == 3'd7) ? row_cur[column] : stream_pixels[m*8 +: 8];
+      tpl_next[m]      = row_cur[column];
       delta_x_next[m]  = {1'b0, pixel_right} - {1'b0, pixel_left};
       delta_y_next[m]  = {1'b0, pixel_down} - {1'b0, pixel_up};
-      double_x_next[m] = column == 0 || column == 7;
+      double_x_next[m] = column == 3'd0 || column == 3'd7;
     end
   end
 
@@ -166,6 +169,7 @@ module lk_grad
   // ---------------------------------------------------------------------------
   // Structure matrix sums
   // ---------------------------------------------------------------------------
+  // Only the sums shifted right by 8 leave the unit, as the solve uses them.
   logic [23:0]        total_xx;
   logic [23:0]        total_yy;
   logic signed [24:0] total_xy;
@@ -197,9 +201,9 @@ module lk_grad
       accum_yy <= total_yy;
       accum_xy <= total_xy;
       if (product_last) begin
-        sum_xx <= total_xx;
-        sum_yy <= total_yy;
-        sum_xy <= total_xy;
+        sum_xx <= total_xx[23:8];
+        sum_yy <= total_yy[23:8];
+        sum_xy <= total_xy[24:8];
       end
     end
   end

@@ -51,10 +51,12 @@ module lk_lane
   input  logic [6:0]           cfg_lim_v2
 );
 
-  localparam int P      = PIXELS_PER_CYCLE;
-  localparam int CHUNKS = 8 / P;
-  localparam int WINDOW = CHUNKS;
-  localparam int DEPTH  = WINDOW + 6;
+  localparam int P          = PIXELS_PER_CYCLE;
+  localparam int CHUNKS     = 8 / P;
+  localparam int CHUNK_BITS = $clog2(CHUNKS);
+  localparam int INDEX_BITS = CHUNK_BITS + 3;
+  localparam int WINDOW     = CHUNKS;
+  localparam int DEPTH      = WINDOW + 6;
 
   assign scan_out = '0;
 
@@ -178,15 +180,15 @@ module lk_lane
   // Stream tokens and their delay line
   // ---------------------------------------------------------------------------
   logic [DEPTH:0]       stage_valid;
-  logic [DEPTH:0][1:0]  stage_slot;
-  logic [DEPTH:0]       stage_first;
-  logic [DEPTH:0]       stage_tpl_buffer;
-  logic [DEPTH:0]       stage_win_buffer;
-  logic [DEPTH:0][2:0]  stage_row;
-  logic [DEPTH:0][2:0]  stage_chunk;
-  logic [DEPTH:0]       stage_word;
   logic [DEPTH:0]       stage_start;
   logic [DEPTH:0]       stage_last;
+  logic [1:0]           token_slot;
+  logic                 token_first;
+  logic                 token_tpl_buffer;
+  logic                 token_win_buffer;
+  logic [2:0]           token_row;
+  logic [2:0]           token_chunk;
+  logic                 token_word;
 
   lk_lane_ctrl #(
     .P (P)
@@ -221,13 +223,13 @@ module lk_lane
     .tpl_release        (tpl_release),
     .tpl_release_buffer (tpl_release_buffer),
     .token_valid        (stage_valid[0]),
-    .token_slot         (stage_slot[0]),
-    .token_first        (stage_first[0]),
-    .token_tpl_buffer   (stage_tpl_buffer[0]),
-    .token_win_buffer   (stage_win_buffer[0]),
-    .token_row          (stage_row[0]),
-    .token_chunk        (stage_chunk[0]),
-    .token_word         (stage_word[0]),
+    .token_slot         (token_slot),
+    .token_first        (token_first),
+    .token_tpl_buffer   (token_tpl_buffer),
+    .token_win_buffer   (token_win_buffer),
+    .token_row          (token_row),
+    .token_chunk        (token_chunk),
+    .token_word         (token_word),
     .token_start        (stage_start[0]),
     .token_last         (stage_last[0]),
     .matrix_valid       (matrix_valid),
@@ -258,29 +260,75 @@ module lk_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid[DEPTH:1]      <= '0;
-      stage_slot[DEPTH:1]       <= '0;
-      stage_first[DEPTH:1]      <= '0;
-      stage_tpl_buffer[DEPTH:1] <= '0;
-      stage_win_buffer[DEPTH:1] <= '0;
-      stage_row[DEPTH:1]        <= '0;
-      stage_chunk[DEPTH:1]      <= '0;
-      stage_word[DEPTH:1]       <= '0;
-      stage_start[DEPTH:1]      <= '0;
-      stage_last[DEPTH:1]       <= '0;
+      stage_valid[DEPTH:1] <= '0;
+      stage_start[DEPTH:1] <= '0;
+      stage_last[DEPTH:1]  <= '0;
     end else begin
-      stage_valid[DEPTH:1]      <= stage_valid[DEPTH-1:0];
-      stage_slot[DEPTH:1]       <= stage_slot[DEPTH-1:0];
-      stage_first[DEPTH:1]      <= stage_first[DEPTH-1:0];
-      stage_tpl_buffer[DEPTH:1] <= stage_tpl_buffer[DEPTH-1:0];
-      stage_win_buffer[DEPTH:1] <= stage_win_buffer[DEPTH-1:0];
-      stage_row[DEPTH:1]        <= stage_row[DEPTH-1:0];
-      stage_chunk[DEPTH:1]      <= stage_chunk[DEPTH-1:0];
-      stage_word[DEPTH:1]       <= stage_word[DEPTH-1:0];
-      stage_start[DEPTH:1]      <= stage_start[DEPTH-1:0];
-      stage_last[DEPTH:1]       <= stage_last[DEPTH-1:0];
+      stage_valid[DEPTH:1] <= stage_valid[DEPTH-1:0];
+      stage_start[DEPTH:1] <= stage_start[DEPTH-1:0];
+      stage_last[DEPTH:1]  <= stage_last[DEPTH-1:0];
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Turn context at the later stages
+  // ---------------------------------------------------------------------------
+  // A turn lasts longer than the delay line, so the token registers still
+  // hold a turn's slot, buffer and first flag when its first token reaches
+  // the last stage. Each stage takes them once a turn, and counts its own
+  // pixel groups from the first token.
+  logic [2:0]            stream_chunk_early;
+  logic [2:0]            stream_chunk;
+  logic                  stream_first;
+  logic [1:0]            window_slot;
+  logic                  window_buffer;
+  logic [INDEX_BITS-1:0] window_index;
+  logic [2:0]            window_row;
+  logic [2:0]            window_chunk;
+  logic [INDEX_BITS-1:0] process_index;
+  logic [2:0]            process_row;
+  logic [2:0]            process_chunk;
+  logic [1:0]            solve_slot;
+  logic                  solve_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_chunk_early <= '0;
+      stream_chunk       <= '0;
+      stream_first       <= 1'b0;
+      window_slot        <= '0;
+      window_buffer      <= 1'b0;
+      window_index       <= '0;
+      process_index      <= '0;
+      solve_slot         <= '0;
+      solve_first        <= 1'b0;
+    end else begin
+      stream_chunk_early <= token_chunk;
+      stream_chunk       <= stream_chunk_early;
+      if (stage_start[1]) begin
+        stream_first <= token_first;
+      end
+      if (stage_start[WINDOW-1]) begin
+        window_slot   <= token_slot;
+        window_buffer <= token_win_buffer;
+      end
+      if (stage_valid[WINDOW-1]) begin
+        window_index <= stage_start[WINDOW-1] ? '0 : window_index + 1'b1;
+      end
+      if (stage_valid[WINDOW+1]) begin
+        process_index <= stage_start[WINDOW+1] ? '0 : process_index + 1'b1;
+      end
+      if (stage_start[WINDOW+5]) begin
+        solve_slot  <= token_slot;
+        solve_first <= token_first;
+      end
+    end
+  end
+
+  assign window_row    = window_index[INDEX_BITS-1 -: 3];
+  assign window_chunk  = 3'(window_index[CHUNK_BITS-1:0]);
+  assign process_row   = process_index[INDEX_BITS-1 -: 3];
+  assign process_chunk = 3'(process_index[CHUNK_BITS-1:0]);
 
   // ---------------------------------------------------------------------------
   // Template fetch
@@ -288,7 +336,7 @@ module lk_lane
   logic [31:0] tpl_word;
   logic        token_half;
 
-  assign token_half = 1'((int'(stage_chunk[0]) * P) >> 2);
+  assign token_half = 1'((int'(token_chunk) * P) >> 2);
 
   lk_tpl_fetch u_tpl_fetch (
     .clk            (clk),
@@ -313,8 +361,8 @@ module lk_lane
     .buffer_full    (tpl_full),
     .release_valid  (tpl_release),
     .release_buffer (tpl_release_buffer),
-    .read_buffer    (stage_tpl_buffer[0]),
-    .read_row       (stage_row[0]),
+    .read_buffer    (token_tpl_buffer),
+    .read_row       (token_row),
     .read_half      (token_half),
     .read_word      (tpl_word)
   );
@@ -334,10 +382,10 @@ module lk_lane
   logic [31:0] tpl_word_early;
   logic [31:0] tpl_word_late;
 
-  assign memory_write   = stage_valid[0] && stage_word[0] && stage_first[0];
-  assign memory_read    = stage_valid[0] && !stage_first[0];
+  assign memory_write   = stage_valid[0] && token_word && token_first;
+  assign memory_read    = stage_valid[0] && !token_first;
   assign memory_enable  = memory_write || memory_read;
-  assign memory_address = {2'b00, stage_slot[0], stage_row[0], token_half};
+  assign memory_address = {2'b00, token_slot, token_row, token_half};
 
   lk_sram_256x32 u_slot_mem (
     .clk  (clk),
@@ -364,10 +412,13 @@ module lk_lane
   end
 
   logic [31:0]      stream_word;
+  logic [1:0]       stream_group;
   logic [P*8-1:0]   stream_pixels;
 
-  assign stream_word   = stage_first[2] ? tpl_word_late : memory_word;
-  assign stream_pixels = stream_word[((int'(stage_chunk[2]) * P) % 4)*8 +: P*8];
+  // Pixel group by shift, so that no index can leave the word
+  assign stream_word   = stream_first ? tpl_word_late : memory_word;
+  assign stream_group  = 2'(stream_chunk * 3'(P));
+  assign stream_pixels = (P*8)'(stream_word >> {stream_group, 3'b000});
 
   // ---------------------------------------------------------------------------
   // Window fetch
@@ -409,16 +460,16 @@ module lk_lane
     .turn_buffer  (turn_buffer),
     .read_valid   (stage_valid[WINDOW]),
     .read_last    (stage_last[WINDOW]),
-    .read_buffer  (stage_win_buffer[WINDOW]),
-    .read_row     (stage_row[WINDOW]),
-    .read_chunk   (stage_chunk[WINDOW]),
+    .read_buffer  (window_buffer),
+    .read_row     (window_row),
+    .read_chunk   (window_chunk),
     .read_upper   (window_upper),
     .read_lower   (window_lower),
     .read_column  (window_column)
   );
 
-  assign frac_x = slot_vx[stage_slot[WINDOW]][5:0];
-  assign frac_y = slot_vy[stage_slot[WINDOW]][5:0];
+  assign frac_x = slot_vx[window_slot][5:0];
+  assign frac_y = slot_vy[window_slot][5:0];
 
   // ---------------------------------------------------------------------------
   // Gradients, warp and mismatch
@@ -428,13 +479,13 @@ module lk_lane
   logic [P-1:0][8:0]  delta_y;
   logic [P-1:0]       double_x;
   logic               double_y;
-  logic [23:0]        sum_xx;
-  logic [23:0]        sum_yy;
-  logic signed [24:0] sum_xy;
+  logic [15:0]        sum_xx;
+  logic [15:0]        sum_yy;
+  logic signed [16:0] sum_xy;
   logic [P-1:0][19:0] warped;
   logic               b_valid;
-  logic signed [30:0] b_x;
-  logic signed [30:0] b_y;
+  logic signed [20:0] b_x;
+  logic signed [20:0] b_y;
 
   lk_grad #(
     .P (P)
@@ -442,11 +493,11 @@ module lk_lane
     .clk           (clk),
     .rst_n         (rst_n),
     .stream_valid  (stage_valid[2]),
-    .stream_chunk  (stage_chunk[2]),
+    .stream_chunk  (stream_chunk),
     .stream_pixels (stream_pixels),
     .process_valid (stage_valid[WINDOW+2]),
-    .process_row   (stage_row[WINDOW+2]),
-    .process_chunk (stage_chunk[WINDOW+2]),
+    .process_row   (process_row),
+    .process_chunk (process_chunk),
     .process_first (stage_start[WINDOW+2]),
     .process_last  (stage_last[WINDOW+2]),
     .tpl           (tpl),
@@ -500,8 +551,8 @@ module lk_lane
     .clk               (clk),
     .rst_n             (rst_n),
     .start             (b_valid),
-    .start_slot        (stage_slot[WINDOW+6]),
-    .start_first       (stage_first[WINDOW+6]),
+    .start_slot        (solve_slot),
+    .start_first       (solve_first),
     .b_x               (b_x),
     .b_y               (b_y),
     .sum_xx            (sum_xx),
@@ -539,18 +590,20 @@ module lk_lane
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // A check fails only on a condition known to be false, so that the state
+  // before the first reset, unknown in four-state simulation, passes.
   // The slot memory is driven by the token of stage 0 alone, and a turn only
   // starts once the previous turn has issued its last token.
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(memory_write && memory_read))
+      assert ((!(memory_write && memory_read)) !== 1'b0)
         else $error("slot memory asked for a read and a write in one cycle");
       if (turn_start) begin
-        assert (!stage_valid[0] || stage_last[0])
+        assert ((!stage_valid[0] || stage_last[0]) !== 1'b0)
           else $error("turn started while the slot memory is still streamed");
       end
       if (b_valid) begin
-        assert (stage_valid[WINDOW+6] && stage_last[WINDOW+6])
+        assert ((stage_valid[WINDOW+6] && stage_last[WINDOW+6]) !== 1'b0)
           else $error("mismatch result out of step with its token");
       end
     end

@@ -20,8 +20,8 @@ module lk_mismatch
   input  logic                    double_y,
 
   output logic                    b_valid,
-  output logic signed [30:0]      b_x,
-  output logic signed [30:0]      b_y
+  output logic signed [20:0]      b_x,
+  output logic signed [20:0]      b_y
 );
 
   // ---------------------------------------------------------------------------
@@ -123,8 +123,8 @@ module lk_mismatch
         accum_y <= total_y;
       end
       if (product_valid && product_last) begin
-        b_x <= total_x;
-        b_y <= total_y;
+        b_x <= 21'(total_x >>> 10);
+        b_y <= 21'(total_y >>> 10);
       end
     end
   end

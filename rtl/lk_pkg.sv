@@ -4,7 +4,7 @@
 package lk_pkg;
 
   // Sizing
-  localparam int PIXELS_PER_CYCLE = 4;
+  localparam int PIXELS_PER_CYCLE = 1;
   localparam int LANES            = 4;
   localparam int SLOTS            = 4;
   localparam int LEVELS           = 3;

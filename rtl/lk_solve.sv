@@ -12,11 +12,11 @@ module lk_solve
   input  logic                         start,
   input  logic [1:0]                   start_slot,
   input  logic                         start_first,
-  input  logic signed [30:0]           b_x,
-  input  logic signed [30:0]           b_y,
-  input  logic [23:0]                  sum_xx,
-  input  logic [23:0]                  sum_yy,
-  input  logic signed [24:0]           sum_xy,
+  input  logic signed [20:0]           b_x,
+  input  logic signed [20:0]           b_y,
+  input  logic [15:0]                  sum_xx,
+  input  logic [15:0]                  sum_yy,
+  input  logic signed [16:0]           sum_xy,
 
   input  logic [SLOTS-1:0][15:0]       slot_gxx,
   input  logic [SLOTS-1:0][15:0]       slot_gyy,
@@ -92,13 +92,25 @@ module lk_solve
   logic signed [38:0]  ax;
   logic signed [38:0]  ay;
   logic signed [33:0]  det;
+  logic [33:0]         det_limit;
+  logic [5:0]          det_bits;
+  logic [32:0]         det_norm;
   logic [32:0]         divisor;
   logic [34:0]         remainder;
   logic [17:0]         quotient;
 
-  logic signed [56:0]  q_value;
+  logic signed [43:0]  q_value;
   logic                q_valid;
   logic                q_axis;
+
+  // The mismatch holds b, and the gradient unit its sums, until the end of
+  // the next turn, past the last step that reads them (the matrix handover
+  // included), so the operands are taken from there.
+  assign bsx = b_x;
+  assign bsy = b_y;
+  assign gxx = first ? sum_xx : slot_gxx[slot];
+  assign gyy = first ? sum_yy : slot_gyy[slot];
+  assign gxy = first ? sum_xy : slot_gxy[slot];
 
   // ---------------------------------------------------------------------------
   // Sequencer
@@ -118,21 +130,11 @@ module lk_solve
       step  <= '0;
       slot  <= '0;
       first <= 1'b0;
-      bsx   <= '0;
-      bsy   <= '0;
-      gxx   <= '0;
-      gyy   <= '0;
-      gxy   <= '0;
     end else if (start) begin
       busy  <= 1'b1;
       step  <= start_first ? STEP_DET_A : STEP_A_1;
       slot  <= start_slot;
       first <= start_first;
-      bsx   <= 21'(b_x >>> 10);
-      bsy   <= 21'(b_y >>> 10);
-      gxx   <= start_first ? sum_xx[23:8] : slot_gxx[start_slot];
-      gyy   <= start_first ? sum_yy[23:8] : slot_gyy[start_slot];
-      gxy   <= start_first ? 17'(sum_xy >>> 8) : slot_gxy[start_slot];
     end else if (busy) begin
       step <= step_next;
       if (step == STEP_R_DONE) begin
@@ -223,7 +225,6 @@ module lk_solve
       if (busy) begin
         case (step)
           STEP_DET_B,
-          STEP_A_2,
           STEP_A_4,
           STEP_R_2,
           STEP_R_4: begin
@@ -232,6 +233,12 @@ module lk_solve
           STEP_A_1: begin
             det <= 34'(partial - product);
           end
+          STEP_A_2: begin
+            partial <= product;
+            if (first) begin
+              det <= 34'(det_norm);
+            end
+          end
           STEP_A_3: begin
             ax <= 39'(partial - product);
           end
@@ -239,12 +246,12 @@ module lk_solve
             ay <= 39'(partial - product);
           end
           STEP_R_3: begin
-            q_value <= (57'(product) <<< 20) + 57'(partial);
+            q_value <= 44'(((57'(product) <<< 20) + 57'(partial)) >>> 13);
             q_valid <= 1'b1;
             q_axis  <= 1'b0;
           end
           STEP_R_DONE: begin
-            q_value <= (57'(product) <<< 20) + 57'(partial);
+            q_value <= 44'(((57'(product) <<< 20) + 57'(partial)) >>> 13);
             q_valid <= 1'b1;
             q_axis  <= 1'b1;
           end
@@ -258,10 +265,6 @@ module lk_solve
   // ---------------------------------------------------------------------------
   // Determinant test, bit length and reciprocal
   // ---------------------------------------------------------------------------
-  logic [33:0] det_limit;
-  logic [5:0]  det_bits;
-  logic [32:0] det_norm;
-
   always_comb begin
     det_limit = (cfg_min_det == 32'd0) ? 34'd1 : {2'b00, cfg_min_det};
     det_bits  = 6'd0;
@@ -272,6 +275,10 @@ module lk_solve
     end
     det_norm = 33'(det) << (6'd33 - det_bits);
   end
+
+  // The determinant register holds the normalized divisor once its test
+  // and bit length are taken.
+  assign divisor = det[32:0];
 
   logic [34:0] remainder_next;
   logic [17:0] quotient_next;
@@ -298,7 +305,6 @@ module lk_solve
       det_lost  <= 1'b0;
       bits      <= '0;
       recip     <= '0;
-      divisor   <= '0;
       remainder <= '0;
       quotient  <= '0;
     end else if (start) begin
@@ -309,7 +315,6 @@ module lk_solve
       if (step == STEP_A_2) begin
         det_lost  <= $signed(det) < $signed(det_limit);
         bits      <= det_bits;
-        divisor   <= det_norm;
         remainder <= 35'd1 << 30;
         quotient  <= '0;
       end
@@ -364,13 +369,15 @@ module lk_solve
   // ---------------------------------------------------------------------------
   // Shift by n + 12 and saturation to [-1024, 1023]
   // ---------------------------------------------------------------------------
+  // q already lost its 13 low bits, and n is at least 1 wherever the result
+  // is used, so the remaining shift is n - 1.
   logic signed [44:0] shifted;
   logic signed [10:0] delta;
   logic               delta_valid;
   logic               delta_axis;
 
   always_comb begin
-    shifted = 45'(q_value >>> (tail_bits + 6'd12));
+    shifted = 45'(q_value >>> (tail_bits - 6'd1));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -435,6 +442,10 @@ module lk_solve
   logic               held_over;
   logic               held_small;
 
+  // x holds from its own value until the next solve, so it serves as the
+  // result directly.
+  assign result_vx = held_vx;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_vx           <= '0;
@@ -442,7 +453,6 @@ module lk_solve
       held_small        <= 1'b0;
       result_valid      <= 1'b0;
       result_slot       <= '0;
-      result_vx         <= '0;
       result_vy         <= '0;
       result_lost_det   <= 1'b0;
       result_lost_limit <= 1'b0;
@@ -456,7 +466,6 @@ module lk_solve
       end
       if (moved_valid && moved_axis) begin
         result_slot       <= tail_slot;
-        result_vx         <= held_vx;
         result_vy         <= moved;
         result_lost_det   <= tail_det_lost;
         result_lost_limit <= held_over || over_limit;

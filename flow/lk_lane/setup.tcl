@@ -6,8 +6,8 @@
 # The height is 134 rows, so four lanes and the row-stream channel fit the
 # lane column. The width gives the full-size netlist 72% starting utilization
 # after scan insertion.
-set flow(die)              {0 0 1912.32 506.52}
-set flow(core)             {2.88 3.78 1909.44 502.74}
+set flow(die)              {0 0 1420.80 506.52}
+set flow(core)             {2.88 3.78 1417.92 502.74}
 set flow(macro_halo)       10.0
 set flow(macro_pin_halo)   20.0
 set flow(macro_east_gap)   60.0
