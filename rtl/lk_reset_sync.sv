@@ -5,7 +5,8 @@ module lk_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_clocked_n
 );
 
   logic stage_first;
@@ -19,5 +20,8 @@ module lk_reset_sync (
 
   // Scan shift drives the pin straight through
   assign rst_out_n = test_mode ? rst_in_n : stage_second;
+
+  // Reset copies take the flop itself, so that test_mode reaches them only through their own bypass
+  assign rst_clocked_n = stage_second;
 
 endmodule

@@ -15,6 +15,7 @@ module lk_row_in
 
   input  logic [5:0]  keep_valid,
   input  logic [53:0] keep_row,
+  output logic [53:0] stream_row,
 
   input  logic        band_pair,
   input  logic        pair_take,
@@ -127,6 +128,13 @@ module lk_row_in
       row_free[i] = row_open[i]
                   | ~synced[i]
                   | (row_count[i] >= ROW_COUNT[stream_level(3'(i))]);
+    end
+  end
+
+  // Next row of each stream, for the scheduler's late check
+  always_comb begin
+    for (int i = 0; i < STREAMS; i++) begin
+      stream_row[9*i +: 9] = row_count[i];
     end
   end
 

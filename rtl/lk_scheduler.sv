@@ -20,6 +20,7 @@ module lk_scheduler
   input  logic        band_pair,
   output logic [5:0]  keep_valid,
   output logic [53:0] keep_row,
+  input  logic [53:0] stream_row,
   output logic        pair_change_ack,
 
   input  logic [3:0]  cfg_margin_l0,
@@ -305,6 +306,7 @@ module lk_scheduler
   logic       change_req_in;
   logic       change_pair_in;
   logic       band_pair_in;
+  logic [8:0] stream_row_in [2][LEVELS];
   logic [2:0] change_req_age;
   logic       change_armed;
   logic       band_settling;
@@ -322,7 +324,17 @@ module lk_scheduler
       change_req_in  <= 1'b0;
       change_pair_in <= 1'b0;
       band_pair_in   <= 1'b0;
+      for (int frame = 0; frame < 2; frame++) begin
+        for (int level = 0; level < LEVELS; level++) begin
+          stream_row_in[frame][level] <= '0;
+        end
+      end
     end else begin
+      for (int frame = 0; frame < 2; frame++) begin
+        for (int level = 0; level < LEVELS; level++) begin
+          stream_row_in[frame][level] <= stream_row[9*(frame*LEVELS + level) +: 9];
+        end
+      end
       done_in_valid  <= row_done_valid;
       done_in_frame  <= row_done_frame;
       done_in_level  <= row_done_level;
@@ -402,6 +414,13 @@ module lk_scheduler
   logic       pair_late;
   logic       order_late;
   logic       rows_late;
+  logic       rows_overrun;
+  logic       head_keepable;
+  logic [2:0] head_kept_age;
+  logic       head_kept;
+  logic       head_covered;
+  logic       head_covered_seen;
+  logic       head_protected;
   logic       rows_landed;
   logic       head_reject;
   logic       head_dispatch;
@@ -412,17 +431,60 @@ module lk_scheduler
   assign pair_late    = ~pair_match & last_valid & (head_pair == last_pair);
   assign order_late   = (head_y < last_y);
 
+  // A row is taken as lost once the input station's next row may replace it.
+  // The writer reports a row only when it is complete, so the first beat of
+  // the row after the next can pass the station before that report arrives:
+  // the check takes the station's own row count, one cycle late.
   always_comb begin
-    rows_late   = 1'b0;
-    rows_landed = 1'b1;
+    rows_overrun = 1'b0;
+    rows_landed  = 1'b1;
     for (int frame = 0; frame < 2; frame++) begin
       for (int level = 0; level < LEVELS; level++) begin
-        if (head_lost_at[level] <= row_count[frame][level]) begin
-          rows_late = 1'b1;
+        if (head_lost_at[level] <= stream_row_in[frame][level]) begin
+          rows_overrun = 1'b1;
         end
         if (row_count[frame][level] <= head_high[level]) begin
           rows_landed = 1'b0;
         end
+      end
+    end
+  end
+
+  // Once keep marks that cover the head reach the input station no row it
+  // needs can be overwritten, and the band may then fill up to the marks
+  // without making the head late. A running feature on the head's row or an
+  // earlier one covers it at once. The head's own marks follow it by three
+  // cycles and the station's row count arrives one cycle late, so without
+  // cover the check runs until it has been clear for five.
+  always_comb begin
+    head_covered = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (run_valid[entry] && run_y[entry] <= head_y) begin
+        head_covered = 1'b1;
+      end
+    end
+  end
+
+  assign head_keepable  = head_valid & pair_match & ~head_outside & ~order_late;
+  assign head_kept      = (head_kept_age == 3'd5);
+  assign head_protected = head_kept | head_covered | head_covered_seen;
+  assign rows_late      = rows_overrun & ~head_protected;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_kept_age     <= '0;
+      head_covered_seen <= 1'b0;
+    end else begin
+      if (head_load || head_leave || !head_keepable || rows_late) begin
+        head_kept_age <= '0;
+      end else if (!head_kept) begin
+        head_kept_age <= head_kept_age + 3'd1;
+      end
+
+      if (head_load || head_leave) begin
+        head_covered_seen <= 1'b0;
+      end else if (head_keepable && head_covered) begin
+        head_covered_seen <= 1'b1;
       end
     end
   end
@@ -435,6 +497,7 @@ module lk_scheduler
                        & pair_match
                        & ~order_late
                        & ~rows_late
+                       & head_protected
                        & rows_landed
                        & (|lane_open);
   assign head_leave    = head_reject | head_dispatch;
@@ -591,7 +654,7 @@ module lk_scheduler
         end
       end
     end
-    group_valid_next[GROUPS] = head_valid & pair_match & ~head_outside;
+    group_valid_next[GROUPS] = head_keepable & ~rows_late;
     group_y_next[GROUPS]     = head_y;
   end
 

@@ -51,47 +51,53 @@ module lk_tracker
   // Resets
   // ---------------------------------------------------------------------------
   logic       core_rst_n;
+  logic       core_rst_clocked_n;
   logic       lite_core_rst_n;
   logic [3:0] lane_rst_n;
 
   lk_reset_sync u_rst_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk           (clk),
+    .rst_in_n      (rst_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (core_rst_n),
+    .rst_clocked_n (core_rst_clocked_n)
   );
 
   lk_reset_sync u_lite_rst_sync (
-    .clk       (lite_clk),
-    .rst_in_n  (lite_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (lite_core_rst_n)
+    .clk           (lite_clk),
+    .rst_in_n      (lite_rst_n),
+    .test_mode     (test_mode),
+    .rst_out_n     (lite_core_rst_n),
+    .rst_clocked_n ()
   );
+
+  // Lane copies take the synchronizer's flop, not its bypassed output, so test_mode reaches a
+  // lane's reset by one path only
 
   lk_reset_copy u_lane_rst0 (
     .clk       (clk),
-    .rst_in_n  (core_rst_n),
+    .rst_in_n  (core_rst_clocked_n),
     .test_mode (test_mode),
     .rst_out_n (lane_rst_n[0])
   );
 
   lk_reset_copy u_lane_rst1 (
     .clk       (clk),
-    .rst_in_n  (core_rst_n),
+    .rst_in_n  (core_rst_clocked_n),
     .test_mode (test_mode),
     .rst_out_n (lane_rst_n[1])
   );
 
   lk_reset_copy u_lane_rst2 (
     .clk       (clk),
-    .rst_in_n  (core_rst_n),
+    .rst_in_n  (core_rst_clocked_n),
     .test_mode (test_mode),
     .rst_out_n (lane_rst_n[2])
   );
 
   lk_reset_copy u_lane_rst3 (
     .clk       (clk),
-    .rst_in_n  (core_rst_n),
+    .rst_in_n  (core_rst_clocked_n),
     .test_mode (test_mode),
     .rst_out_n (lane_rst_n[3])
   );
@@ -101,6 +107,7 @@ module lk_tracker
   // ---------------------------------------------------------------------------
   logic [5:0]  keep_valid;
   logic [53:0] keep_row;
+  logic [53:0] stream_row;
   logic        band_pair;
   logic        pair_take;
   logic        pair_wait;
@@ -148,6 +155,7 @@ module lk_tracker
     .s_rows_tlast   (s_rows_tlast),
     .keep_valid     (keep_valid),
     .keep_row       (keep_row),
+    .stream_row     (stream_row),
     .band_pair      (band_pair),
     .pair_take      (pair_take),
     .pair_wait      (pair_wait),
@@ -463,6 +471,7 @@ module lk_tracker
     .band_pair        (band_pair),
     .keep_valid       (keep_valid),
     .keep_row         (keep_row),
+    .stream_row       (stream_row),
     .pair_change_ack  (pair_change_ack),
     .cfg_margin_l0    (cfg_margin_l0),
     .cfg_margin_l1    (cfg_margin_l1),
