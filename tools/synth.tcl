@@ -39,7 +39,7 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # ---------------------------------------------------------------------------
 # Build and report
 # ---------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 write_netlist -flat $output
 

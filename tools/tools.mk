@@ -29,3 +29,13 @@ ROUTER_VERSION := laypnr -version
 SIGNOFF        := signoff
 VIEWER         := openroad -no_splash -no_init -exit
 KLAYOUT        := klayout
+
+# ---------------------------------------------------------------------------
+# Presence
+# ---------------------------------------------------------------------------
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy signoff openroad klayout; do \
+	  command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
+	done
+
+.PHONY: tools-present
