@@ -93,7 +93,9 @@ $(BUILD)/$(1)/1_synth.stamp: $(3) FORCE
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	rm -rf $(BUILD)/$(1)/1_synth_stages
 	SYNTH_TOP=$(1) SYNTH_OUTPUT=$$@ SYNTH_REPORT=$(BUILD)/$(1)/reports/1_synth.txt \
+	SYNTH_STAGES=$(BUILD)/$(1)/1_synth_stages \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTHESIS_EFFORT) \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LIBS="$(CELL_LIB_slow) $(3)" \
 	SYNTH_DONT_USE="$(SYNTHESIS_DONT_USE)" SYNTH_BLACKBOXES="$(5)" \
@@ -281,3 +283,5 @@ endef
 
 $(eval $(call picture_rules,$(LANE),lane,1.5))
 $(eval $(call picture_rules,$(TOP),top,2.5))
+
+include tools/equivalence.mk
