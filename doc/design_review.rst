@@ -1,0 +1,174 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings, fixes and covering tests
+.. ---------------------------------------------------------------------------
+
+========================
+LK Tracker Design Review
+========================
+
+1. Findings
+===========
+
+The plan was reviewed twice before design work. Every finding below was
+shown with a failing case, and the plan was fixed before the RTL was written.
+R1 to R12 come from the first review and S1 to S5 from the second, whose
+fixes the LK Tracker Specification and the LK Tracker Interface carry.
+
+The status column tells which tests exist and pass now and which are
+planned. The bench runs pass at P = 1 at the slow-corner period. The protocol
+models run outside the continuous checks, and their results stand in their
+own run records. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - R1
+     - A feature at base row 100 with a limit of one pixel a level must keep
+       35 level-0 rows in a 32-row band until its last level-2 row lands, so
+       the band fills and stalls for ever.
+     - High
+     - Band of 36, 20 and 12 rows, limit registers clamped to the span the band
+       holds.
+     - Protocol models (band span), bench maxdisp
+     - maxdisp passes, models exist
+   * - R2
+     - A feature near an image edge waits for rows below the image, or reads
+       another row's words beside it.
+     - High
+     - Row and column addresses clamped to each level's image, only in-image
+       rows counted.
+     - Bench edges
+     - Passes
+   * - R3
+     - With the reset synchronizers in the scan chains, a shifted 0 resets a
+       whole domain during shift.
+     - High
+     - ``test_mode`` bypasses every synchronizer and lane reset copy, whose
+       flops stay out of the chains.
+     - Bench reset_min (shift part), scan shift simulation, crossings in both
+       modes
+     - reset_min passes, scan shift and crossings not yet run
+   * - R4
+     - A setting written while features run lets a lane read rows that the
+       band has already released.
+     - Medium
+     - Working set on ``clk``, loaded only while nothing is queued or running.
+     - Bench lite, reset_min, protocol models (reload)
+     - Passes, models exist
+   * - R5
+     - A counter on ``lite_clk`` counts only half of back-to-back results, and
+       a clear held for two ``clk`` cycles loses an event.
+     - Medium
+     - Counters on ``clk``, each write reaches ``clk`` as one event.
+     - Bench backpressure (back-to-back drain), counter checks in every run
+     - Passes
+   * - R6
+     - A row written one beat a cycle holds its pair for 80 cycles and stalls
+       every lane's windows.
+     - High
+     - Two beats of a 16-pixel group written together, throughput counted
+       once rows are stored.
+     - Bench latency (paired and lone beats), workload
+     - Passes
+   * - R7
+     - With one window buffer the rows of the next window overwrite rows still
+       being warped under the slot rotation.
+     - Medium
+     - Two window and two template buffers a lane, requests timed from the
+       rotation.
+     - Bench workload at the full iteration count
+     - Passes
+   * - R8
+     - The slot memory sees a first-iteration write and the next slot's read
+       in one cycle.
+     - Medium
+     - The write takes exactly the cycle of the read it replaces.
+     - Bench workload iteration interval
+     - Passes
+   * - R9
+     - With results held, feature 257 overwrites the reorder-buffer entry of a
+       live result.
+     - Medium
+     - ``s_feat_tready`` falls at 256 outstanding features.
+     - Bench backpressure, protocol models (depth)
+     - Passes, models exist
+   * - R10
+     - Dedicated return buses put about 1,290 wires across the spine's mid
+       height against at most 914 tracks.
+     - High
+     - Segmented return bus shared by window and template rows, shared
+       dispatch and result buses, registers at the north end.
+     - Top global route with the mid-height congestion figure
+     - Open: run T1 puts 1,416 wires across the cut against 1,088 tracks
+   * - R11
+     - A 1,400 x 480 um lane starts at 77% and overflows once the tree and
+       repair are added.
+     - High
+     - Lanes of 1,420.80 x 506.52 um near 72%, one full-size lane placed and
+       globally routed before the outline is frozen.
+     - Lane placement and global route
+     - Passes: run L5 starts at 71.3% in the planned outline, overflow 17 at global route, routed with no DRC violation
+   * - R12
+     - A 40 um pin channel faces 696 bank pins and about 220 nets and cannot
+       be routed.
+     - Medium
+     - Pin channels of 80 um, a bank column of 1,851 um.
+     - Top global route
+     - Open: run T1 overflows, the pin channels not yet counted apart
+   * - S1
+     - The plan's span of 28 + 8 D2 + 2 D1 + D0 rows already fills the 36-row
+       band at a level-2 limit of one pixel, so no usable limit remains.
+     - High
+     - Vertical-only limits LIM_V2 and LIM_V, span 27 + 4 c2 + c0 rows within
+       the 36-row band.
+     - Bench maxdisp
+     - Passes
+   * - S2
+     - Nothing ties a feature to its frame pair or fixes the order of features,
+       so a feature can be tracked on the wrong frames or wait for rows already
+       gone.
+     - High
+     - Pair parity bit, features in rising y, rejects with status 3.
+     - Bench mixed, lost
+     - Passes
+   * - S3
+     - After a core reset in mid-frame the row counters restart at 0 while the
+       stream is in the middle of an image, so every later row is misnumbered.
+     - High
+     - Start-of-image bit, beats discarded until it arrives for each frame and
+       level.
+     - Bench core_reset
+     - Passes
+   * - S4
+     - An asynchronous reset of one domain changes registers that the other
+       domain is capturing.
+     - High
+     - Resets asserted and released synchronously, each domain in its own
+       clock.
+     - Bench reset_min, lite
+     - Passes
+   * - S5
+     - Nothing bounds the skew between the ``clk`` and ``lite_clk`` pins, so
+       the paths between the two clocks are timed without it and may fail on
+       the chip.
+     - Medium
+     - 150 ps bound in the LK Tracker Interface, added to the inter-clock
+       uncertainty in the constraints.
+     - Timing of both clocks at the top
+     - In the constraints, not yet timed on a routed top
+
+2. Open Points
+==============
+
+The reset_min run passes at the seed that sign-off uses. Started from a random
+power-up state with other seeds, it stops on lane assertions that check
+request counts before the lane's reset has acted. The assertions need to wait
+for the lane's reset. The scan shift simulation and the crossing checks are
+given in the run records once they are run.

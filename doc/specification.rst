@@ -1,0 +1,486 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : lk_tracker design, floorplan and clocking
+.. ---------------------------------------------------------------------------
+
+=========================
+LK Tracker Specification
+=========================
+
+1. Design
+=========
+
+``lk_tracker`` tracks point features from a previous image to the current one
+with pyramidal Lucas-Kanade on three levels (640 x 360, 320 x 180 and
+160 x 90 pixels, 8 bits). The front end streams the pyramids of both frames
+as rows on a 64-bit AXI4-Stream, and the corner detector sends the previous
+positions on a second stream. The block keeps a rolling band of each frame in
+eight 512 x 64 banks, dispatches each feature to one of four lanes once every
+row it can need is stored, and returns the tracked positions in input order on
+a third stream. Settings, counters and status are held behind an AXI4-Lite
+slave.
+
+The block is built in two levels. The top holds the banks, the row input and
+writer, the read network, the feature scheduler, the reorder buffer and the
+registers. The lane ``lk_lane`` is one hardened partition, placed four times
+as ``u_lane0`` to ``u_lane3``. A lane holds four features in flight. It builds
+the gradients and the 2 x 2 structure matrix from the previous frame's 8 x 8
+template, gathers the current frame's 9 x 9 window through the bank network,
+warps it bilinearly at 1/64 pixel, accumulates the mismatch and solves for the
+displacement update. The kit is IHP SG13G2, with the slow corner at 1.08 V and
+125 C and the fast corner at 1.32 V and -40 C.
+
+The port list, beat formats and register map are given in the LK Tracker
+Interface.
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+============  ==========  =========  ==================================================
+Clock         Frequency   Period     Use
+============  ==========  =========  ==================================================
+``clk``       126 MHz     7.936 ns   everything except the AXI4-Lite slave
+``lite_clk``  63 MHz      15.872 ns  AXI4-Lite slave and its setting registers
+============  ==========  =========  ==================================================
+
+``lite_clk`` is made outside the block by dividing ``clk`` by two, and its
+rising edge coincides with every other rising edge of ``clk``. The two clocks
+are one timing domain, declared as a generated clock on the ``lite_clk`` port,
+so no synchronizer stands between them. The skew between the two pins is
+bounded at 150 ps and is added to the inter-clock uncertainty in the
+constraints.
+
+2.2 Resets
+----------
+
+``rst_n`` and ``lite_rst_n`` are active low and may be asserted and released
+at any time. Each passes through its own synchronizer of two flops on its own
+clock. The synchronizer flops have no asynchronous reset, so the reset is both
+asserted and released on a clock edge, and a reset of one domain can never
+change a register in the middle of a capture by the other. Downstream of the
+synchronizer every register uses the synchronized reset as its asynchronous
+active-low reset, which makes every reset change a timed recovery and removal
+path. Each lane receives its own registered copy of the synchronized core
+reset, so the lanes enter and leave reset one ``clk`` cycle after the top.
+
+While a domain's synchronized reset is asserted, every ready and valid output
+of its ports is 0 (``s_rows_tready``, ``s_feat_tready`` and ``m_res_tvalid``
+on ``clk``, and every AXI4-Lite ready and valid on ``lite_clk``). A transfer
+accepted between the assertion at the pin and the synchronized reset (at most
+two cycles) is discarded by the reset.
+
+The minimum reset lengths are 8 ``clk`` cycles for ``rst_n`` and 4
+``lite_clk`` cycles for ``lite_rst_n``. A shorter pulse may be missed. Because both edges of a reset pass
+the same flops, the synchronized core reset follows the pin by two cycles at
+assertion and at release, and each lane reset copy by three. The registered
+ready outputs rise one cycle after the release reaches them, so the longest
+delay from a pin edge to its effect at a port is four cycles. An 8-cycle pulse
+holds the top and every lane in reset together for at least 7 cycles, which
+is longer than that chain and than the two-cycle handshake between a lane's
+result grant and its result, so no transfer between the top and a lane spans
+the reset. The lite reset passes two synchronizer flops and then clears the
+registered AXI4-Lite readies and valids, three ``lite_clk`` cycles in all, and
+its minimum of four holds the domain for at least one cycle more. Four
+``lite_clk`` cycles are eight ``clk`` cycles, so the ``clk`` side sees a lite
+reset for as long as a core reset.
+
+A reset of one domain alone leaves the other domain's registers as they are.
+
+* ``lite_rst_n`` alone returns the setting registers to their defaults. The
+  working set on ``clk`` is left untouched while a feature is queued or
+  running, and it is reloaded from the defaults at the next idle cycle, as
+  after any write. A setting or clear request that changes under a lite reset
+  is not taken as an event, so a lite reset alone never clears the counters.
+* ``rst_n`` alone clears the feature queue, the band state, the lanes, the
+  reorder buffer, the counters and the working set. The working set reloads
+  from the lite registers at the first idle cycle after the reset. The lite
+  registers keep their values. An AXI4-Lite read of a ``clk`` register during
+  the core reset returns that register's reset value.
+
+After ``rst_n`` the row input discards the beats of each frame and level
+until it sees a beat with the start-of-image bit for that frame and level, and
+counts rows by ``tlast`` from there. ``s_rows_tready`` stays 1 while beats are
+discarded. Sequence numbers restart at 0, and results of features accepted
+before the reset are lost.
+
+2.3 Modes
+---------
+
+The block has two modes. In ``func`` both clocks run at speed. In ``shift``
+the tester drives both clocks at 25 MHz (40 ns), holds both resets
+deasserted and sets ``scan_en`` and ``test_mode`` to 1. Every clock gate is
+then open through its test enable, and every reset synchronizer and lane reset
+copy passes its pin straight through, so no shifted bit can reset a domain.
+The synchronizer and reset copy flops are not scan flops. The lane copies take
+the synchronizer's second flop rather than its bypassed output, so each lane's
+own copy is the only path from ``test_mode`` to the lane reset. The top has
+four scan chains of its own and each lane four, and every chain has its own
+port pair at the top.
+
+3. Sizing
+=========
+
+The sizing parameter is ``PIXELS_PER_CYCLE`` (P) in ``lk_pkg``, the number of
+pixels that a lane's warp and mismatch datapath handles a cycle. Trial
+synthesis of the full lane at the slow corner gave the figures in the
+following table.
+
+=====  ======  =========  ==============
+P      Cells   Registers  Cell area um2
+=====  ======  =========  ==============
+4      35,666  5,773      614,686
+2      27,318  5,163      510,137
+1      23,566  4,999      468,044
+=====  ======  =========  ==============
+
+P is set to 1, the value nearest the planned 24,000 cells a lane. At P = 4 the
+lane did not fit its planned outline, as the run record of the lane outline
+shows. At P = 1 a lane iteration takes 64 cycles, four times the 16 cycles
+of P = 4, and every cycle figure of this specification that depends on the
+datapath scales by 4/P. The run record of
+the lane trial synthesis holds the details.
+
+4. Image Band
+=============
+
+4.1 Allocation and Addressing
+-----------------------------
+
+Each frame has four bank pairs, and each pair holds two 512 x 64 banks named
+even and odd. Row r of a level lives in pair r mod 4, so a 9-row window
+touches all four pairs and a template touches each pair twice. The band holds
+36 rows of level 0, 20 of level 1 and 12 of level 2, which fill 490 of the 512
+words of a bank. The band layout is given in the following table.
+
+=====  =========  ===========  ==========  ===========  =========
+Level  Band rows  Row slots    Words/row   Base word    Words
+=====  =========  ===========  ==========  ===========  =========
+0      36         9 a pair     80          0            360
+1      20         5 a pair     40          360          100
+2      12         3 a pair     20          460          30
+=====  =========  ===========  ==========  ===========  =========
+
+Row r of level L, frame f, is stored in pair r mod 4, in row slot
+(r div 4) mod (BAND_ROWS_L / 4). Its eight-pixel word w is written to word
+address base_L + slot x (WORDS_PER_ROW_L / 2) + (w div 2), in the even bank
+for even w and in the odd bank for odd w. The current frame uses
+``u_bank_cur_p0`` to ``u_bank_cur_p3`` and the previous frame
+``u_bank_prev_p0`` to ``u_bank_prev_p3``. One pair read returns 16 aligned
+pixels of one row (128 bits).
+
+4.2 Writes
+----------
+
+An even beat whose odd partner is accepted in the next cycle is written
+together with it, both banks at one address, when the odd beat arrives. An
+even beat that is not followed at once by its partner is written alone one
+cycle later. A row at full rate therefore holds its pair for half its beats.
+Writes take a pair ahead of reads.
+
+4.3 Limits and Span
+-------------------
+
+The displacement limits are held in three registers in 1/64 pixel. LIM_V2 is
+the vertical limit at level 2 in level-2 units. LIM_V and LIM_H are the
+vertical and horizontal limits of the accumulated displacement at every
+level, in base-level units. The limits are clamped when they are loaded into
+the working set, and the row margins c0, c1 and c2 follow from them.
+
+* LIM_V2 := min(LIM_V2, 64), and c2 := ceil(LIM_V2 / 64).
+* LIM_V := min(LIM_V, 64 x (8 - 4 x c2)), c0 := ceil(LIM_V / 64) and
+  c1 := ceil(LIM_V / 128).
+
+With ty = y >> L, clamped to the level's image at both ends, a feature at base
+position (x, y) can need rows ty - 3 - cL to ty + 5 + cL of level L. At level
+0 it needs rows y - 3 - c0 to y + 5 + c0. Its last level-2 row, y/4 + 5 + c2,
+arrives with base row y + 23 + 4 x c2 in the stream order of the LK Tracker
+Interface, section 3. The feature's level-0 rows must therefore stay in the band from
+row y - 3 - c0 until base row y + 23 + 4 x c2 has landed, a span of
+27 + 4 x c2 + c0 rows. The clamp keeps 4 x c2 + c0 at most 8, so the span is
+at most 35 rows against a band of 36, and the band cannot deadlock on the
+stream's own order. The defaults (LIM_V2 = 64, LIM_V = 256) give c2 = 1 and
+c0 = 4. The other corner of the clamp is LIM_V2 = 0 with LIM_V = 512, which
+gives c2 = 0 and c0 = 8. Horizontal displacement needs no rows and LIM_H is not
+clamped.
+
+At the image edges the sequencers clamp row and column addresses to the
+level's image, so edge pixels repeat and no feature waits for a row outside
+the image.
+
+5. Feature Flow
+===============
+
+5.1 Acceptance and Order
+------------------------
+
+Each accepted feature gets the sequence number acceptance count mod 256 and is
+queued in ``u_feat_queue`` at that address. ``s_feat_tready`` falls while 256
+features are outstanding, that is accepted and not yet handed out by an
+``m_res`` handshake. A sequence number can therefore never be reused while its
+reorder-buffer entry is live.
+
+5.2 Dispatch
+------------
+
+The head of the queue is dispatched once every row that it can need, at every
+level and in both frames, has landed and its pair matches the band's pair. It
+goes to the lowest-numbered lane with a free slot. The top keeps a credit of
+free slots for each lane, taken on dispatch and returned when the lane's
+result is granted. Dispatch uses one bus shared by the four lanes.
+
+5.3 Release
+-----------
+
+A beat for row r of frame f and level L overwrites row r - BAND_ROWS_L. It may
+be written only if no queued head or running feature can still need that row.
+The scheduler sends, for each frame and level, a keep mark that holds the
+lowest row still needed by the running features and the queue head, and the
+row input compares every beat against it. A beat whose row slot is still kept
+stays in the input station with ``s_rows_tready`` low. The ready register is
+set one beat ahead from the stream order, so with the stream order kept no
+accepted beat waits for ownership. A head of another pair than the band's
+holds no keep mark, and neither does a head that is late or out of order.
+
+5.4 Feature Checks and Rejects
+------------------------------
+
+The head is checked in the following order, and a feature that fails a check
+is rejected with status 3.
+
+1. Outside the image. x >= 640 or y >= 360. Such a head is rejected as soon
+   as it is settled at the head, whatever its pair.
+2. Late. A row that it needs has already been overwritten. A head is late when
+   low_L + BAND_ROWS_L <= the input station's next row of (f, L) for some
+   frame and level, where low_L is its lowest needed row. A head becomes
+   protected once a running feature with a lower or equal y exists (or has
+   existed since it became the head), or once its own keep marks have been in
+   force for five cycles. A protected head is never late, and a head is
+   dispatched only when protected.
+3. Out of order. Its y is below the y of the last feature of the same pair
+   that was not rejected. A rejected feature never moves that mark, and the
+   mark starts afresh at each pair change.
+4. Late pair. Its parity differs from the band's pair and equals the parity of
+   the last dispatched feature. Any other feature of a different parity waits
+   at the head as a feature of the next pair.
+
+A rejected feature gets a result at once, in order through the reorder buffer,
+with x_out = 64x, y_out = 64y and iterations 0. Only a dispatch records the
+last pair and the last y, so a pair whose features are all rejected leaves the
+pair before it as the last one. The front end's obligations in the LK Tracker
+Interface, section 3, keep that from rejecting good features.
+
+5.5 Lost Features
+-----------------
+
+A lane reports a feature as lost with status 1 when the determinant of its
+structure matrix falls below MIN_DET at some level, and with status 2 when
+its displacement passes a limit. In both cases the result holds the input
+position (64x, 64y). Iterations is 0 for status 1 and the iteration count at
+the level where the limit was hit for status 2.
+
+5.6 Pair Change
+---------------
+
+The band's pair is the parity of the last accepted row beat. The first beat of
+another pair is held in the input station, with ``s_rows_tready`` low, until
+no feature of the current pair is queued or running. All rows of the band are
+then marked empty and the new pair begins. A queued feature of the next pair
+waits at the head until the band has changed pair. The out-of-order mark
+starts afresh at the change. The held beat is released two cycles after the
+change and is excused from the row write latency measurement.
+
+5.7 Reorder Buffer
+------------------
+
+Results are written into ``u_rob_lo`` and ``u_rob_hi`` at their sequence
+number and handed out on ``m_res`` in sequence order. The lanes share one
+result bus. A lane raises a request, the top grants one lane a cycle, and the
+lane puts its result on the bus exactly two cycles after the grant. The grant
+also returns the lane's slot credit. A result that reaches the buffer releases
+the feature's rows.
+
+6. Tracking Arithmetic
+======================
+
+The lane and the reference model implement the following arithmetic bit for
+bit. Levels run from L = 2 down to L = 0. At level L, W = 640 >> L,
+H = 360 >> L, tx = x >> L and ty = y >> L, and P_prev and P_cur are the
+level-L images of the two frames. clampX(c) = min(max(c, 0), W - 1), and
+clampY likewise with H. Every right shift of a signed value is arithmetic,
+that is a floor. The formats are given in the following table.
+
+=============================  ================================================
+Quantity                       Format
+=============================  ================================================
+vx, vy                         signed 18 bits, level-L 1/64 pixel
+T, Wn                          unsigned 8 bits
+Ix, Iy                         signed, -510 to 510 (doubled gradient)
+Gxx, Gyy, Gxy                  exact sums over 64 pixels
+gxx, gyy                       unsigned 16 bits
+gxy                            signed 17 bits
+det                            signed 34 bits
+n                              1 to 33
+recip                          unsigned 17 bits
+J                              0 to 255 x 4096, 12 fraction bits
+diff                           signed, 6 fraction bits
+bx, by                         exact signed sums
+bsx, bsy                       signed 21 bits
+ax, ay                         signed 39 bits
+dx, dy                         signed 11 bits, saturated to -1024 to 1023
+x_out, y_out                   signed 17 bits, base 1/64 pixel, wrapping
+=============================  ================================================
+
+The algorithm is as follows.
+
+1. At level 2, v = (vx, vy) = 0. Between levels v := 2v.
+2. Template. T(i, j) = P_prev(clampY(ty - 3 + i), clampX(tx - 3 + j)) for i
+   and j in 0 to 7.
+3. Gradients, doubled. Ix(i, j) = T(i, j + 1) - T(i, j - 1) for j in 1 to 6,
+   Ix(i, 0) = 2(T(i, 1) - T(i, 0)) and Ix(i, 7) = 2(T(i, 7) - T(i, 6)). Iy is
+   formed the same way along i.
+4. Structure matrix. Gxx = sum of Ix², Gxy = sum of Ix Iy and Gyy = sum of Iy²
+   over the 64 pixels. gxx = Gxx >> 8, gyy = Gyy >> 8, gxy = Gxy >> 8 and
+   det = gxx gyy - gxy². MIN_DET is taken as unsigned and zero-extended. If
+   det < max(MIN_DET, 1) in a signed compare, the feature is lost with status
+   1 and iterations 0. Otherwise n is the bit length of det and
+   recip = floor(2^(n+15) / det).
+5. Iterations k = 1 to ITER_LIMIT.
+
+   a. wx = tx + (vx >> 6) - 3, wy = ty + (vy >> 6) - 3, fx = vx & 63 and
+      fy = vy & 63. Wn(i, j) = P_cur(clampY(wy + i), clampX(wx + j)) for i and
+      j in 0 to 8.
+   b. For i and j in 0 to 7, h0 = 64 Wn(i, j) + fx (Wn(i, j + 1) - Wn(i, j)),
+      h1 = 64 Wn(i + 1, j) + fx (Wn(i + 1, j + 1) - Wn(i + 1, j)),
+      J = 64 h0 + fy (h1 - h0) and diff = 64 T(i, j) - ((J + 32) >> 6).
+   c. bx = sum of Ix diff, by = sum of Iy diff, bsx = bx >> 10 and
+      bsy = by >> 10.
+   d. ax = gyy bsx - gxy bsy and ay = gxx bsy - gxy bsx.
+      dx = (ax recip) >> (n + 12) and dy = (ay recip) >> (n + 12), each
+      saturated to -1024 to 1023.
+   e. vx := vx + dx and vy := vy + dy.
+   f. Limit. If abs(vx) << L > LIM_H, or abs(vy) << L > LIM_V, or L = 2 and
+      abs(vy) > LIM_V2, the feature is lost with status 2 and iterations k.
+   g. Stop. If max(abs(dx), abs(dy)) < STOP_THR, or k = ITER_LIMIT, the level ends.
+
+6. After level 0, x_out = 64x + vx and y_out = 64y + vy, wrapped to 17 bits,
+   with status 0 and the iteration count k of level 0.
+
+The limit test comes before the stop test in the same iteration, so a feature
+that passes a limit in its last iteration is lost. The stop test uses the
+saturated dx and dy. ITER_LIMIT is clamped to 1 to 8, and STOP_THR = 0 never
+stops a level early. Every window that the arithmetic fetches lies within the
+rows of section 4.3, because the v used by a window has already passed the
+limit test.
+
+7. Latencies and Throughput
+===========================
+
+7.1 Latencies
+-------------
+
+The uncontended window round trip is counted from the lane's request
+register. The stages are given in the following table, and template rows
+follow the same stages.
+
+=====  ===========================================
+Cycle  Register or edge
+=====  ===========================================
+0      lane request register
+1      lane station in the spine
+2      sequencer and arbiter register
+3      SRAM clock edge
+4      bank output register
+5      return station at the lane
+6      lane input register
+=====  ===========================================
+
+The first row is therefore back after 6 cycles by construction, against a
+bound of 8. WIN_LAT_MAX records every request, contended or not, so a
+measurement of the uncontended figure clears it first.
+
+A row beat accepted at the west port in cycle 0 passes the channel station at
+cycle 1 and the write command register at cycle 2, and is written at the SRAM
+edge at cycle 3. An even beat that waits for its odd partner is written at
+cycle 4. Every beat is written within 4 cycles, against a bound of 4.
+
+7.2 Throughput
+--------------
+
+A lane serves its four slots in rotation and retires one window iteration
+every 64 cycles at P = 1. With 128 features spread over four lanes at the full
+iteration count, a lane takes 32 features x 3 levels x 8 iterations x 64
+cycles = 49,152 cycles once the rows are stored, plus fill and drain. Scaled
+to four pixels a cycle this is 12,288 cycles against the bound of 16,000.
+While rows still stream, each current-frame row holds its pair for half its
+beats and iterations run slower, which the front end's low row rate leaves
+ample room for.
+
+8. Protocol Models
+==================
+
+The band and the reorder buffer are the block's protocol, and both are
+model-checked in Murphi. One model holds the messages (row landed, dispatch,
+result, release, output handshake, pair change and rejects) over a reduced
+image and band in the stream's order. A second is a cycle model of the
+scheduler, the reorder buffer, the lane stations, the input station's keep
+check and the writer's row report. They check that no row is overwritten
+while a queued or running feature can read it, that results leave in order
+without reusing a live sequence number, and that the block never deadlocks.
+Their counterexamples settled the late test and its protection rule in
+section 5.4, the keep marks of section 5.3, and the front end's obligations on
+feature order and on features in every pair in the LK Tracker Interface,
+section 3, under which the rules of sections 5.4 and 5.6 hold. The
+models leave out resets, AXI4-Lite, the read network and the arithmetic, and
+use fewer rows, lanes and features than the block. Their sizes and results
+stand in their own run records.
+
+9. Floorplan
+============
+
+The outline is a 3:2 rectangle of 3,150 x 2,100 um (6.6 mm2), derived from a
+starting utilization of 62%. The regions from west to east are listed in the
+following table.
+
+======================  ==============================================================
+Region                  Contents
+======================  ==============================================================
+Lane column             ``u_lane0`` (north) to ``u_lane3`` (south), each 1,420.80 x
+                        506.52 um in orientation R0, abutted except a 40 um channel
+                        between ``u_lane1`` and ``u_lane2`` for the row stream
+Spine                   about 120 um wide, with the lane stations, the read scheduler
+                        and the row writer at mid height, the return bus and the
+                        registers at the north end
+Current-frame banks     four pairs, pair j level with lane j, each pair facing an
+                        80 um pin channel that holds its output registers and its
+                        return segment
+Previous-frame banks    the same along the east edge
+South strip             about 200 um under the bank columns, with the feature queue,
+                        the reorder buffer and their control, and the feature and
+                        result pins on the east edge
+======================  ==============================================================
+
+A bank column is 8 x 191.34 + 4 x 80 = 1,851 um tall. The row stream enters on
+the west edge at the channel between ``u_lane1`` and ``u_lane2`` and crosses
+to the spine through it. The AXI4-Lite pins are on the north edge beside the
+registers, and the clock, reset and scan pins on the south edge. Lanes route
+signals on Metal1 to Metal5. The top routes signals up to TopMetal1 and never
+over a lane, and TopMetal2 carries power only. Over the bank columns Metal1 to
+Metal4 are blocked, so the vertical trunks of the return network run on
+TopMetal1 there and on Metal2 and Metal4 in the spine. The figures reached by
+placement and routing are given in the run records.
+
+10. Clocking
+============
+
+One tree is built for ``clk`` from its south pin. The lanes' ``clk`` pins are
+balanced for the insertion delay of the lane timing model. The 512 x 64 read
+access leaves little of the period, so each bank's output is captured in a
+register at the macro pins with no logic between, and the bank SRAM clocks may
+lead their output registers by up to 0.5 ns. The ``lite_clk`` tree is
+balanced to ``clk`` at the registers that cross between the two. Clock gates
+sit on the lane slot registers, the window buffer rows and the bank output
+registers, and all are open in ``shift``.
