@@ -58,3 +58,25 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ---------------------------------------------------------------------------
+# In func the scan ports keep a 4 ns budget, and the clock, reset and test
+# pins get the same driver as the data pins.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# In shift the functional ports keep budgets no easier than the east edge's.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.6]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20

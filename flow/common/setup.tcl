@@ -22,6 +22,7 @@ set flow(lib,fast)   [list $::env(FLOW_CELL_LIB_FAST) {*}$::env(FLOW_MACRO_LIB_F
 set flow(min_layer)              Metal2
 set flow(max_layer)              Metal5
 set flow(place_density)          0.70
+set flow(place_padding)          1
 set flow(scan_chains)            0
 set flow(scan_exclude)           {}
 set flow(scan_enable)            scan_en

@@ -1,0 +1,45 @@
+# ---------------------------------------------------------------------------
+# setup.tcl : lk_tracker flow settings
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Design and constraints
+# ---------------------------------------------------------------------------
+set ::flow(design)     lk_tracker
+set ::flow(sdc)        constraints/lk_tracker_func.sdc
+set ::flow(sdc_modes)  {func constraints/lk_tracker_func.sdc shift constraints/lk_tracker_shift.sdc}
+
+# ---------------------------------------------------------------------------
+# Placement and routing
+# ---------------------------------------------------------------------------
+# The top's regions start near 43%. A bin may fill to 65%, which lets the
+# stations crowd to their pins and leaves room for the buses between them.
+set ::flow(place_density)  0.65
+
+# Timing-driven placement keeps about half the netlist's area again in
+# repair buffers, which the regions' rows hold only without cell padding.
+set ::flow(place_padding)  0
+
+# The top's rows hold about twice the planned cells, so cells get no
+# padding; a site on each side overfills its rows.
+set ::flow(place_padding)  0
+set ::flow(min_layer)      Metal2
+set ::flow(max_layer)      TopMetal1
+
+# TopMetal1's width and spacing leave every other track of its 2.28 um grid.
+set ::flow(layer_adjustment)  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.5}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# The reset synchronizers and the lanes' reset copies must pass the reset pin
+# through in shift, so their flops stay out of the chains.
+set ::flow(scan_chains)   4
+set ::flow(scan_exclude)  {u_rst_sync* u_lite_rst_sync* u_lane_rst*}
+set ::flow(scan_domains)  {clk {0 1 2} lite_clk {3}}
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+set ::flow(cts_cluster_size)  8
+set ::flow(hold_margin)       0.1
