@@ -285,3 +285,12 @@ $(eval $(call picture_rules,$(LANE),lane,1.5))
 $(eval $(call picture_rules,$(TOP),top,2.5))
 
 include tools/equivalence.mk
+
+# ---------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ---------------------------------------------------------------------------
+model:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	bash model/murphi/run.sh
+
+.PHONY: model
