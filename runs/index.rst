@@ -1,0 +1,33 @@
+.. ---------------------------------------------------------------------------
+.. index.rst : table of layout and synthesis runs
+.. ---------------------------------------------------------------------------
+
+Runs
+====
+
+1. Table
+--------
+
+Every run is at the slow corner (slow_1p08V_125C) with 5% derates, 0.24 ns
+setup and 0.05 ns hold uncertainty, four threads. Hold before the clock tree
+is with ideal clocks and not yet repaired. Overflow is the global router's
+total over its adjusted capacity. The table lists the runs in order.
+
+====  =====================  ==========  ========  ========  ========  ========  =====  ==========  ===============
+Run   Level, RTL             Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cell area   Record
+                                                                                        (um2)
+====  =====================  ==========  ========  ========  ========  ========  =====  ==========  ===============
+L1    lane, P = 4            synthesis   +0.11 e                                        614,686     lane_trial_synthesis
+L1b   lane, P = 2            synthesis   +0.04 e                                        510,137     lane_trial_synthesis
+L1c   lane, P = 1            synthesis   +0.10 e                                        468,044     lane_trial_synthesis
+L2    lane, P = 4            floorplan                                                  634,775     lane_outline
+L4    lane, P = 4, wide      final       +0.344    0.000     +0.104    40        0                 lane_outline
+L5    lane, 64d2581          global rt.  +0.605    0.000     -0.360    17                 462,810     lane_first_pass
+L5    lane, 64d2581          final       +0.393    0.000     +0.320              0      474,373     lane_first_pass
+T1    top, def7b87           placement   -0.291    -1.778    -0.596                     647,260     top_first_place
+T1    top, def7b87           global rt.  -0.852    -19.179   -0.592    130,846            647,260     top_first_place
+====  =====================  ==========  ========  ========  ========  ========  =====  ==========  ===============
+
+An "e" marks the synthesis tool's own estimate with layout allowances. Cell
+area is the flow's standard-cell area figure of that stage, macros excluded.
+The L4 run was recorded without it.
