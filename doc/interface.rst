@@ -67,10 +67,10 @@ Pin                 Dir   Width  Function
 A row of level 0, 1 and 2 has 80, 40 and 20 beats, and a level has 360, 180
 and 90 rows. The start-of-image bit is 1 on the first beat of row 0 of its
 frame and level and 0 elsewhere. A beat with level 3 is accepted and
-dropped. ``s_rows_tready`` is 0 only while the block is in reset, while a beat
-waits for a row that a feature still needs (which the stream order below
-never causes) and while the first beat of a new pair waits for the pair
-change.
+dropped. ``s_rows_tready`` is 0 only while the block is in reset, while the
+band is full (the next beat would replace a row that the queue head or a
+running feature still needs) and while the first beat of a new pair waits for
+the pair change.
 
 2.3 Features
 ------------
@@ -253,9 +253,8 @@ bank pair in one cycle                             one cycle and its latency gro
                                                    touch one row that a dispatched feature reads,
                                                    because of the band's ownership rule.
 Two lanes on one bank pair in one cycle            One read is granted. Lanes are served from a start
-                                                   lane that keeps its turn until it is served, so
-                                                   every lane is served within four grants of the
-                                                   pair. The order between lanes is otherwise free.
+                                                   lane that keeps its turn until it is served. The
+                                                   order between the other lanes is free.
 A window row and a template row for one return     Each segment carries one row a direction a cycle.
 segment in one cycle                               A lane with both kinds pending alternates them.
                                                    The other row waits a cycle.
