@@ -14,6 +14,8 @@ include tools/tools.mk
 # ---------------------------------------------------------------------------
 # Kit
 # ---------------------------------------------------------------------------
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
 KIT       := $(PDK_ROOT)/ihp-sg13g2
 PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
 CELLS     := $(KIT)/libs.ref/sg13g2_stdcell
