@@ -20,6 +20,7 @@ lk_tracker    lock, design, bench         14 of 14 pass   41 s
 lk_lane       lock, design, bench         13 of 13 pass   38 s
 lk_tracker    coverage                    3 of 3 pass     98 s
 lk_tracker    mutants                     2 of 2 pass     1,084 s
+lk_lane       mutants                     2 of 2 pass     686 s
 ============  ==========================  ==============  ========
 
 The lane is tested where it stands, as each of dut.u_lane0 to dut.u_lane3.
@@ -56,5 +57,5 @@ see why no output shows it.
 3. Not run
 ----------
 
-The lane's own mutant draw (over the lane's RTL alone) was not run before
-this record. Gate-level simulation was not run.
+The lane's own draw left six survivors, listed in its mutants report and
+in the pending list. Gate-level simulation was not run.
