@@ -1,0 +1,107 @@
+# ---------------------------------------------------------------------------
+# flat.mk : flat timing and bus figures across both levels
+# ---------------------------------------------------------------------------
+
+FLAT_DIR      := $(BUILD)/flat
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_LANES    := u_lane0 u_lane1 u_lane2 u_lane3
+
+# Routed netlists and extracted parasitics of both levels
+FLAT_TOP_NETLIST  ?= $(TOP_DIR)/6_final.v
+FLAT_TOP_SPEF     ?= $(TOP_DIR)/6_final.spef
+FLAT_LANE_NETLIST ?= $(LANE_DIR)/6_final.v
+FLAT_LANE_SPEF    ?= $(LANE_DIR)/6_final.spef
+
+# Drivers with loads and without parasitics that a session accepts
+FLAT_UNANNOTATED_MAX ?= 10
+
+# Cells and SRAMs of a corner
+flat_liberty = $(CELL_LIB_$(1)) $(foreach m,$(TOP_MACROS),$(call sram_lib,$(m),$(SRAM_CORNER_$(1))))
+
+# ---------------------------------------------------------------------------
+# Flat timing sessions
+# ---------------------------------------------------------------------------
+# One router session a mode and corner, each with its own log. Every session
+# runs, and the target fails if any of them fails. The level locks are taken
+# shared, so a session never reads a level while its layout is rewritten.
+# $(1) output folder, $(2) sessions, $(3) script run after the checks,
+# $(4) set where the sessions only serve another report
+define flat_run
+	@mkdir -p $(1)
+	@status=0; \
+	for session in $(2); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  if [ $$corner = slow ]; then liberty="$(call flat_liberty,slow)"; else liberty="$(call flat_liberty,fast)"; fi; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBERTY="$$liberty" FLAT_SDC=constraints/$(TOP)_$$mode.sdc \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+	  FLAT_LANE_PATHS="$(FLAT_LANES)" FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
+	  FLAT_TOP_PARASITICS=$(or $(FLAT_TOP_PARASITICS),extracted) FLAT_REPORTS=$(1) FLAT_THEN=$(3) \
+	  flock -s $(TOP_DIR)/.lock flock -s $(LANE_DIR)/.lock \
+	    $(ROUTER) $(ROUTER_LOG) $(1)/$$session.log scripts/flat_timing.tcl > /dev/null; \
+	  result=$$?; \
+	  grep -h -E "^FIGURE|^FLAT|^BUS|^Error" $(1)/$$session.log; \
+	  if [ $$result -ne 0 ]; then status=1; fi; \
+	done; \
+	exit $(if $(4),0,$$status)
+endef
+
+flat-timing:
+	$(call flat_run,$(FLAT_DIR),$(FLAT_SESSIONS),)
+
+# ---------------------------------------------------------------------------
+# Bus figures
+# ---------------------------------------------------------------------------
+# The routed top where it exists, else its global route. The functional
+# sessions give each bus its slack before the layout session reads them.
+BUS_DATABASE ?= $(firstword $(wildcard $(TOP_DIR)/6_final.odb $(TOP_DIR)/5_route.odb $(TOP_DIR)/3_groute.odb))
+BUS_SESSIONS := func_slow func_fast
+
+# $(1) output folder
+define bus_run
+	$(call flat_run,$(1)/bus,$(BUS_SESSIONS),scripts/bus_figures.tcl,report)
+	@test -n "$(BUS_DATABASE)" || { echo "BUS ERROR no routed or globally routed top in $(TOP_DIR)"; exit 1; }
+	@BUS_DATABASE=$(BUS_DATABASE) BUS_SLACK="$(foreach s,$(BUS_SESSIONS),$(1)/bus/$(s).log)" \
+	flock -s $(TOP_DIR)/.lock $(ROUTER) $(ROUTER_LOG) $(1)/bus_figures.log scripts/bus_figures.tcl > /dev/null; \
+	status=$$?; \
+	grep -h -E "^FIGURE|^BUS|^  |^Bus|^[a-z_]+ +[0-9]|^Error" $(1)/bus_figures.log; \
+	exit $$status
+endef
+
+bus-figures:
+	$(call bus_run,$(FLAT_DIR))
+
+# ---------------------------------------------------------------------------
+# Placed top, for development only
+# ---------------------------------------------------------------------------
+# Until the top is routed, its netlist is written from a placed database and
+# its wires are estimated from the placement. The estimate leaves out the
+# nets of tie cells and some of the clock tree (about 3,700 drivers), so
+# these targets accept that many drivers without parasitics, and every
+# verdict names the estimate. The stage after the clock tree is taken,
+# because propagated clocks on a top without its tree give slacks of tens
+# of nanoseconds that mean nothing.
+FLAT_PLACED_STAGE ?= 4_cts
+FLAT_PLACED_DIR   := $(FLAT_DIR)/$(FLAT_PLACED_STAGE)
+
+flat-placed:
+	@mkdir -p $(FLAT_PLACED_DIR)
+	printf 'read_liberty %s\n' $(CELL_LIB_slow) $(lk_tracker_MACRO_LIB_slow) > $(FLAT_PLACED_DIR)/write.tcl
+	printf 'read_db %s\nsource %s\nestimate_parasitics -placement -spef_file %s\nwrite_verilog %s\n' \
+	  $(TOP_DIR)/$(FLAT_PLACED_STAGE).odb $(PLATFORM)/setRC.tcl \
+	  $(FLAT_PLACED_DIR)/$(TOP).spef $(FLAT_PLACED_DIR)/$(TOP).v >> $(FLAT_PLACED_DIR)/write.tcl
+	flock -s $(TOP_DIR)/.lock $(ROUTER) $(ROUTER_LOG) $(FLAT_PLACED_DIR)/write.log $(FLAT_PLACED_DIR)/write.tcl > /dev/null \
+	  || { tail -20 $(FLAT_PLACED_DIR)/write.log; exit 1; }
+
+flat-timing-placed bus-figures-placed: FLAT_TOP_NETLIST     = $(FLAT_PLACED_DIR)/$(TOP).v
+flat-timing-placed bus-figures-placed: FLAT_TOP_SPEF        = $(FLAT_PLACED_DIR)/$(TOP).spef
+flat-timing-placed bus-figures-placed: FLAT_TOP_PARASITICS  = placement
+flat-timing-placed bus-figures-placed: FLAT_UNANNOTATED_MAX = 4000
+
+flat-timing-placed: flat-placed
+	$(call flat_run,$(FLAT_PLACED_DIR),$(FLAT_SESSIONS),)
+
+bus-figures-placed: flat-placed
+	$(call bus_run,$(FLAT_PLACED_DIR))
+
+.PHONY: flat-timing bus-figures flat-placed flat-timing-placed bus-figures-placed
