@@ -55,7 +55,7 @@ LANE_RTL   := rtl/lk_pkg.sv \
               rtl/lk_sram_256x32.sv rtl/lk_clock_gate.sv
 LANE_SDC   := constraints/lk_lane_func.sdc constraints/lk_lane_shift.sdc
 LANE_MACROS := $(SRAM_256x32)
-LANE_ABSTRACT_SOURCE ?= 3_place
+LANE_ABSTRACT_SOURCE ?= 6_final
 
 # ---------------------------------------------------------------------------
 # Top
@@ -241,6 +241,28 @@ lane-eco: $(LANE_DIR)/7_eco.odb
 .PHONY: lane-eco
 
 # ---------------------------------------------------------------------------
+# Exit rules of the routed levels
+# ---------------------------------------------------------------------------
+# Unrouted nets, router violations, supplies, macros, constraints and slack
+# in both modes at both corners; a miss fails unless signoff/pending lists it.
+define route_check_rules
+$(2)-route-check: $(BUILD)/$(1)/6_final.odb
+	FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_RESULTS=$(BUILD)/$(1) \
+	FLOW_INPUT=$(BUILD)/$(1)/6_final.odb FLOW_STAGE=check FLOW_THREADS=$(THREADS) \
+	FLOW_SDC="$(firstword $($(1)_SDC))" \
+	FLOW_MACRO_LEF="$($(1)_MACRO_LEF)" FLOW_MACRO_LIB_SLOW="$($(1)_MACRO_LIB_slow)" \
+	FLOW_MACRO_LIB_TYP="$($(1)_MACRO_LIB_typ)" FLOW_MACRO_LIB_FAST="$($(1)_MACRO_LIB_fast)" \
+	CHECK_SPEF=$(BUILD)/$(1)/6_final.spef CHECK_DRC_REPORT=$(BUILD)/$(1)/reports/5_route_repair_drc.rpt \
+	CHECK_ROUTER="$(ROUTER)" CHECK_ROUTER_LOG="$(ROUTER_LOG)" \
+	scripts/check_routed
+
+.PHONY: $(2)-route-check
+endef
+
+$(eval $(call route_check_rules,$(LANE),lane))
+$(eval $(call route_check_rules,$(TOP),top))
+
+# ---------------------------------------------------------------------------
 # Floorplan and scan targets of the placed lane
 # ---------------------------------------------------------------------------
 LANE_CHECK_DEF ?= $(LANE_DIR)/3_place.def
@@ -289,6 +311,29 @@ $(eval $(call picture_rules,$(TOP),top,2.5))
 include tools/equivalence.mk
 
 # ---------------------------------------------------------------------------
+# Sign-off of both levels
+# ---------------------------------------------------------------------------
+# Every level from its RTL to GDS, the command's whole run on the lane and
+# then on the top, and the project's own checks. Every step runs, so that
+# one failure still leaves the other reports, and the target fails at the
+# end if any did.
+SIGNOFF_STEPS := lane-gds lane-abstract lane-route-check top-gds top-route-check \
+                 lane-scan-flush top-scan-flush four-state flat-timing bus-figures \
+                 top-utilization
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for level in $(LANE) $(TOP); do \
+	  $(SIGNOFF) run signoff/$$level.toml || failed="$$failed signoff-$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: signoff
+
+# ---------------------------------------------------------------------------
 # Protocol models (outside CI)
 # ---------------------------------------------------------------------------
 model:
@@ -296,3 +341,4 @@ model:
 	bash model/murphi/run.sh
 
 .PHONY: model
+include tools/flat.mk

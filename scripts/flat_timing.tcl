@@ -1,0 +1,236 @@
+# ---------------------------------------------------------------------------
+# flat_timing.tcl : flat timing of the top and its lanes
+# ---------------------------------------------------------------------------
+
+set start_time [clock seconds]
+set mode       $::env(FLAT_MODE)
+set corner     $::env(FLAT_CORNER)
+set session    ${mode}_${corner}
+set reports    $::env(FLAT_REPORTS)
+set failures   {}
+
+file mkdir $reports
+
+proc figure {name value} {
+    puts [format "FIGURE %-40s %s" $name $value]
+}
+
+proc fail {message} {
+    lappend ::failures $message
+    puts "FLAT ERROR $message"
+}
+
+proc print_paths {title path_ends} {
+    puts $title
+    foreach path_end $path_ends {
+        puts [format "  %8.3f  %s -> %s" [get_property $path_end slack] \
+                  [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+}
+
+proc verdict {} {
+    set seconds [expr {[clock seconds] - $::start_time}]
+    if {[llength $::failures]} {
+        puts "FLAT $::session FAIL after $seconds s$::verdict_note: [join $::failures {; }]"
+        exit 1
+    }
+    puts "FLAT $::session PASS after $seconds s$::verdict_note"
+}
+
+# A placement estimate of the top's wires is a development stand-in and is
+# named in the verdict, so that it is never taken for an extracted result.
+set top_parasitics [expr {[info exists ::env(FLAT_TOP_PARASITICS)] ? $::env(FLAT_TOP_PARASITICS) : "extracted"}]
+set verdict_note   [expr {$top_parasitics eq "extracted" ? "" : " (top wires estimated from $top_parasitics, not extracted)"}]
+if {$top_parasitics ne "extracted"} {
+    puts "FLAT WARNING top parasitics are estimated from $top_parasitics: development figures only"
+}
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+set liberty      $::env(FLAT_LIBERTY)
+set sdc          $::env(FLAT_SDC)
+set top_netlist  $::env(FLAT_TOP_NETLIST)
+set top_spef     $::env(FLAT_TOP_SPEF)
+set lane_netlist $::env(FLAT_LANE_NETLIST)
+set lane_spef    $::env(FLAT_LANE_SPEF)
+set lane_paths   $::env(FLAT_LANE_PATHS)
+
+foreach file [list {*}$liberty $sdc $top_netlist $top_spef $lane_netlist $lane_spef] {
+    if {![file readable $file]} {
+        fail "missing input $file"
+    }
+}
+if {[llength $failures]} {
+    verdict
+}
+
+# ---------------------------------------------------------------------------
+# Libraries and netlists
+# ---------------------------------------------------------------------------
+foreach lib $liberty {
+    read_liberty $lib
+}
+
+# The lane's netlist brings module lk_lane, which the top instantiates four
+# times. Linking keeps the hierarchy, so that each lane's SPEF lands on its
+# own instance and the lane ports stay as pins of the path.
+read_verilog $lane_netlist
+read_verilog $top_netlist
+if {![link_design -hier -no_black_boxes lk_tracker]} {
+    fail "link_design left cells without a Liberty model or a module"
+    verdict
+}
+
+set lanes [get_cells -filter "ref_name == lk_lane" *]
+set lane_names [lsort [lmap lane $lanes { get_full_name $lane }]]
+figure flat_${session}_lanes [llength $lane_names]
+if {[llength $lane_names] == 0} {
+    fail "no instance of lk_lane in $top_netlist"
+}
+foreach lane $lanes {
+    set leaves [llength [get_cells -quiet [get_full_name $lane]/*]]
+    if {$leaves == 0} {
+        fail "[get_full_name $lane] holds no cells"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+if {[catch {read_spef $top_spef} message]} {
+    fail "top SPEF $top_spef not read ($message)"
+}
+foreach path $lane_paths {
+    if {[catch {read_spef -path $path $lane_spef} message]} {
+        fail "lane SPEF not read for $path ($message)"
+    }
+}
+foreach name $lane_names {
+    if {$name ni $lane_paths} {
+        fail "lane $name got no SPEF"
+    }
+}
+
+# Drivers with no parasitics, or with parasitics on part of their net. A
+# driver whose net reaches nothing else has no wire to extract and is left
+# out of the count.
+proc driven_loads {name} {
+    set object [get_ports -quiet $name]
+    if {![llength $object]} {
+        set object [get_pins -quiet $name]
+    }
+    if {![llength $object]} {
+        return 1
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {![llength $net]} {
+        return 0
+    }
+    expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}
+}
+
+set annotation_report $reports/${session}_unannotated.txt
+report_parasitic_annotation -report_unannotated > $annotation_report
+set channel [open $annotation_report]
+set section ""
+set annotated_count(unannotated) -1
+set annotated_count(partial)     -1
+set lacking(unannotated) {}
+set lacking(partial)     {}
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+        set section unannotated
+        set annotated_count($section) $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+        set section partial
+        set annotated_count($section) $count
+    } elseif {$section ne "" && [string trim $line] ne "" && [driven_loads [string trim $line]] > 0} {
+        lappend lacking($section) [string trim $line]
+    }
+}
+close $channel
+
+set allowed $::env(FLAT_UNANNOTATED_MAX)
+set lacking_count [expr {[llength $lacking(unannotated)] + [llength $lacking(partial)]}]
+figure flat_${session}_unannotated_drivers [llength $lacking(unannotated)]
+figure flat_${session}_partial_drivers     [llength $lacking(partial)]
+if {$annotated_count(unannotated) < 0 || $annotated_count(partial) < 0} {
+    fail "parasitic annotation report unreadable"
+} elseif {$lacking_count > $allowed} {
+    fail "$lacking_count drivers with loads lack parasitics (at most $allowed allowed), listed in $annotation_report"
+}
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+# The clock trees of both levels are built, so the port budgets follow the
+# registers' mean clock arrival, as in the routed stages of each level.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+# Setup is signed off at the slow corner only, hold at both corners
+set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]
+set lane_pins [get_pins -of_objects $lanes]
+
+foreach check $checks {
+    set side   [expr {$check eq "setup" ? "max" : "min"}]
+    set prefix flat_${session}_${check}
+    set report $reports/${prefix}.txt
+
+    set worst   [worst_slack -$side]
+    set total   [total_negative_slack -$side]
+    set failing [sta::endpoint_violation_count $side]
+    figure ${prefix}_wns_ns               [format %.3f $worst]
+    figure ${prefix}_tns_ns               [format %.3f $total]
+    figure ${prefix}_failing_endpoints    $failing
+    if {$worst < 0} {
+        fail "$check slack [format %.3f $worst] ns at $failing endpoints"
+    }
+
+    report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+        -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 3 > $report
+
+    # Paths across a lane boundary, in either direction
+    set crossing [lrange [find_timing_paths -path_delay $side -through $lane_pins -group_path_count 10 \
+                              -endpoint_path_count 1 -sort_by_slack] 0 9]
+    if {[llength $crossing]} {
+        figure ${prefix}_lane_boundary_wns_ns [format %.3f [get_property [lindex $crossing 0] slack]]
+    } else {
+        fail "no timed path crosses a lane boundary for $check"
+    }
+    print_paths "Worst $check paths across a lane boundary ($session)" $crossing
+    set channel [open $report a]
+    puts $channel "\nWorst $check paths across a lane boundary"
+    close $channel
+    report_checks -path_delay $side -through $lane_pins -group_path_count 10 -endpoint_path_count 1 \
+        -sort_by_slack -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 3 >> $report
+
+    # Boundary slack of each lane by direction
+    foreach lane $lanes {
+        set name [get_full_name $lane]
+        foreach direction {input output} {
+            set pins  [get_pins -of_objects $lane -filter "direction == $direction"]
+            set paths [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack]
+            set value [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "missing"}]
+            figure ${prefix}_${name}_${direction}_wns_ns $value
+        }
+    }
+
+    set worst_paths [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+    print_paths "Worst $check paths ($session)" [lrange $worst_paths 0 9]
+}
+
+if {[info exists ::env(FLAT_THEN)] && $::env(FLAT_THEN) ne ""} {
+    source $::env(FLAT_THEN)
+}
+
+verdict
