@@ -341,4 +341,5 @@ model:
 	bash model/murphi/run.sh
 
 .PHONY: model
+include tools/checks.mk
 include tools/flat.mk

@@ -1,0 +1,4 @@
+// ---------------------------------------------------------------------------
+// four_state.f : four-state reset bench sources
+// ---------------------------------------------------------------------------
+tb/four_state_tb.sv

@@ -1,0 +1,5 @@
+// ---------------------------------------------------------------------------
+// scan_flush_top.f : top scan flush bench sources
+// ---------------------------------------------------------------------------
+tb/scan_flush_checker.sv
+tb/scan_flush_top_tb.sv

@@ -1,0 +1,76 @@
+// ---------------------------------------------------------------------------
+// scan_flush_top_tb.sv : scan shift of the top's gate netlist
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module scan_flush_top_tb;
+
+  localparam real PERIOD_NS = 40.0;
+  localparam int  CHAINS    = 20;
+
+  // ---------------------------------------------------------------------------
+  // Shift mode
+  // ---------------------------------------------------------------------------
+  // Both clocks run together at the shift period.
+  logic              clk = 1'b0;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
+
+  always #(PERIOD_NS / 2.0) clk = ~clk;
+
+  // ---------------------------------------------------------------------------
+  // Top
+  // ---------------------------------------------------------------------------
+  // Functional inputs are held at 0 so that nothing but the chains is
+  // unknown after the flush.
+  lk_tracker u_tracker (
+    .clk            (clk),
+    .rst_n          (1'b1),
+    .lite_clk       (clk),
+    .lite_rst_n     (1'b1),
+    .s_rows_tvalid  (1'b0),
+    .s_rows_tready  (),
+    .s_rows_tdata   ('0),
+    .s_rows_tuser   ('0),
+    .s_rows_tlast   (1'b0),
+    .s_feat_tvalid  (1'b0),
+    .s_feat_tready  (),
+    .s_feat_tdata   ('0),
+    .m_res_tvalid   (),
+    .m_res_tready   (1'b0),
+    .m_res_tdata    (),
+    .s_axil_awvalid (1'b0),
+    .s_axil_awready (),
+    .s_axil_awaddr  ('0),
+    .s_axil_wvalid  (1'b0),
+    .s_axil_wready  (),
+    .s_axil_wdata   ('0),
+    .s_axil_wstrb   ('0),
+    .s_axil_bvalid  (),
+    .s_axil_bready  (1'b0),
+    .s_axil_bresp   (),
+    .s_axil_arvalid (1'b0),
+    .s_axil_arready (),
+    .s_axil_araddr  ('0),
+    .s_axil_rvalid  (),
+    .s_axil_rready  (1'b0),
+    .s_axil_rdata   (),
+    .s_axil_rresp   (),
+    .scan_en        (1'b1),
+    .test_mode      (1'b1),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Flush
+  // ---------------------------------------------------------------------------
+  scan_flush_checker #(
+    .CHAINS (CHAINS)
+  ) u_checker (
+    .clk      (clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+endmodule
