@@ -10,9 +10,10 @@ read_constraints
 source_hook place_pre
 
 # First placement, then chains by location
-global_placement -timing_driven -density $flow(place_density) -pad_left $flow(place_padding) -pad_right $flow(place_padding)
+set placement_mode [expr {$flow(place_timing_driven) ? "-timing_driven" : ""}]
+global_placement {*}$placement_mode -density $flow(place_density) -pad_left $flow(place_padding) -pad_right $flow(place_padding)
 source $flow(common)/scan_stitch.tcl
-global_placement -incremental -timing_driven -density $flow(place_density) -pad_left $flow(place_padding) -pad_right $flow(place_padding)
+global_placement -incremental {*}$placement_mode -density $flow(place_density) -pad_left $flow(place_padding) -pad_right $flow(place_padding)
 
 # Port buffers and electrical repair
 estimate_parasitics -placement

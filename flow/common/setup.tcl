@@ -23,6 +23,7 @@ set flow(min_layer)              Metal2
 set flow(max_layer)              Metal5
 set flow(place_density)          0.70
 set flow(place_padding)          1
+set flow(place_timing_driven)    1
 set flow(scan_chains)            0
 set flow(scan_exclude)           {}
 set flow(scan_enable)            scan_en

@@ -18,6 +18,7 @@ clock_tree_synthesis \
     -sink_clustering_size         $flow(cts_cluster_size) \
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers     $flow(cts_buffer_distance) \
+    -max_skew                     $flow(cts_max_skew) \
     -balance_levels
 
 set_propagated_clock [all_clocks]

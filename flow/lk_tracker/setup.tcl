@@ -16,13 +16,15 @@ set ::flow(sdc_modes)  {func constraints/lk_tracker_func.sdc shift constraints/l
 # stations crowd to their pins and leaves room for the buses between them.
 set ::flow(place_density)  0.65
 
-# Timing-driven placement keeps about half the netlist's area again in
-# repair buffers, which the regions' rows hold only without cell padding.
+# Repair buffers add about half the netlist's area again, which the regions'
+# rows hold only without cell padding.
 set ::flow(place_padding)  0
 
-# The top's rows hold about twice the planned cells, so cells get no
-# padding; a site on each side overfills its rows.
-set ::flow(place_padding)  0
+# Timed placement buffers the long write and return nets for slew as it
+# goes, and left the top with 27,600 buffers and -0.69 ns; the plain one
+# left 24,500 buffers and -0.13 ns, which the repair after it closes.
+set ::flow(place_timing_driven)  0
+
 set ::flow(min_layer)      Metal2
 set ::flow(max_layer)      TopMetal1
 
@@ -35,7 +37,7 @@ set ::flow(layer_adjustment)  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 To
 # The reset synchronizers and the lanes' reset copies must pass the reset pin
 # through in shift, so their flops stay out of the chains.
 set ::flow(scan_chains)   4
-set ::flow(scan_exclude)  {u_rst_sync* u_lite_rst_sync* u_lane_rst*}
+set ::flow(scan_exclude)  {u_rst_sync* u_lite_rst_sync* u_lane_rst* u_rst_copy_*}
 set ::flow(scan_domains)  {clk {0 1 2} lite_clk {3}}
 
 # ---------------------------------------------------------------------------
