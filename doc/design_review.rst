@@ -50,8 +50,8 @@ own run records. The findings are listed in the following table.
      - With the reset synchronizers in the scan chains, a shifted 0 resets a
        whole domain during shift.
      - High
-     - ``test_mode`` bypasses every synchronizer and lane reset copy, whose
-       flops stay out of the chains.
+     - ``test_mode`` bypasses every synchronizer and reset copy, whose flops
+       stay out of the chains.
      - Bench reset_min (shift part), scan shift simulation, crossings in both
        modes
      - reset_min passes, scan shift and crossings not yet run

@@ -62,10 +62,13 @@ at any time. Each passes through its own synchronizer of two flops on its own
 clock. The synchronizer flops have no asynchronous reset, so the reset is both
 asserted and released on a clock edge, and a reset of one domain can never
 change a register in the middle of a capture by the other. Downstream of the
-synchronizer every register uses the synchronized reset as its asynchronous
-active-low reset, which makes every reset change a timed recovery and removal
-path. Each lane receives its own registered copy of the synchronized core
-reset, so the lanes enter and leave reset one ``clk`` cycle after the top.
+synchronizer every register uses the synchronized reset, or on ``clk`` a
+registered copy of it, as its asynchronous active-low reset, which makes every
+reset change a timed recovery and removal path. Each lane and each region of
+the top receives its own copy of the synchronized core reset, so that no reset
+net spans the die. A copy enters reset together with the synchronized reset
+and leaves it one ``clk`` cycle later, so the top and the lanes enter and
+leave reset in the same cycle.
 
 While a domain's synchronized reset is asserted, every ready and valid output
 of its ports is 0 (``s_rows_tready``, ``s_feat_tready`` and ``m_res_tvalid``
@@ -76,13 +79,13 @@ two cycles) is discarded by the reset.
 The minimum reset lengths are 8 ``clk`` cycles for ``rst_n`` and 4
 ``lite_clk`` cycles for ``lite_rst_n``. A shorter pulse may be missed. Because both edges of a reset pass
 the same flops, the synchronized core reset follows the pin by two cycles at
-assertion and at release, and each lane reset copy by three. The registered
-ready outputs rise one cycle after the release reaches them, so the longest
-delay from a pin edge to its effect at a port is four cycles. An 8-cycle pulse
-holds the top and every lane in reset together for at least 7 cycles, which
-is longer than that chain and than the two-cycle handshake between a lane's
-result grant and its result, so no transfer between the top and a lane spans
-the reset. The lite reset passes two synchronizer flops and then clears the
+assertion and at release, and the reset copies by two at assertion and three
+at release. The registered ready outputs rise one cycle after the release
+reaches them, so the longest delay from a pin edge to its effect at a port is
+four cycles. An 8-cycle pulse holds the top and every lane in reset together
+for at least 9 cycles, which is longer than that chain and than the two-cycle
+handshake between a lane's result grant and its result, so no transfer between
+the top and a lane spans the reset. The lite reset passes two synchronizer flops and then clears the
 registered AXI4-Lite readies and valids, three ``lite_clk`` cycles in all, and
 its minimum of four holds the domain for at least one cycle more. Four
 ``lite_clk`` cycles are eight ``clk`` cycles, so the ``clk`` side sees a lite
@@ -113,11 +116,11 @@ before the reset are lost.
 The block has two modes. In ``func`` both clocks run at speed. In ``shift``
 the tester drives both clocks at 25 MHz (40 ns), holds both resets
 deasserted and sets ``scan_en`` and ``test_mode`` to 1. Every clock gate is
-then open through its test enable, and every reset synchronizer and lane reset
+then open through its test enable, and every reset synchronizer and reset
 copy passes its pin straight through, so no shifted bit can reset a domain.
-The synchronizer and reset copy flops are not scan flops. The lane copies take
-the synchronizer's second flop rather than its bypassed output, so each lane's
-own copy is the only path from ``test_mode`` to the lane reset. The top has
+The synchronizer and reset copy flops are not scan flops. The copies take the
+synchronizer's second flop rather than its bypassed output, so each copy is
+the only path from ``test_mode`` to the reset that it drives. The top has
 four scan chains of its own and each lane four, and every chain has its own
 port pair at the top.
 

@@ -6,6 +6,7 @@ module lk_read_sched
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [3:0]  station_rst_n,
 
   input  logic [3:0]  win_req_valid,
   input  logic [7:0]  win_req_slot,
@@ -58,6 +59,7 @@ module lk_read_sched
   logic [15:0] win_candidate_index;
   logic [11:0] win_candidate_tag;
   logic [23:0] win_candidate_segments;
+  logic [15:0] win_candidate_hot;
 
   logic [3:0]  tpl_candidate_valid;
   logic [7:0]  tpl_candidate_pair;
@@ -66,6 +68,7 @@ module lk_read_sched
   logic [15:0] tpl_candidate_index;
   logic [27:0] tpl_candidate_tag;
   logic [23:0] tpl_candidate_segments;
+  logic [15:0] tpl_candidate_hot;
 
   logic [3:0]  grant_win;
   logic [3:0]  grant_tpl;
@@ -92,7 +95,7 @@ module lk_read_sched
 
     lk_req_station u_station (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (station_rst_n[k]),
       .win_req_valid (win_req_valid[k]),
       .win_req_slot  (win_req_slot[2*k +: 2]),
       .win_req_level (win_req_level[2*k +: 2]),
@@ -173,74 +176,79 @@ module lk_read_sched
 
     assign win_candidate_segments[6*k +: 6] = segments(k, win_candidate_pair[2*k +: 2]);
     assign tpl_candidate_segments[6*k +: 6] = segments(k, tpl_candidate_pair[2*k +: 2]);
+    assign win_candidate_hot[4*k +: 4]      = 4'b1 << win_candidate_pair[2*k +: 2];
+    assign tpl_candidate_hot[4*k +: 4]      = 4'b1 << tpl_candidate_pair[2*k +: 2];
   end
 
   // ---------------------------------------------------------------------------
   // Arbiter
   // ---------------------------------------------------------------------------
-  // Writes hold their pairs first. Lanes then take turns from a start lane,
-  // each at most one row a cycle. The start lane keeps its turn until it is
+  // Writes hold their pairs first. Each lane then offers one row, its
+  // preferred kind among those clear of the writes, and the offers are taken
+  // in turn from a start lane, each refused where it meets an earlier grant on
+  // a pair or a return segment. The start lane keeps its turn until it is
   // served, so a lane whose pair or segments stay busy still gets its row.
-  logic [1:0] turn;
-  logic [3:0] prefer_tpl;
+  logic [1:0]  turn;
+  logic [3:0]  prefer_tpl;
+  logic [3:0]  win_free;
+  logic [3:0]  tpl_free;
+  logic [3:0]  offer_win;
+  logic [3:0]  offer_tpl;
+  logic [15:0] offer_conflict;
 
-  function automatic logic [7:0] arbitrate(
-    input logic [1:0]  start,
-    input logic [3:0]  win_valid,
-    input logic [7:0]  win_pair,
-    input logic [23:0] win_segments,
-    input logic [3:0]  tpl_valid,
-    input logic [7:0]  tpl_pair,
-    input logic [23:0] tpl_segments,
-    input logic [3:0]  prefer,
-    input logic [7:0]  taken
-  );
-    logic [3:0] used_current;
-    logic [3:0] used_previous;
-    logic [5:0] used_segments;
-    logic [3:0] grant_window;
-    logic [3:0] grant_template;
-    logic [1:0] lane;
-    logic       win_ok;
-    logic       tpl_ok;
-    used_current   = taken[7:4];
-    used_previous  = taken[3:0];
-    used_segments  = 6'd0;
-    grant_window   = 4'd0;
-    grant_template = 4'd0;
-    for (int n = 0; n < LANES; n++) begin
-      lane   = start + 2'(n);
-      win_ok = win_valid[lane]
-             & ~used_current[win_pair[2*lane +: 2]]
-             & ~|(win_segments[6*lane +: 6] & used_segments);
-      tpl_ok = tpl_valid[lane]
-             & ~used_previous[tpl_pair[2*lane +: 2]]
-             & ~|(tpl_segments[6*lane +: 6] & used_segments);
-      if (win_ok & ~(prefer[lane] & tpl_ok)) begin
-        grant_window[lane]                  = 1'b1;
-        used_current[win_pair[2*lane +: 2]] = 1'b1;
-        used_segments                       = used_segments | win_segments[6*lane +: 6];
-      end else if (tpl_ok) begin
-        grant_template[lane]                 = 1'b1;
-        used_previous[tpl_pair[2*lane +: 2]] = 1'b1;
-        used_segments                        = used_segments | tpl_segments[6*lane +: 6];
+  for (genvar k = 0; k < LANES; k++) begin : g_offer
+    assign win_free[k]  = win_candidate_valid[k] & ~(|(win_candidate_hot[4*k +: 4] & write_take[7:4]));
+    assign tpl_free[k]  = tpl_candidate_valid[k] & ~(|(tpl_candidate_hot[4*k +: 4] & write_take[3:0]));
+    assign offer_win[k] = win_free[k] & ~(prefer_tpl[k] & tpl_free[k]);
+    assign offer_tpl[k] = tpl_free[k] & ~offer_win[k];
+  end
+
+  // Conflict of the offers of lanes a and b
+  always_comb begin
+    for (int a = 0; a < LANES; a++) begin
+      for (int b = 0; b < LANES; b++) begin
+        offer_conflict[4*a + b] =
+            (offer_win[a] & offer_win[b]
+             & ((|(win_candidate_hot[4*a +: 4] & win_candidate_hot[4*b +: 4]))
+                | (|(win_candidate_segments[6*a +: 6] & win_candidate_segments[6*b +: 6]))))
+          | (offer_tpl[a] & offer_tpl[b]
+             & ((|(tpl_candidate_hot[4*a +: 4] & tpl_candidate_hot[4*b +: 4]))
+                | (|(tpl_candidate_segments[6*a +: 6] & tpl_candidate_segments[6*b +: 6]))))
+          | (offer_win[a] & offer_tpl[b] & (|(win_candidate_segments[6*a +: 6] & tpl_candidate_segments[6*b +: 6])))
+          | (offer_tpl[a] & offer_win[b] & (|(tpl_candidate_segments[6*a +: 6] & win_candidate_segments[6*b +: 6])));
       end
     end
-    arbitrate = {grant_template, grant_window};
+  end
+
+  function automatic logic [3:0] arbitrate(input logic [1:0] start, input logic [3:0] offer,
+                                           input logic [15:0] conflict);
+    logic [1:0] lane;
+    logic [1:0] earlier;
+    logic       refused;
+    arbitrate = 4'd0;
+    for (int n = 0; n < LANES; n++) begin
+      lane    = start + 2'(n);
+      refused = 1'b0;
+      for (int m = 0; m < n; m++) begin
+        earlier = start + 2'(m);
+        refused = refused | (arbitrate[earlier] & conflict[4*earlier + lane]);
+      end
+      arbitrate[lane] = offer[lane] & ~refused;
+    end
   endfunction
 
-  logic [7:0] turn_grants [LANES];
+  logic [3:0] turn_grants [LANES];
+  logic [3:0] grant;
   logic       turn_served;
 
   for (genvar s = 0; s < LANES; s++) begin : g_turn
-    assign turn_grants[s] = arbitrate(2'(s), win_candidate_valid, win_candidate_pair, win_candidate_segments,
-                                      tpl_candidate_valid, tpl_candidate_pair, tpl_candidate_segments,
-                                      prefer_tpl, write_take);
+    assign turn_grants[s] = arbitrate(2'(s), offer_win | offer_tpl, offer_conflict);
   end
 
-  assign grant_win   = turn_grants[turn][3:0];
-  assign grant_tpl   = turn_grants[turn][7:4];
-  assign turn_served = grant_win[turn] | grant_tpl[turn] | ~(win_candidate_valid[turn] | tpl_candidate_valid[turn]);
+  assign grant       = turn_grants[turn];
+  assign grant_win   = grant & offer_win;
+  assign grant_tpl   = grant & offer_tpl;
+  assign turn_served = grant[turn] | ~(win_candidate_valid[turn] | tpl_candidate_valid[turn]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,7 +270,10 @@ module lk_read_sched
   logic [71:0] addr_odd_next;
   logic [35:0] win_tag_next;
   logic [47:0] tpl_tag_next;
+  logic [3:0]  tpl_pick [PAIRS];
+  logic [3:0]  win_pick [PAIRS];
 
+  // Each pair is granted to one lane at most, so the lanes' fields are ORed
   always_comb begin
     read_next      = 8'd0;
     addr_even_next = '0;
@@ -271,18 +282,18 @@ module lk_read_sched
     tpl_tag_next   = '0;
     for (int p = 0; p < PAIRS; p++) begin
       for (int k = 0; k < LANES; k++) begin
-        if (grant_tpl[k] && (tpl_candidate_pair[2*k +: 2] == 2'(p))) begin
-          read_next[p]             = 1'b1;
-          addr_even_next[9*p +: 9] = tpl_candidate_addr_even[9*k +: 9];
-          addr_odd_next[9*p +: 9]  = tpl_candidate_addr_odd[9*k +: 9];
-          tpl_tag_next[12*p +: 12] = {tpl_candidate_index[4*k +: 3], tpl_candidate_tag[7*k +: 7], 2'(k)};
-        end
-        if (grant_win[k] && (win_candidate_pair[2*k +: 2] == 2'(p))) begin
-          read_next[PAIRS + p]               = 1'b1;
-          addr_even_next[9*(PAIRS + p) +: 9] = win_candidate_addr_even[9*k +: 9];
-          addr_odd_next[9*(PAIRS + p) +: 9]  = win_candidate_addr_odd[9*k +: 9];
-          win_tag_next[9*p +: 9]             = {win_candidate_index[4*k +: 4], win_candidate_tag[3*k +: 3], 2'(k)};
-        end
+        tpl_pick[p][k] = grant_tpl[k] & tpl_candidate_hot[4*k + p];
+        win_pick[p][k] = grant_win[k] & win_candidate_hot[4*k + p];
+        read_next[p]                       |= tpl_pick[p][k];
+        read_next[PAIRS + p]               |= win_pick[p][k];
+        addr_even_next[9*p +: 9]           |= {9{tpl_pick[p][k]}} & tpl_candidate_addr_even[9*k +: 9];
+        addr_odd_next[9*p +: 9]            |= {9{tpl_pick[p][k]}} & tpl_candidate_addr_odd[9*k +: 9];
+        tpl_tag_next[12*p +: 12]           |= {12{tpl_pick[p][k]}}
+                                            & {tpl_candidate_index[4*k +: 3], tpl_candidate_tag[7*k +: 7], 2'(k)};
+        addr_even_next[9*(PAIRS + p) +: 9] |= {9{win_pick[p][k]}} & win_candidate_addr_even[9*k +: 9];
+        addr_odd_next[9*(PAIRS + p) +: 9]  |= {9{win_pick[p][k]}} & win_candidate_addr_odd[9*k +: 9];
+        win_tag_next[9*p +: 9]             |= {9{win_pick[p][k]}}
+                                            & {win_candidate_index[4*k +: 4], win_candidate_tag[3*k +: 3], 2'(k)};
       end
     end
   end
@@ -306,62 +317,80 @@ module lk_read_sched
   // ---------------------------------------------------------------------------
   // Window latency monitor
   // ---------------------------------------------------------------------------
-  // Each lane's requests are stamped as they reach the station; a request's
-  // first row (row 0, always read first) closes its stamp at the return
-  // station. The two lane port registers add 2, the stamp offset takes 1 off.
-  logic [7:0] now;
-  logic [7:0] stamp_old   [LANES];
-  logic [7:0] stamp_new   [LANES];
+  // Each lane's requests are aged from the cycle they reach the station; a
+  // request's first row (row 0, always read first) closes its age at the
+  // return station. An age starts at 2 in the cycle after its request, so it
+  // reads as the latency between the lane's own registers, and wraps at 256.
+  logic [7:0] age_old     [LANES];
+  logic [7:0] age_new     [LANES];
   logic [1:0] stamp_count [LANES];
-  logic [7:0] lane_latency [LANES];
+  logic [3:0] lane_ahead  [LANES];
+  logic [3:0] lane_max;
+  logic [3:0] lane_over;
   logic [7:0] latency_seen;
+  logic       latency_over;
 
+  // The largest age among the lanes closing one, from all pairs of lanes
+  // compared at once; a tie goes to the lower lane
   always_comb begin
-    latency_seen = 8'd0;
     for (int k = 0; k < LANES; k++) begin
-      lane_latency[k] = now - stamp_old[k] + 8'd1;
-      if (win_first[k] && (lane_latency[k] > latency_seen)) begin
-        latency_seen = lane_latency[k];
+      lane_ahead[k] = 4'd0;
+      for (int j = k + 1; j < LANES; j++) begin
+        lane_ahead[k][j] = age_old[k] >= age_old[j];
       end
     end
+    for (int k = 0; k < LANES; k++) begin
+      lane_max[k]  = win_first[k];
+      lane_over[k] = age_old[k] > win_lat_max;
+      for (int j = 0; j < LANES; j++) begin
+        if (j < k) begin
+          lane_max[k] = lane_max[k] & (~win_first[j] | ~lane_ahead[j][k]);
+        end else if (j > k) begin
+          lane_max[k] = lane_max[k] & (~win_first[j] | lane_ahead[k][j]);
+        end
+      end
+    end
+    latency_seen = 8'd0;
+    for (int k = 0; k < LANES; k++) begin
+      latency_seen = latency_seen | ({8{lane_max[k]}} & age_old[k]);
+    end
+    latency_over = |(lane_max & lane_over);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      now         <= 8'd0;
       win_lat_max <= 8'd0;
       for (int k = 0; k < LANES; k++) begin
-        stamp_old[k]   <= 8'd0;
-        stamp_new[k]   <= 8'd0;
+        age_old[k]     <= 8'd1;
+        age_new[k]     <= 8'd1;
         stamp_count[k] <= 2'd0;
       end
     end else begin
-      now <= now + 8'd1;
-      if (lat_clear) begin
-        win_lat_max <= latency_seen;
-      end else if (latency_seen > win_lat_max) begin
+      if (lat_clear || latency_over) begin
         win_lat_max <= latency_seen;
       end
       for (int k = 0; k < LANES; k++) begin
+        age_old[k] <= age_old[k] + 8'd1;
+        age_new[k] <= age_new[k] + 8'd1;
         case ({win_req_valid[k], win_first[k]})
           2'b10: begin
             stamp_count[k] <= stamp_count[k] + 2'd1;
             if (stamp_count[k] == 2'd0) begin
-              stamp_old[k] <= now;
+              age_old[k] <= 8'd2;
             end else begin
-              stamp_new[k] <= now;
+              age_new[k] <= 8'd2;
             end
           end
           2'b01: begin
             stamp_count[k] <= stamp_count[k] - 2'd1;
-            stamp_old[k]   <= stamp_new[k];
+            age_old[k]     <= age_new[k] + 8'd1;
           end
           2'b11: begin
             if (stamp_count[k] == 2'd1) begin
-              stamp_old[k] <= now;
+              age_old[k] <= 8'd2;
             end else begin
-              stamp_old[k] <= stamp_new[k];
-              stamp_new[k] <= now;
+              age_old[k] <= age_new[k] + 8'd1;
+              age_new[k] <= 8'd2;
             end
           end
           default: begin

@@ -10,9 +10,15 @@ module lk_reset_copy (
 
   logic stage;
 
-  // The input is already synchronous, so the copy flop takes it like data
-  always_ff @(posedge clk) begin
-    stage <= rst_in_n;
+  // The copy follows its input into reset at once and out of it one clock
+  // later. Every copy therefore asserts with the synchronized reset and
+  // releases on one common edge, and only the release is timed from here.
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage <= 1'b0;
+    end else begin
+      stage <= 1'b1;
+    end
   end
 
   // Scan shift drives the pin straight through

@@ -15,6 +15,7 @@ module lk_row_channel (
   input  logic        in_last,
   input  logic [7:0]  in_age,
   input  logic        in_excused,
+  input  logic        in_follow,
 
   output logic        out_valid,
   output logic [63:0] out_data,
@@ -25,7 +26,8 @@ module lk_row_channel (
   output logic        out_odd,
   output logic        out_last,
   output logic [7:0]  out_age,
-  output logic        out_excused
+  output logic        out_excused,
+  output logic        out_follow
 );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -40,6 +42,7 @@ module lk_row_channel (
       out_last    <= 1'b0;
       out_age     <= '0;
       out_excused <= 1'b0;
+      out_follow  <= 1'b0;
     end else begin
       out_valid   <= in_valid;
       out_data    <= in_data;
@@ -51,6 +54,7 @@ module lk_row_channel (
       out_last    <= in_last;
       out_age     <= (in_age == 8'hFF) ? in_age : in_age + 8'd1;
       out_excused <= in_excused;
+      out_follow  <= in_follow;
     end
   end
 

@@ -56,6 +56,7 @@ module lk_row_writer (
   logic        channel_last;
   logic [7:0]  channel_age;
   logic        channel_excused;
+  logic        channel_follow;
 
   lk_row_channel u_channel (
     .clk         (clk),
@@ -70,6 +71,7 @@ module lk_row_writer (
     .in_last     (beat_last),
     .in_age      (beat_age),
     .in_excused  (beat_excused),
+    .in_follow   (beat_follow),
     .out_valid   (channel_valid),
     .out_data    (channel_data),
     .out_frame   (channel_frame),
@@ -79,7 +81,8 @@ module lk_row_writer (
     .out_odd     (channel_odd),
     .out_last    (channel_last),
     .out_age     (channel_age),
-    .out_excused (channel_excused)
+    .out_excused (channel_excused),
+    .out_follow  (channel_follow)
   );
 
   // ---------------------------------------------------------------------------
@@ -87,7 +90,9 @@ module lk_row_writer (
   // ---------------------------------------------------------------------------
   // An even beat whose odd partner sits in the west station waits one cycle in
   // the command register and is written with it at one address. The partner
-  // can only be that beat, or nothing if the station holds it.
+  // can only be that beat, or nothing if the station holds it. The channel
+  // register carries that fact with the beat, so the write take below and the
+  // read arbiter behind it start from registers only.
   logic        held;
   logic [7:0]  held_sel;
   logic [7:0]  channel_sel;
@@ -106,7 +111,7 @@ module lk_row_writer (
   logic        command_excused;
 
   assign channel_sel      = 8'b1 << {channel_frame, channel_row[1:0]};
-  assign hold_even        = channel_valid & ~channel_odd & ~channel_last & beat_follow & ~held;
+  assign hold_even        = channel_valid & ~channel_odd & ~channel_last & channel_follow & ~held;
   assign write_alone      = channel_valid & ~held & ~hold_even;
   assign channel_age_next = (channel_age == 8'hFF) ? channel_age : channel_age + 8'd1;
   assign held_age_next    = (command_age == 8'hFF) ? command_age : command_age + 8'd1;

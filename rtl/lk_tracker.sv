@@ -50,16 +50,24 @@ module lk_tracker
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
-  logic       core_rst_n;
   logic       core_rst_clocked_n;
   logic       lite_core_rst_n;
   logic [3:0] lane_rst_n;
+  logic       rows_rst_n;
+  logic       read_rst_n;
+  logic [3:0] spine_rst_n;
+  logic       return_rst_n;
+  logic [3:0] pair_rst_n;
+  logic       sched_rst_n;
+  logic       reorder_rst_n;
+  logic       regs_rst_n;
 
+  // The clk registers take the copies below, so the bypassed output stays open
   lk_reset_sync u_rst_sync (
     .clk           (clk),
     .rst_in_n      (rst_n),
     .test_mode     (test_mode),
-    .rst_out_n     (core_rst_n),
+    .rst_out_n     (),
     .rst_clocked_n (core_rst_clocked_n)
   );
 
@@ -71,9 +79,11 @@ module lk_tracker
     .rst_clocked_n ()
   );
 
-  // Lane copies take the synchronizer's flop, not its bypassed output, so test_mode reaches a
-  // lane's reset by one path only
+  // One copy for each lane and each region of the top, so that no reset net
+  // spans the die. The copies take the synchronizer's flop, not its bypassed
+  // output, so test_mode reaches a reset by one path only.
 
+  // Lanes
   lk_reset_copy u_lane_rst0 (
     .clk       (clk),
     .rst_in_n  (core_rst_clocked_n),
@@ -100,6 +110,110 @@ module lk_tracker
     .rst_in_n  (core_rst_clocked_n),
     .test_mode (test_mode),
     .rst_out_n (lane_rst_n[3])
+  );
+
+  // Row station and writer
+  lk_reset_copy u_rst_copy_rows (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (rows_rst_n)
+  );
+
+  // Read sequencers and arbiter
+  lk_reset_copy u_rst_copy_read (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (read_rst_n)
+  );
+
+  // Spine stations of each lane
+  lk_reset_copy u_rst_copy_spine0 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (spine_rst_n[0])
+  );
+
+  lk_reset_copy u_rst_copy_spine1 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (spine_rst_n[1])
+  );
+
+  lk_reset_copy u_rst_copy_spine2 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (spine_rst_n[2])
+  );
+
+  lk_reset_copy u_rst_copy_spine3 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (spine_rst_n[3])
+  );
+
+  // Return bus
+  lk_reset_copy u_rst_copy_return (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (return_rst_n)
+  );
+
+  // Bank pairs by index, both frames
+  lk_reset_copy u_rst_copy_pair0 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (pair_rst_n[0])
+  );
+
+  lk_reset_copy u_rst_copy_pair1 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (pair_rst_n[1])
+  );
+
+  lk_reset_copy u_rst_copy_pair2 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (pair_rst_n[2])
+  );
+
+  lk_reset_copy u_rst_copy_pair3 (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (pair_rst_n[3])
+  );
+
+  // Scheduler, reorder buffer and registers
+  lk_reset_copy u_rst_copy_sched (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (sched_rst_n)
+  );
+
+  lk_reset_copy u_rst_copy_reorder (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (reorder_rst_n)
+  );
+
+  lk_reset_copy u_rst_copy_regs (
+    .clk       (clk),
+    .rst_in_n  (core_rst_clocked_n),
+    .test_mode (test_mode),
+    .rst_out_n (regs_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -147,7 +261,7 @@ module lk_tracker
 
   lk_row_in u_row_in (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (rows_rst_n),
     .s_rows_tvalid  (s_rows_tvalid),
     .s_rows_tready  (s_rows_tready),
     .s_rows_tdata   (s_rows_tdata),
@@ -175,7 +289,7 @@ module lk_tracker
 
   lk_row_writer u_row_writer (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (rows_rst_n),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_frame       (beat_frame),
@@ -220,7 +334,7 @@ module lk_tracker
 
   lk_bank_pair u_bank_prev_p0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (pair_rst_n[0]),
     .scan_en      (scan_en),
     .wr_en        (wr_sel[0]),
     .wr_even      (wr_even),
@@ -237,7 +351,7 @@ module lk_tracker
 
   lk_bank_pair u_bank_prev_p1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (pair_rst_n[1]),
     .scan_en      (scan_en),
     .wr_en        (wr_sel[1]),
     .wr_even      (wr_even),
@@ -254,7 +368,7 @@ module lk_tracker
 
   lk_bank_pair u_bank_prev_p2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (pair_rst_n[2]),
     .scan_en      (scan_en),
     .wr_en        (wr_sel[2]),
     .wr_even      (wr_even),
@@ -271,7 +385,7 @@ module lk_tracker
 
   lk_bank_pair u_bank_prev_p3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (pair_rst_n[3]),
     .scan_en      (scan_en),
     .wr_en        (wr_sel[3]),
     .wr_even      (wr_even),
@@ -288,7 +402,7 @@ module lk_tracker
 
   lk_bank_pair u_bank_cur_p0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (pair_rst_n[0]),
     .scan_en      (scan_en),
     .wr_en        (wr_sel[4]),
     .wr_even      (wr_even),
@@ -305,7 +419,7 @@ module lk_tracker
 
   lk_bank_pair u_bank_cur_p1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (pair_rst_n[1]),
     .scan_en      (scan_en),
     .wr_en        (wr_sel[5]),
     .wr_even      (wr_even),
@@ -322,7 +436,7 @@ module lk_tracker
 
   lk_bank_pair u_bank_cur_p2 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (pair_rst_n[2]),
     .scan_en      (scan_en),
     .wr_en        (wr_sel[6]),
     .wr_even      (wr_even),
@@ -339,7 +453,7 @@ module lk_tracker
 
   lk_bank_pair u_bank_cur_p3 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (pair_rst_n[3]),
     .scan_en      (scan_en),
     .wr_en        (wr_sel[7]),
     .wr_even      (wr_even),
@@ -382,7 +496,8 @@ module lk_tracker
 
   lk_read_sched u_read_sched (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (read_rst_n),
+    .station_rst_n (spine_rst_n),
     .win_req_valid (win_req_valid),
     .win_req_slot  (win_req_slot),
     .win_req_level (win_req_level),
@@ -406,7 +521,7 @@ module lk_tracker
 
   lk_return u_return (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (return_rst_n),
     .rd_en          (rd_en),
     .win_tag        (win_tag),
     .tpl_tag        (tpl_tag),
@@ -458,7 +573,7 @@ module lk_tracker
 
   lk_scheduler u_scheduler (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (sched_rst_n),
     .s_feat_tvalid    (s_feat_tvalid),
     .s_feat_tready    (s_feat_tready),
     .s_feat_tdata     (s_feat_tdata),
@@ -494,7 +609,7 @@ module lk_tracker
 
   lk_reorder u_reorder (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (reorder_rst_n),
     .res_req      (bus_res_req),
     .res_gnt      (bus_res_gnt),
     .res_valid    (bus_res_valid),
@@ -518,7 +633,7 @@ module lk_tracker
     .lite_clk       (lite_clk),
     .lite_rst_n     (lite_core_rst_n),
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (regs_rst_n),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),
@@ -573,7 +688,7 @@ module lk_tracker
 
   lk_lane_station u_bus_station0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (spine_rst_n[0]),
     .bus_disp_valid   (bus_disp_valid[0]),
     .bus_disp_seq     (bus_disp_seq),
     .bus_disp_x       (bus_disp_x),
@@ -597,7 +712,7 @@ module lk_tracker
 
   lk_lane_station u_bus_station1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (spine_rst_n[1]),
     .bus_disp_valid   (bus_disp_valid[1]),
     .bus_disp_seq     (bus_disp_seq),
     .bus_disp_x       (bus_disp_x),
@@ -621,7 +736,7 @@ module lk_tracker
 
   lk_lane_station u_bus_station2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (spine_rst_n[2]),
     .bus_disp_valid   (bus_disp_valid[2]),
     .bus_disp_seq     (bus_disp_seq),
     .bus_disp_x       (bus_disp_x),
@@ -645,7 +760,7 @@ module lk_tracker
 
   lk_lane_station u_bus_station3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (spine_rst_n[3]),
     .bus_disp_valid   (bus_disp_valid[3]),
     .bus_disp_seq     (bus_disp_seq),
     .bus_disp_x       (bus_disp_x),
