@@ -32,6 +32,9 @@ set flow(cts_cluster_size)       8
 set flow(cts_buffer_distance)    150
 set flow(cts_max_skew)           0.15
 set flow(hold_margin)            0.1
+set flow(route_allow_congestion) 0
+set flow(route_seconds)          0
+set flow(route_repair)           1
 set flow(setup_margin)           0.0
 set flow(fill_cells)             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set flow(layer_adjustment)       {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -28,6 +28,13 @@ set ::flow(place_timing_driven)  0
 set ::flow(min_layer)      Metal2
 set ::flow(max_layer)      TopMetal1
 
+# The global route still overflows at the spine and over the bank columns,
+# so the detailed route runs for at most 45 minutes and its violations stay
+# listed; the repair round after it would route again and is left out.
+set ::flow(route_allow_congestion)  1
+set ::flow(route_seconds)           2700
+set ::flow(route_repair)            0
+
 # TopMetal1's width and spacing leave every other track of its 2.28 um grid.
 set ::flow(layer_adjustment)  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.5}
 
