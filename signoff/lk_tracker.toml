@@ -80,3 +80,51 @@ input_ns  = [0.0, 3.6]
 output_ns = [0.0, 4.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ---------------------------------------------------------------------------
+# Supply feed
+# ---------------------------------------------------------------------------
+# The chip's grid feeds the block at both ends of each TopMetal2 stripe on
+# the west and east edges, 35 stripes a net at a 60 um pitch.
+[power]
+mode = "func"
+sources.VDD = [
+    ["TopMetal2", 1.0, 55.12], ["TopMetal2", 3232.76, 55.12], ["TopMetal2", 1.0, 115.12], ["TopMetal2", 3232.76, 115.12],
+    ["TopMetal2", 1.0, 175.12], ["TopMetal2", 3232.76, 175.12], ["TopMetal2", 1.0, 235.12], ["TopMetal2", 3232.76, 235.12],
+    ["TopMetal2", 1.0, 295.12], ["TopMetal2", 3232.76, 295.12], ["TopMetal2", 1.0, 355.12], ["TopMetal2", 3232.76, 355.12],
+    ["TopMetal2", 1.0, 415.12], ["TopMetal2", 3232.76, 415.12], ["TopMetal2", 1.0, 475.12], ["TopMetal2", 3232.76, 475.12],
+    ["TopMetal2", 1.0, 535.12], ["TopMetal2", 3232.76, 535.12], ["TopMetal2", 1.0, 595.12], ["TopMetal2", 3232.76, 595.12],
+    ["TopMetal2", 1.0, 655.12], ["TopMetal2", 3232.76, 655.12], ["TopMetal2", 1.0, 715.12], ["TopMetal2", 3232.76, 715.12],
+    ["TopMetal2", 1.0, 775.12], ["TopMetal2", 3232.76, 775.12], ["TopMetal2", 1.0, 835.12], ["TopMetal2", 3232.76, 835.12],
+    ["TopMetal2", 1.0, 895.12], ["TopMetal2", 3232.76, 895.12], ["TopMetal2", 1.0, 955.12], ["TopMetal2", 3232.76, 955.12],
+    ["TopMetal2", 1.0, 1015.12], ["TopMetal2", 3232.76, 1015.12], ["TopMetal2", 1.0, 1075.12], ["TopMetal2", 3232.76, 1075.12],
+    ["TopMetal2", 1.0, 1135.12], ["TopMetal2", 3232.76, 1135.12], ["TopMetal2", 1.0, 1195.12], ["TopMetal2", 3232.76, 1195.12],
+    ["TopMetal2", 1.0, 1255.12], ["TopMetal2", 3232.76, 1255.12], ["TopMetal2", 1.0, 1315.12], ["TopMetal2", 3232.76, 1315.12],
+    ["TopMetal2", 1.0, 1375.12], ["TopMetal2", 3232.76, 1375.12], ["TopMetal2", 1.0, 1435.12], ["TopMetal2", 3232.76, 1435.12],
+    ["TopMetal2", 1.0, 1495.12], ["TopMetal2", 3232.76, 1495.12], ["TopMetal2", 1.0, 1555.12], ["TopMetal2", 3232.76, 1555.12],
+    ["TopMetal2", 1.0, 1615.12], ["TopMetal2", 3232.76, 1615.12], ["TopMetal2", 1.0, 1675.12], ["TopMetal2", 3232.76, 1675.12],
+    ["TopMetal2", 1.0, 1735.12], ["TopMetal2", 3232.76, 1735.12], ["TopMetal2", 1.0, 1795.12], ["TopMetal2", 3232.76, 1795.12],
+    ["TopMetal2", 1.0, 1855.12], ["TopMetal2", 3232.76, 1855.12], ["TopMetal2", 1.0, 1915.12], ["TopMetal2", 3232.76, 1915.12],
+    ["TopMetal2", 1.0, 1975.12], ["TopMetal2", 3232.76, 1975.12], ["TopMetal2", 1.0, 2035.12], ["TopMetal2", 3232.76, 2035.12],
+    ["TopMetal2", 1.0, 2095.12], ["TopMetal2", 3232.76, 2095.12],
+]
+sources.VSS = [
+    ["TopMetal2", 1.0, 25.12], ["TopMetal2", 3232.76, 25.12], ["TopMetal2", 1.0, 85.12], ["TopMetal2", 3232.76, 85.12],
+    ["TopMetal2", 1.0, 145.12], ["TopMetal2", 3232.76, 145.12], ["TopMetal2", 1.0, 205.12], ["TopMetal2", 3232.76, 205.12],
+    ["TopMetal2", 1.0, 265.12], ["TopMetal2", 3232.76, 265.12], ["TopMetal2", 1.0, 325.12], ["TopMetal2", 3232.76, 325.12],
+    ["TopMetal2", 1.0, 385.12], ["TopMetal2", 3232.76, 385.12], ["TopMetal2", 1.0, 445.12], ["TopMetal2", 3232.76, 445.12],
+    ["TopMetal2", 1.0, 505.12], ["TopMetal2", 3232.76, 505.12], ["TopMetal2", 1.0, 565.12], ["TopMetal2", 3232.76, 565.12],
+    ["TopMetal2", 1.0, 625.12], ["TopMetal2", 3232.76, 625.12], ["TopMetal2", 1.0, 685.12], ["TopMetal2", 3232.76, 685.12],
+    ["TopMetal2", 1.0, 745.12], ["TopMetal2", 3232.76, 745.12], ["TopMetal2", 1.0, 805.12], ["TopMetal2", 3232.76, 805.12],
+    ["TopMetal2", 1.0, 865.12], ["TopMetal2", 3232.76, 865.12], ["TopMetal2", 1.0, 925.12], ["TopMetal2", 3232.76, 925.12],
+    ["TopMetal2", 1.0, 985.12], ["TopMetal2", 3232.76, 985.12], ["TopMetal2", 1.0, 1045.12], ["TopMetal2", 3232.76, 1045.12],
+    ["TopMetal2", 1.0, 1105.12], ["TopMetal2", 3232.76, 1105.12], ["TopMetal2", 1.0, 1165.12], ["TopMetal2", 3232.76, 1165.12],
+    ["TopMetal2", 1.0, 1225.12], ["TopMetal2", 3232.76, 1225.12], ["TopMetal2", 1.0, 1285.12], ["TopMetal2", 3232.76, 1285.12],
+    ["TopMetal2", 1.0, 1345.12], ["TopMetal2", 3232.76, 1345.12], ["TopMetal2", 1.0, 1405.12], ["TopMetal2", 3232.76, 1405.12],
+    ["TopMetal2", 1.0, 1465.12], ["TopMetal2", 3232.76, 1465.12], ["TopMetal2", 1.0, 1525.12], ["TopMetal2", 3232.76, 1525.12],
+    ["TopMetal2", 1.0, 1585.12], ["TopMetal2", 3232.76, 1585.12], ["TopMetal2", 1.0, 1645.12], ["TopMetal2", 3232.76, 1645.12],
+    ["TopMetal2", 1.0, 1705.12], ["TopMetal2", 3232.76, 1705.12], ["TopMetal2", 1.0, 1765.12], ["TopMetal2", 3232.76, 1765.12],
+    ["TopMetal2", 1.0, 1825.12], ["TopMetal2", 3232.76, 1825.12], ["TopMetal2", 1.0, 1885.12], ["TopMetal2", 3232.76, 1885.12],
+    ["TopMetal2", 1.0, 1945.12], ["TopMetal2", 3232.76, 1945.12], ["TopMetal2", 1.0, 2005.12], ["TopMetal2", 3232.76, 2005.12],
+    ["TopMetal2", 1.0, 2065.12], ["TopMetal2", 3232.76, 2065.12], ["TopMetal2", 1.0, 2125.12], ["TopMetal2", 3232.76, 2125.12],
+]

@@ -30,11 +30,17 @@ if {$flow(route_seconds) > 0} {
 detailed_route -output_drc $flow(reports)/$flow(stage)_drc.rpt -verbose 1
 set_deadline none
 
+# A route cut short keeps its shorts, which extraction refuses, so its
+# database is saved first and its timing read on the global route.
 if {$flow(route_repair)} {
     source $flow(common)/repair_routed.tcl
 } else {
     file copy -force $flow(reports)/$flow(stage)_drc.rpt $flow(reports)/$flow(stage)_repair_drc.rpt
-    read_extracted
+    save_stage
+    if {[catch {read_extracted} message]} {
+        puts "extraction refused: $message"
+        estimate_parasitics -global_routing
+    }
 }
 source_hook route_post
 
