@@ -26,8 +26,18 @@ L5    lane, 64d2581          global rt.  +0.605    0.000     -0.360    17       
 L5    lane, 64d2581          final       +0.393    0.000     +0.320              0      474,373     lane_first_pass
 T1    top, def7b87           placement   -0.291    -1.778    -0.596                     647,260     top_first_place
 T1    top, def7b87           global rt.  -0.852    -19.179   -0.592    130,846            647,260     top_first_place
+L6    lane, 64d2581          sign-off    +0.528    0.000     +0.120              0      513,366     lane_signoff
+T2    top, 1aaa051           placement   -0.165    -1.302    -0.576                     670,091     top_first_route
+T2    top, 1aaa051           clock tree  +0.014    0.000     +0.100                     677,007     top_first_route
+T2    top, 1aaa051           global rt.  -0.264    -4.543    -0.591    129,278                        top_first_route
+T2    top, 1aaa051           det. route                                         485,831             top_first_route
+T3    top, 1aaa051, 62%      clock tree  -0.002    -0.002    +0.100                                 top_first_route
+T3    top, 1aaa051, 62%      global rt.  -0.601    -39.721   -0.537    103,288                        top_first_route
 ====  =====================  ==========  ========  ========  ========  ========  =====  ==========  ===============
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
 area is the flow's standard-cell area figure of that stage, macros excluded.
-The L4 run was recorded without it.
+The L4 run was recorded without it. L6 is the sign-off command's own
+reading of the L5 layout (whole run, SIGNOFF PASS), and its cell area is
+the command's figure. T2's detailed route was cut at its time limit, and its
+DRC column counts the router's violations at that point.
