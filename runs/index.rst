@@ -13,27 +13,27 @@ setup and 0.05 ns hold uncertainty, four threads. Hold before the clock tree
 is with ideal clocks and not yet repaired. Overflow is the global router's
 total over its adjusted capacity. The table lists the runs in order.
 
-====  =====================  ==========  ========  ========  ========  ========  =====  ==========  ===============
-Run   Level, RTL             Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cell area   Record
-                                                                                        (um2)
-====  =====================  ==========  ========  ========  ========  ========  =====  ==========  ===============
-L1    lane, P = 4            synthesis   +0.11 e                                        614,686     lane_trial_synthesis
-L1b   lane, P = 2            synthesis   +0.04 e                                        510,137     lane_trial_synthesis
-L1c   lane, P = 1            synthesis   +0.10 e                                        468,044     lane_trial_synthesis
-L2    lane, P = 4            floorplan                                                  634,775     lane_outline
-L4    lane, P = 4, wide      final       +0.344    0.000     +0.104    40        0                 lane_outline
-L5    lane, 64d2581          global rt.  +0.605    0.000     -0.360    17                 462,810     lane_first_pass
-L5    lane, 64d2581          final       +0.393    0.000     +0.320              0      474,373     lane_first_pass
-T1    top, def7b87           placement   -0.291    -1.778    -0.596                     647,260     top_first_place
-T1    top, def7b87           global rt.  -0.852    -19.179   -0.592    130,846            647,260     top_first_place
-L6    lane, 64d2581          sign-off    +0.528    0.000     +0.120              0      513,366     lane_signoff
-T2    top, 1aaa051           placement   -0.165    -1.302    -0.576                     670,091     top_first_route
-T2    top, 1aaa051           clock tree  +0.014    0.000     +0.100                     677,007     top_first_route
-T2    top, 1aaa051           global rt.  -0.264    -4.543    -0.591    129,278                        top_first_route
-T2    top, 1aaa051           det. route                                         485,831             top_first_route
-T3    top, 1aaa051, 62%      clock tree  -0.002    -0.002    +0.100                                 top_first_route
-T3    top, 1aaa051, 62%      global rt.  -0.601    -39.721   -0.537    103,288                        top_first_route
-====  =====================  ==========  ========  ========  ========  ========  =====  ==========  ===============
+====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
+Run   Level, RTL         Stage       WNS (ns)  TNS (ns)  Hold    Overflow  DRC      Cell area  Record
+                                                                                    (um2)
+====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
+L1    lane, P = 4        synthesis   +0.11 e                                        614,686    lane_trial_synthesis
+L1b   lane, P = 2        synthesis   +0.04 e                                        510,137    lane_trial_synthesis
+L1c   lane, P = 1        synthesis   +0.10 e                                        468,044    lane_trial_synthesis
+L2    lane, P = 4        floorplan                                                  634,775    lane_outline
+L4    lane, P = 4, wide  final       +0.344    0.000     +0.104  40        0                   lane_outline
+L5    lane, 64d2581      global rt.  +0.605    0.000     -0.360  17                 462,810    lane_first_pass
+L5    lane, 64d2581      final       +0.393    0.000     +0.320            0        474,373    lane_first_pass
+T1    top, def7b87       placement   -0.291    -1.778    -0.596                     647,260    top_first_place
+T1    top, def7b87       global rt.  -0.852    -19.179   -0.592  130,846            647,260    top_first_place
+L6    lane, 64d2581      sign-off    +0.528    0.000     +0.120            0        513,366    lane_signoff
+T2    top, 1aaa051       placement   -0.165    -1.302    -0.576                     670,091    top_first_route
+T2    top, 1aaa051       clock tree  +0.014    0.000     +0.100                     677,007    top_first_route
+T2    top, 1aaa051       global rt.  -0.264    -4.543    -0.591  129,278                       top_first_route
+T2    top, 1aaa051       det. route                                        485,831             top_first_route
+T3    top, 1aaa051, 62%  clock tree  -0.002    -0.002    +0.100                                top_first_route
+T3    top, 1aaa051, 62%  global rt.  -0.601    -39.721   -0.537  103,288                       top_first_route
+====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
 area is the flow's standard-cell area figure of that stage, macros excluded.
