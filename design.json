@@ -74,6 +74,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=lanes",
       "+test=backpressure",
       "+test=edges",
       "+test=maxdisp",

@@ -63,6 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=lanes",
       "+test=backpressure",
       "+test=edges",
       "+test=maxdisp",

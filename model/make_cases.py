@@ -254,6 +254,18 @@ def mixed_features():
     return [(x, y, 0) for x, y in pair0] + [(x, y, 1) for x, y in pair1]
 
 
+def lanes_features():
+    points = []
+    for lane in range(4):
+        points += [(80 + 4 * i, 64) for i in range(4 * lane)]
+        points.append((200 + 16 * lane, 64))
+    return points
+
+
+def margins_features():
+    return [(250, 96)]
+
+
 def wrap_features():
     generator = random.Random(303)
     return sorted(((int(generator.random() * 640), int(generator.random() * 360))
@@ -273,6 +285,10 @@ CASES = {
                  "points": mixed_features},
     "wrap":     {"pairs": ["glide"], "writes": {},
                  "points": wrap_features},
+    "lanes":    {"pairs": ["regions"], "writes": {"STOP_THR": 0},
+                 "points": lanes_features},
+    "margins":  {"pairs": ["regions"], "writes": {"LIM_V2": 4, "LIM_V": 1023},
+                 "points": margins_features},
 }
 
 

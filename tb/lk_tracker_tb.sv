@@ -1273,6 +1273,86 @@ module lk_tracker_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // lanes: each lane's window latency, then a held feature's settings, rows and pair
+  // ---------------------------------------------------------------------------
+  // A feature goes to lane k only while the lanes below it are full, so each round
+  // sends 4k features of the flat patch, lost at their first solve, ahead of it.
+  task automatic test_lanes();
+    bit aborted;
+    int first;
+    int last_line;
+    int margin_line;
+    int results;
+    load_pair(0, "regions");
+    load_case("lanes");
+    reset_both(16);
+    apply_case_settings();
+    result_ready_mode = READY_ON;
+    axil_random_ready = 1'b1;
+    last_line         = last_needed_line(0, case_features - 1);
+    if (last_line != case_last_needed[0])
+      fail($sformatf("lanes: bench gives last needed line %0d, manifest %0d", last_line, case_last_needed[0]));
+    stream_lines(0, 1'b0, 0, 0, last_line, aborted);
+
+    // One round a lane; the lane's feature runs alone after the CLEAR
+    first = 0;
+    for (int lane = 0; lane < lk_pkg::LANES && !aborted; lane++) begin
+      int last;
+      last = first + 4 * lane;
+      send_case_features(first, last, -1, aborted);
+      wait_results(last, 20000);
+      clear_counters();
+
+      // Thirteen features were dispatched in the last round, and the one left still runs, so a
+      // write now must wait for it and the block must read as busy
+      if (lane == lk_pkg::LANES - 1) begin
+        axil_write(REG_ITER_LIMIT, 32'd1);
+        axil_read(REG_STATUS);
+        if (axil_data[0] !== 1'b1 || axil_data[2] !== 1'b1)
+          fail($sformatf("STATUS %h with the feature of lane %0d running after a write, expected busy and settings waiting",
+                         axil_data, lane));
+      end
+      wait_results(last + 1, 20000);
+      clk_wait(8);
+      axil_read(REG_WIN_LAT_MAX);
+      $display("NOTE window latency of lane %0d alone: %0d cycles", lane, axil_data);
+      if (axil_data == 0 || axil_data > 8)
+        fail($sformatf("window latency of lane %0d is %0d cycles, expected 1..8", lane, axil_data));
+      first = last + 1;
+    end
+
+    // LIM_V2 = 4 gives c2 = 1, so the feature waits for level-2 row ty + 6
+    load_case("margins");
+    write_defaults();
+    apply_case_settings();
+    margin_line = last_needed_line(0, 0);
+    results     = handed_out;
+    send_case_features(0, 0, -1, aborted);
+    stream_lines(0, 1'b0, last_line + 1, 0, margin_line - 1, aborted);
+    clk_wait(3000);
+    if (handed_out != results)
+      fail($sformatf("a result came while line %0d, the last that the feature can need, was held back", margin_line));
+    axil_read(REG_STATUS);
+    if (axil_data[0] !== 1'b1)
+      fail($sformatf("STATUS %h with a feature waiting for its rows, expected busy", axil_data));
+    stream_lines(0, 1'b0, margin_line, 0, margin_line, aborted);
+
+    // Pair change behind the running feature; its held first beat is excused from ROW_LAT_MAX
+    clear_counters();
+    stream_lines(0, 1'b1, 0, 0, 3, aborted);
+    wait_results(results + 1, 20000);
+    clk_wait(12);
+    axil_read(REG_ROW_LAT_MAX);
+    $display("NOTE row write latency across a pair change: %0d cycles", axil_data);
+    if (axil_data == 0 || axil_data > 4)
+      fail($sformatf("row write latency across a pair change is %0d cycles, expected 1..4", axil_data));
+    axil_read(REG_STATUS);
+    if (axil_data[1:0] !== 2'b10)
+      fail($sformatf("STATUS %h after the pair change, expected idle in pair 1", axil_data));
+    check_final_counters("after the lanes run");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // backpressure: results held for over 25,000 cycles with 300 features offered
   // ---------------------------------------------------------------------------
   task automatic test_backpressure();
@@ -1787,6 +1867,7 @@ module lk_tracker_tb;
     case (test_name)
       "workload",
       "latency",
+      "lanes",
       "backpressure",
       "edges",
       "maxdisp",
@@ -1814,6 +1895,14 @@ module lk_tracker_tb;
     wait (test_started);
     if (test_name == "latency") begin
       test_latency();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "lanes") begin
+      test_lanes();
       test_done = 1'b1;
     end
   end
