@@ -306,7 +306,7 @@ $(2)-picture: $(BUILD)/$(1)/3_place.odb
 endef
 
 $(eval $(call picture_rules,$(LANE),lane,1.5))
-$(eval $(call picture_rules,$(TOP),top,2.5))
+$(eval $(call picture_rules,$(TOP),top,4.0))
 
 include tools/equivalence.mk
 

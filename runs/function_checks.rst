@@ -59,3 +59,47 @@ see why no output shows it.
 
 The lane's own draw left six survivors, listed in its mutants report and
 in the pending list. Gate-level simulation was not run.
+
+4. Draw on the RTL of commit 1aaa051
+------------------------------------
+
+The reset copies and the row station's registered checks changed the RTL,
+so the draw changed. On that RTL the top's draw left ten survivors (86.7%
+general, 70% control). The bench's new run ``lanes`` measures each lane's
+window latency alone, checks the settings and STATUS while a feature still
+runs, holds back the last row a feature can need, and checks the row write
+latency across a pair change. It kills survivors 16, 98, 109 and 113, and
+the draw now catches 90% (general) and 85% (control). The remaining
+survivors, at the top and in the lane's own draw, are listed in the
+following table with the reading that leaves each without a killing test.
+
+========  ====================================  ==================================================
+Survivor  Change                                Reading
+========  ====================================  ==================================================
+1         latency monitor's tie-break           only two lanes' first rows in one cycle show it,
+                                                and the specification bounds only the
+                                                uncontended latency; no test
+17        ``partial`` loaded on every step      every read of ``partial`` follows a load in the
+                                                original too; equivalent
+28        a slot's gxx never reset              the first solve of each level rewrites it, and a
+                                                reset drops every running feature; equivalent
+101       ``word_count`` never reset            a stream reads its count only after its next
+                                                start-of-image beat; equivalent under the
+                                                interface's stream order
+106       buffer-order rule of a slot           a break can only deadlock a lane, which no run
+                                                provoked; no test yet
+114       slot memory word loaded every cycle   at P = 1 the word does not change during its
+                                                slot's first pass; equivalent at P = 1
+lane 5    window request row held               changes only while valid is 0, which the
+                                                station ignores; not visible at the top
+lane 6    window buffer select                  at P = 1 the last read of a turn comes 8 cycles
+                                                before the change; equivalent at P = 1
+lane 11   buffer-order rule, inverted           as 106; no test yet
+lane 90   ``solve_first`` inverted              turns are always 64 cycles, so the solve starts
+                                                with the right value; equivalent
+lane 99   template landing buffer               a slot never holds both buffers; equivalent
+lane 112  template request column held          as lane 5; not visible at the top
+========  ====================================  ==================================================
+
+These readings come from the simulations of each mutant against all eleven
+runs and from the specification, not from a proof.

@@ -15,63 +15,79 @@ an AXI4-Lite port on a divided clock. The specification is in
 
 ![Placed top](doc/placed_top.png)
 
-The picture is the placed top of run T1 (`runs/top_first_place.rst`): four
-lanes in the west column, the spine, the current-frame and previous-frame
-bank columns, and the south strip with the feature queue and reorder buffer.
+The picture is the placed top of run T3 (`runs/top_first_route.rst`): four
+lanes in the west column with the row-stream channel between `u_lane1` and
+`u_lane2`, the spine, the current-frame and previous-frame bank columns
+with their pin channels, and the south strip with the feature queue and
+reorder buffer.
 
 ## Targets and results
 
 The figures come from the runs named in the table, on the RTL of commit
-fb0c69d with the lane of commit 64d2581 and the flow of commit def7b87
-(records in `runs/`). The table gives each target with its measured value.
+1aaa051 (lane RTL of commit 64d2581) and the flow of commit 4ffb42a, with
+records in `runs/`. Figures marked "est." rest on wires estimated from the
+placement or on the global route. The table gives each target with its
+measured value.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Pixels per cycle (sizing parameter) | 1 to 4 | 1 | trial synthesis, `runs/lane_trial_synthesis.rst` |
-| Throughput, 128 features, 3 levels, 8 iterations | 16,000 cycles at 4 pixels | 49,257 at 1 pixel = 12,314 | bench run `workload` |
+| Pixels per cycle (sizing parameter) | 1 to 4 | 1 | `runs/lane_trial_synthesis.rst` |
+| Throughput, 128 features, 3 levels, 8 iterations | 16,000 cycles at 4 pixels | 49,260 at 1 pixel = 12,315 | bench run `workload` |
 | Lane iteration interval | 16 cycles at 4 pixels | 64 at 1 pixel = 16 | bench run `workload` |
-| Window request to first row | 8 cycles | 7 | bench run `latency` |
+| Window request to first row | 8 cycles | 7, each lane alone 7 | bench runs `latency`, `lanes` |
 | Row beat to bank write | 4 cycles | 4 | bench run `latency` |
-| Lane cells (planned) | about 24,000 | 20,565 synthesized | run L5 |
-| Top cells (planned) | about 19,000 | 31,322 synthesized | run T1 |
-| Lane outline at 72% start | 1,420.80 x 506.52 um | 71.3% | run L5 |
-| Lane placed WNS, slow corner | at least -0.40 ns | +0.589 ns | run L5 |
-| Lane routed WNS / hold | 0 ns | +0.393 / +0.100 ns, 0 DRC | run L5 |
-| Top placed WNS, slow corner | at least -0.40 ns | -0.291 ns | run T1 |
-| Top global route | no overflow | 130,846 over capacity; 1,460 wires at the mid-height cut against 1,088 tracks | run T1 |
-| Die | 3:2, at most 7 mm2 | 3,204.48 x 2,140.00 um, 6.86 mm2 | floorplan of run T1 |
-| Starting utilization | 62% | 63.6% | floorplan check of run T1 |
-| Bench, coverage, mutants | all pass | pass at both levels | `runs/function_checks.rst` |
-| Equivalence of last netlists | proved | lane routed and top placed netlists proved | CI |
-| Sign-off | SIGNOFF PASS | not run whole | `signoff/pending` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run L6, `runs/lane_signoff.rst` |
+| Lane routed WNS / hold (sign-off) | 0 ns | +0.528 / +0.120 ns, 0 DRC, LVS clean | run L6 |
+| Lane cells (planned about 24,000) | 48,000 | 21,670 | run L6 |
+| Top cells (planned about 19,000) | 38,000 | 31,786 | run T3 |
+| Die | 3:2, at most 7 mm2 | 3,233.76 x 2,156.00 um, 6.97 mm2 | run T3 |
+| Starting utilization | 62% | 62.2% | run T3, `make top-check` |
+| Top clock tree WNS / hold | 0 ns | -0.002 / +0.100 ns est. | run T3 |
+| Top global route | no overflow | 103,288 over capacity; mid cut 1,490 wires on 1,216 tracks | run T3 |
+| Top detailed route | 0 violations | does not converge (485,831 at 2,700 s) | run T2 |
+| Flat timing, both modes | 0 ns | func +0.026 setup, +0.083 fast hold est.; not run on extracted wires | run T3, `make flat-timing-placed` |
+| Bus slack (bus plan) | 0 ns | +0.026 ns worst, est. | `doc/bus_plan.rst` |
+| Scan flush, four-state reset | pass | pass (lane routed, top clock tree) | `make lane-scan-flush`, `top-scan-flush`, `four-state` |
+| Mutants | 85% / 70% | top 90% / 85%, lane 90% / 85% | `runs/function_checks.rst` |
+| Top sign-off | SIGNOFF PASS | not run whole (no routed top) | `signoff/pending` |
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size with its self-checking testbench
-(ten runs passing in the simulator), the reference model and its cases, the
-lane at its planned outline through routing and GDS, the top placed on the
-designed floorplan within the placed-timing target, and the equivalence of
-both levels' last netlists with the RTL.
+Closed: the RTL of every unit at full size with its self-checking
+testbench (eleven runs), the reference model and its cases, the protocol
+models, and the lane, which passes a whole sign-off run from its GDS. The
+top has its designed floorplan at the outline that 62% starting
+utilization gives, reaches its clock tree within 2 ps of its setup target
+with hold met, and passes its floorplan, scan flush, equivalence and
+early sign-off checks. The project's own checks (routed-level exit rules,
+flat timing, bus figures, scan flush, four-state reset, utilization) are in
+place, and the first issue of the bus plan is in `doc/bus_plan.rst`.
 
 Open, each listed with its figure in `signoff/pending`: the top's global
-route overflows at the spine, the top has about 65% more cells than planned,
-the top's clock tree, routing and GDS, the whole sign-off run at both levels,
-flat timing across the levels, the scan shift simulation, and the four-state
-reset check. The design is not signed off.
+route overflows at the spine and over the bank columns, so its detailed
+route does not converge and the top has no routed database, GDS, extracted
+flat timing or whole sign-off run; the top has about 65% more cells than
+planned; the clock balance across the levels has no script of its own yet;
+some surviving mutants have no killing test; RTL freeze is not declared.
+The design is not signed off.
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It runs the functional sign-off checks
-(lock, design, bench, mutants) at both levels, the lane flow through detailed
-routing with its floorplan check, early sign-off and abstract, the top flow
-through global routing with its floorplan check and early sign-off, the
-equivalence of each level's last netlist with the RTL, and the reference
-model's self-test. It prints `N passed, N failed` and exits non-zero on any
-failed step.
+The test command is `bash .ci/run`. It runs, side by side, the functional
+sign-off checks (lock, design, bench, coverage, mutants) at both levels
+with the four-state reset check, and the layout: the lane through GDS with
+its floorplan check, early sign-off, routed-level exit checks, abstract,
+equivalence and scan flush, then the top through its clock tree and global
+route with its floorplan check, early sign-off, equivalence and scan
+flush. It prints `N passed, N failed` and exits non-zero on any failed
+step.
 
-`make lane-final`, `make lane-abstract` and `make top-groute` rebuild the
-layouts from committed files; every stage reruns only when the content of its
-inputs changes. Build results go to `build/`, which is never committed.
+`make signoff` rebuilds every level from its RTL to GDS, runs the
+sign-off command whole on the lane and then the top, and runs the
+project's own checks; it runs outside CI. Single stages are `make
+lane-final`, `make top-cts`, `make top-groute` and so on; every stage
+reruns only when the content of its inputs or the thread count changes.
+Build results go to `build/`, which is never committed.
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
@@ -88,8 +104,8 @@ KLayout, Verilator, Python 3 and the IHP SG13G2 kit.
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, shared and by level |
-| `scripts/` | floorplan, scan and utilization checks |
+| `scripts/` | floorplan, routed-level, scan, flat timing and bus checks |
 | `tools/` | tool layer |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, bus plan |
 | `runs/` | run table and records |
