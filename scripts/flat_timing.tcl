@@ -229,6 +229,80 @@ foreach check $checks {
     print_paths "Worst $check paths ($session)" [lrange $worst_paths 0 9]
 }
 
+# ---------------------------------------------------------------------------
+# Clock balance across the levels
+# ---------------------------------------------------------------------------
+# Late rising arrival at every register clock pin, by level, and at the
+# bank SRAMs' clock pins against their output registers, which the plan
+# lets the SRAM lead by up to 0.5 ns. Figures only; slack judges them.
+proc arrival_figures {prefix pins} {
+    set values {}
+    foreach pin $pins {
+        set value [get_property $pin arrival_max_rise]
+        if {$value ne "" && $value > -1e9 && $value < 1e9} {
+            lappend values $value
+        }
+    }
+    if {![llength $values]} {
+        figure ${prefix}_registers 0
+        return {}
+    }
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    set mean [expr {$sum / [llength $values]}]
+    figure ${prefix}_registers      [llength $values]
+    figure ${prefix}_min_ns         [format %.3f [tcl::mathfunc::min {*}$values]]
+    figure ${prefix}_mean_ns        [format %.3f $mean]
+    figure ${prefix}_max_ns         [format %.3f [tcl::mathfunc::max {*}$values]]
+    return $mean
+}
+
+if {$mode eq "func"} {
+    foreach clock [lsort [lmap object [all_clocks] { get_full_name $object }]] {
+        set pins [all_registers -clock $clock -clock_pins]
+        set top_pins {}
+        array unset lane_pins_of
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            if {[regexp {^(u_lane\d+)/} $name -> lane]} {
+                lappend lane_pins_of($lane) $pin
+            } else {
+                lappend top_pins $pin
+            }
+        }
+        set prefix flat_${session}_clock_${clock}
+        set top_mean [arrival_figures ${prefix}_top $top_pins]
+        foreach lane [lsort [array names lane_pins_of]] {
+            set lane_mean [arrival_figures ${prefix}_${lane} $lane_pins_of($lane)]
+            if {$top_mean ne "" && $lane_mean ne ""} {
+                figure ${prefix}_${lane}_offset_ns [format %.3f [expr {$lane_mean - $top_mean}]]
+            }
+        }
+    }
+
+    # Bank SRAM clock against the output registers of its pair
+    set leads {}
+    foreach sram [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_512x64*"] {
+        set name [get_full_name $sram]
+        set clock_pin [get_pins -quiet $name/A_CLK]
+        regexp {^(.*)[./]u_(even|odd)[./]} $name -> pair side
+        set outputs [get_pins -quiet ${pair}.rd_data_${side}*/CLK]
+        if {![llength $clock_pin] || ![llength $outputs]} continue
+        set sram_arrival [get_property $clock_pin arrival_max_rise]
+        set register_arrival [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin arrival_max_rise }]]
+        lappend leads [expr {$register_arrival - $sram_arrival}]
+    }
+    if {[llength $leads]} {
+        figure flat_${session}_sram_lead_min_ns [format %.3f [tcl::mathfunc::min {*}$leads]]
+        figure flat_${session}_sram_lead_max_ns [format %.3f [tcl::mathfunc::max {*}$leads]]
+        figure flat_${session}_sram_leads       [llength $leads]
+    } else {
+        figure flat_${session}_sram_leads       missing
+    }
+}
+
 if {[info exists ::env(FLAT_THEN)] && $::env(FLAT_THEN) ne ""} {
     source $::env(FLAT_THEN)
 }
