@@ -5,7 +5,7 @@
 Bus plan of lk_tracker
 ======================
 
-Issue 1. The top has not been routed in full yet, so the wire figures below
+Revision 1. The top has not been routed in full yet, so the wire figures below
 come from the global route and the slack from the clock-tree stage with
 wires estimated from the placement. They are estimates, and every one of
 them rests on the lane's timing view. The plan's limits are taken from the
