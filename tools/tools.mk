@@ -23,6 +23,10 @@ ROUTER         = laypnr -no_splash -no_init -threads $(THREADS) -exit
 ROUTER_LOG     = -log
 ROUTER_VERSION := laypnr -version
 
+# The router's own settings for the top, which its placement hook sources
+ROUTER_SETTINGS := tools/router_settings.tcl
+export FLOW_ROUTER_SETTINGS := $(ROUTER_SETTINGS)
+
 # ---------------------------------------------------------------------------
 # Sign-off and pictures
 # ---------------------------------------------------------------------------
