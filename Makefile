@@ -134,6 +134,7 @@ lk_lane_MACRO_LEF      := $(foreach m,$(LANE_MACROS),$(call sram_lef,$(m)))
 $(foreach c,slow typ fast,$(eval lk_lane_MACRO_LIB_$(c) := $(foreach m,$(LANE_MACROS),$(call sram_lib,$(m),$(SRAM_CORNER_$(c))))))
 
 lk_tracker_SDC         := $(TOP_SDC)
+lk_tracker_PLACE_SETTINGS := $(ROUTER_SETTINGS)
 lk_tracker_MACRO_LEF   := $(foreach m,$(TOP_MACROS),$(call sram_lef,$(m))) $(LANE_VIEWS)/$(LANE).lef
 $(foreach c,slow typ fast,$(eval lk_tracker_MACRO_LIB_$(c) := $(foreach m,$(TOP_MACROS),$(call sram_lib,$(m),$(SRAM_CORNER_$(c)))) $(LANE_VIEWS)/$(LANE)_$(c).lib))
 
@@ -143,7 +144,7 @@ $(foreach c,slow typ fast,$(eval lk_tracker_MACRO_LIB_$(c) := $(foreach m,$(TOP_
 # Inputs of each stage beyond its upstream result and its shared script
 FLOORPLAN_INPUTS = flow/common/tracks.tcl flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl \
                    flow/$(1)/pdn.tcl $($(1)_SDC)
-PLACE_INPUTS     = flow/common/scan_stitch.tcl $($(1)_SDC)
+PLACE_INPUTS     = flow/common/scan_stitch.tcl $($(1)_SDC) $($(1)_PLACE_SETTINGS)
 GROUTE_INPUTS    = flow/common/route_layers.tcl $($(1)_SDC)
 CTS_INPUTS       = flow/$(1)/clock.tcl $($(1)_SDC)
 ROUTE_INPUTS     = flow/common/route_layers.tcl flow/common/repair_routed.tcl $($(1)_SDC)

@@ -592,8 +592,9 @@ foreach bus $bus_names {
 # ---------------------------------------------------------------------------
 # Wires and tracks across a cut
 # ---------------------------------------------------------------------------
-# Tracks under a supply stripe of the layer are taken off, and TopMetal1
-# keeps every other track of its grid because of its width and spacing.
+# Tracks under a supply stripe of the layer are taken off, and a track
+# counts only where a wire of the layer's width and spacing fits beside the
+# last one counted, so a grid finer than the layer's pitch counts less.
 proc free_tracks {layer low high at} {
     global block
     set grid [$block findTrackGrid $layer]
@@ -615,8 +616,10 @@ proc free_tracks {layer low high at} {
         }
     }
     set spacing [$layer getSpacing]
+    set pitch [expr {[$layer getWidth] + $spacing}]
     set count 0
-    foreach position [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
+    set last ""
+    foreach position [lsort -integer [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]] {
         if {$position < $low || $position > $high} continue
         set free 1
         foreach stripe $stripes {
@@ -624,10 +627,10 @@ proc free_tracks {layer low high at} {
                 set free 0
             }
         }
-        incr count $free
-    }
-    if {[$layer getName] eq "TopMetal1"} {
-        set count [expr {$count / 2}]
+        if {$free && ($last eq "" || $position - $last >= $pitch)} {
+            incr count
+            set last $position
+        }
     }
     return $count
 }

@@ -14,6 +14,8 @@ set placement_mode [expr {$flow(place_timing_driven) ? "-timing_driven" : ""}]
 global_placement {*}$placement_mode -density $flow(place_density) -pad_left $flow(place_padding) -pad_right $flow(place_padding)
 source $flow(common)/scan_stitch.tcl
 global_placement -incremental {*}$placement_mode -density $flow(place_density) -pad_left $flow(place_padding) -pad_right $flow(place_padding)
+# A level's own changes between the global placement and the repairs
+source_hook place_global_post
 
 # Port buffers and electrical repair
 estimate_parasitics -placement

@@ -92,6 +92,13 @@ initialize_floorplan \
 
 source $flow(common)/tracks.tcl
 
+# The top routes signals on TopMetal1, whose width and spacing of 1.64 um
+# allow a track at every 3.28 um, the layer's pitch; the common grid of
+# 2.28 um leaves only every other track usable.
+set tm1 [[$block getTech] findLayer TopMetal1]
+odb::dbTrackGrid_destroy [$block findTrackGrid $tm1]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+
 # ---------------------------------------------------------------------------
 # Lane column
 # ---------------------------------------------------------------------------

@@ -47,8 +47,9 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------------------
 # Tracks at the cut
 # ---------------------------------------------------------------------------
-# Tracks under a supply stripe of the layer are taken off, and TopMetal1
-# keeps every other track of its grid because of its width and spacing.
+# Tracks under a supply stripe of the layer are taken off, and a track
+# counts only where a wire of the layer's width and spacing fits beside the
+# last one counted.
 proc free_tracks {layer x0 x1 y} {
     set block [ord::get_db_block]
     set grid [$block findTrackGrid $layer]
@@ -64,17 +65,19 @@ proc free_tracks {layer x0 x1 y} {
         }
     }
     set spacing [$layer getSpacing]
+    set pitch [expr {[$layer getWidth] + $spacing}]
     set count 0
-    foreach x [$grid getGridX] {
+    set last ""
+    foreach x [lsort -integer [$grid getGridX]] {
         if {$x < $x0 || $x > $x1} continue
         set free 1
         foreach stripe $stripes {
             if {$x > [lindex $stripe 0] - $spacing && $x < [lindex $stripe 1] + $spacing} { set free 0 }
         }
-        incr count $free
-    }
-    if {[$layer getName] eq "TopMetal1"} {
-        set count [expr {$count / 2}]
+        if {$free && ($last eq "" || $x - $last >= $pitch)} {
+            incr count
+            set last $x
+        }
     }
     return $count
 }

@@ -35,8 +35,11 @@ set ::flow(route_allow_congestion)  1
 set ::flow(route_seconds)           2700
 set ::flow(route_repair)            0
 
-# TopMetal1's width and spacing leave every other track of its 2.28 um grid.
-set ::flow(layer_adjustment)  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.5}
+# The spine's upright wires need Metal2 and Metal4 and the pin channels'
+# Metal3, so these keep more of their tracks than the common shares, which
+# aim at a quick detailed route in crowded rows. TopMetal1's tracks stand
+# at its pitch (floorplan.tcl), so all of them are usable.
+set ::flow(layer_adjustment)  {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.15 TopMetal1 0.1}
 
 # ---------------------------------------------------------------------------
 # Scan
