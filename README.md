@@ -19,13 +19,15 @@ The picture is the placed top of run T3 (`runs/top_first_route.rst`): four
 lanes in the west column with the row-stream channel between `u_lane1` and
 `u_lane2`, the spine, the current-frame and previous-frame bank columns
 with their pin channels, and the south strip with the feature queue and
-reorder buffer.
+reorder buffer. `doc/top_congestion.png` maps run T4's global-route
+overflow (red horizontal, green upright, grey the macros), written by
+`make top-congestion`.
 
 ## Targets and results
 
 The figures come from the runs named in the table, on the RTL of commit
-1aaa051 (lane RTL of commit 64d2581) and the flow of commit 4ffb42a, with
-records in `runs/`. Figures marked "est." rest on wires estimated from the
+1aaa051 (lane RTL of commit 64d2581), with records in `runs/`; run T3 is on
+the flow of commit 4ffb42a and run T4 on that of commit cd57c7a. Figures marked "est." rest on wires estimated from the
 placement or on the global route. The table gives each target with its
 measured value.
 
@@ -42,9 +44,9 @@ measured value.
 | Top cells (planned about 19,000) | 38,000 | 31,786 | run T3 |
 | Die | 3:2, at most 7 mm2 | 3,233.76 x 2,156.00 um, 6.97 mm2 | run T3 |
 | Starting utilization | 62% | 62.2% | run T3, `make top-check` |
-| Top clock tree WNS / hold | 0 ns | -0.002 / +0.100 ns est. | run T3 |
-| Top global route | no overflow | 103,288 over capacity; mid cut 1,490 wires on 1,216 tracks | run T3 |
-| Top detailed route | 0 violations | does not converge (485,831 at 2,700 s) | run T2 |
+| Top clock tree WNS / hold | 0 ns | +0.060 / +0.100 ns est., 7,108 buffers | run T4 |
+| Top global route | no overflow | 49,532 over capacity; mid cut 1,287 wires on 1,351 tracks | run T4, `make top-congestion` |
+| Top detailed route | 0 violations | does not converge (485,831 at 2,700 s in T2; 319,705 after two passes on T4's flow) | runs T2, P |
 | Flat timing, both modes | 0 ns | func +0.026 setup, +0.083 fast hold est.; not run on extracted wires | run T3, `make flat-timing-placed` |
 | Bus slack (bus plan) | 0 ns | +0.026 ns worst, est. | `doc/bus_plan.rst` |
 | Scan flush, four-state reset | pass | pass (lane routed, top clock tree) | `make lane-scan-flush`, `top-scan-flush`, `four-state` |
@@ -57,19 +59,21 @@ Closed: the RTL of every unit at full size with its self-checking
 testbench (eleven runs), the reference model and its cases, the protocol
 models, and the lane, which passes a whole sign-off run from its GDS. The
 top has its designed floorplan at the outline that 62% starting
-utilization gives, reaches its clock tree within 2 ps of its setup target
-with hold met, and passes its floorplan, scan flush, equivalence and
+utilization gives, meets setup and hold at its clock tree (placement
+estimates), and passes its floorplan, scan flush, equivalence and
 early sign-off checks. The project's own checks (routed-level exit rules,
 flat timing, bus figures, scan flush, four-state reset, utilization) are in
 place, and the first issue of the bus plan is in `doc/bus_plan.rst`.
 
 Open, each listed with its figure in `signoff/pending`: the top's global
-route overflows at the spine and over the bank columns, so its detailed
-route does not converge and the top has no routed database, GDS, extracted
+route overflows, most of it upright in the spine and at the mouths of the
+pin channels, so its detailed route does not converge and the top has no routed database, GDS, extracted
 flat timing or whole sign-off run; the top has about 65% more cells than
 planned; the clock balance across the levels has no script of its own yet;
 some surviving mutants have no killing test; RTL freeze is not declared.
-The design is not signed off.
+The design is not signed off. `runs/top_congestion.rst` gives the runs
+behind the top's present flow and the options left: a narrower lane (a
+wider spine) and narrower upright buses in the RTL.
 
 ## Building and testing
 
