@@ -2,7 +2,7 @@
 # place_global_post.tcl : row writer fan-out by pair row
 # ---------------------------------------------------------------------------
 # The writer's address, enables and data reach the same pin of all eight
-# pairs, in both bank columns. As one net each, their trees run upright over
+# pairs' SRAMs, in both bank columns. As one net each, their trees run upright over
 # both columns on TopMetal1, twice a bit. A buffer for each pair row at the
 # spine end of its pin channel takes that row's loads, so that each bit runs
 # upright once, beside the spine, and along the channels from there.
@@ -45,7 +45,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     set groups {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
+        # Only the SRAMs' pins move: the writer's own logic and the scan
+        # chain's next flop stay on the register's net.
+        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
         set box [$iterm getBBox]
         set j [pair_row_of [expr {([$box yMin] + [$box yMax]) / 2}] [array get channel_y]]
         dict lappend groups $j $iterm
