@@ -33,9 +33,9 @@ T2    top, 1aaa051       global rt.  -0.264    -4.543    -0.591  129,278        
 T2    top, 1aaa051       det. route                                        485,831             top_first_route
 T3    top, 1aaa051, 62%  clock tree  -0.002    -0.002    +0.100                                top_first_route
 T3    top, 1aaa051, 62%  global rt.  -0.601    -39.721   -0.537  103,288                       top_first_route
-T4    top, 1aaa051, 62%  placement   +0.125    0.000     -0.341                     665,660    top_congestion
-T4    top, 1aaa051, 62%  clock tree  +0.060    0.000     +0.100                     673,924    top_congestion
-T4    top, 1aaa051, 62%  global rt.  -1.458    -38.051   -0.333  49,532                        top_congestion
+T4    top, 1aaa051, 62%  placement   +0.123    0.000     -0.341                     665,148    top_congestion
+T4    top, 1aaa051, 62%  clock tree  +0.100    0.000     +0.100                     672,725    top_congestion
+T4    top, 1aaa051, 62%  global rt.  -1.279    -43.494   -0.331  49,960                        top_congestion
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -44,7 +44,7 @@ The L4 run was recorded without it. L6 is the sign-off command's own
 reading of the L5 layout (whole run, SIGNOFF PASS), and its cell area is
 the command's figure. T2's detailed route was cut at its time limit, and its
 DRC column counts the router's violations at that point. T4 runs the flow
-of commit cd57c7a (crosstalk cures off, TopMetal1 at its pitch, wider layer
+of commit 0d2c5fd (crosstalk cures off, TopMetal1 at its pitch, wider layer
 shares, writer fan-out by pair row) at eight threads; its overflow is
 against larger capacities than T1 to T3's (runs/top_congestion.rst, which
 also lists the scratch runs that led to it).

@@ -53,20 +53,21 @@ R75   M      lane abstract 75 um narrower, spine 284 um                25,685   
 R150  M      lane abstract 150 um narrower, spine 359 um               15,999     1,489   -2.642
 S75   R75    row writer's fan-out split by pair row                    24,060     1,443   -0.652
 S150  R150   row writer's fan-out split by pair row                    14,487     1,448   -0.941
-T4    T3     F, G, M and P's changes in the repository       5,717     49,532     1,287   -1.458
+T4    T3     F, G, M and P's changes in the repository,      5,686     49,960     1,289   -1.279
+             the split on the SRAMs' pins only
 ====  =====  ==============================================  ========  =========  ======  =========
 
 A blank buffer cell was not read for that run. Run P's clock tree gave WNS +0.060 ns,
-hold +0.100 ns and 7,108 buffers (T3: 13,574), starting utilization
-unchanged. Its detailed route, started from that clock tree, reached
+hold +0.100 ns and 7,108 buffers (T3: 13,574), T4's +0.100 ns, +0.100 ns
+and 7,293, starting utilization unchanged. Its detailed route, started from that clock tree, reached
 140,013 violations after the first pass and 319,705 after the second, and
 was stopped; it does not converge, as in run T2.
 
 The picture doc/top_congestion.png is run T4's overflow map, written by
 ``make top-congestion`` (scripts/congestion_map.py) from the global
 router's report: red is horizontal overflow, green upright, grey the
-macros, 8 um a pixel. The report's records sum to 44,672 of the router's
-total of 49,532; the map and the region sums that the make target prints
+macros, 8 um a pixel. The report's records sum to 44,835 of the router's
+total of 49,960; the map and the region sums that the make target prints
 count the records.
 
 R75 to S150 do not lay out a narrower lane: they cut the routed lane's
@@ -114,7 +115,9 @@ enable nets ran upright over both bank columns on TopMetal1 (230 of the 370
 nets whose route guides cross y = 1,100 um over the banks in run N, counted
 by net from its global route). A buffer for each
 pair row at the spine end of its pin channel takes that row's loads, so each
-bit runs upright once (flow/lk_tracker/place_global_post.tcl, 528 buffers).
+bit runs upright once (flow/lk_tracker/place_global_post.tcl). In P the
+split also moved the next scan flop and the writer's own hold logic to the
+row buffers; T4 moves only the SRAMs' pins (128 nets, 512 buffers).
 TopMetal1's overflow fell from 23,017 to 12,315 (M to P), Metal2 and Metal3
 took most of it, and the setup slack at global route improved by 0.5 to
 4 ns. It needs no RTL change and adds no cycle.

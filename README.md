@@ -27,7 +27,7 @@ overflow (red horizontal, green upright, grey the macros), written by
 
 The figures come from the runs named in the table, on the RTL of commit
 1aaa051 (lane RTL of commit 64d2581), with records in `runs/`; run T3 is on
-the flow of commit 4ffb42a and run T4 on that of commit cd57c7a. Figures marked "est." rest on wires estimated from the
+the flow of commit 4ffb42a and run T4 on that of commit 0d2c5fd. Figures marked "est." rest on wires estimated from the
 placement or on the global route. The table gives each target with its
 measured value.
 
@@ -44,8 +44,8 @@ measured value.
 | Top cells (planned about 19,000) | 38,000 | 31,786 | run T3 |
 | Die | 3:2, at most 7 mm2 | 3,233.76 x 2,156.00 um, 6.97 mm2 | run T3 |
 | Starting utilization | 62% | 62.2% | run T3, `make top-check` |
-| Top clock tree WNS / hold | 0 ns | +0.060 / +0.100 ns est., 7,108 buffers | run T4 |
-| Top global route | no overflow | 49,532 over capacity; mid cut 1,287 wires on 1,351 tracks | run T4, `make top-congestion` |
+| Top clock tree WNS / hold | 0 ns | +0.100 / +0.100 ns est., 7,293 buffers | run T4 |
+| Top global route | no overflow | 49,960 over capacity; mid cut 1,289 wires on 1,351 tracks | run T4, `make top-congestion` |
 | Top detailed route | 0 violations | does not converge (485,831 at 2,700 s in T2; 319,705 after two passes on T4's flow) | runs T2, P |
 | Flat timing, both modes | 0 ns | func +0.026 setup, +0.083 fast hold est.; not run on extracted wires | run T3, `make flat-timing-placed` |
 | Bus slack (bus plan) | 0 ns | +0.026 ns worst, est. | `doc/bus_plan.rst` |
