@@ -106,7 +106,9 @@ own run records. The findings are listed in the following table.
      - Segmented return bus shared by window and template rows, shared
        dispatch and result buses, registers at the north end.
      - Top global route with the mid-height congestion figure
-     - Open: run T1 puts 1,416 wires across the cut against 1,088 tracks
+     - Open: run T1 puts 1,416 wires across the cut against 1,088 tracks;
+       run T5, with a spine of 321.8 um, 1,382 against 1,851, and its
+       overflow lies at the pin channels (runs/top_congestion.rst)
    * - R11
      - A 1,400 x 480 um lane starts at 77% and overflows once the tree and
        repair are added.
@@ -114,14 +116,18 @@ own run records. The findings are listed in the following table.
      - Lanes of 1,420.80 x 506.52 um near 72%, one full-size lane placed and
        globally routed before the outline is frozen.
      - Lane placement and global route
-     - Passes: run L5 starts at 71.3% in the planned outline, overflow 17 at global route, routed with no DRC violation
+     - Passes: run L5 starts at 71.3% in the planned outline, overflow 17 at
+       global route, routed with no DRC violation; the lane was then narrowed
+       to 1,308.00 x 506.52 um for the top's spine, and run L7 starts at 78.0%
+       there and routes with no DRC violation (runs/lane_signoff.rst)
    * - R12
      - A 40 um pin channel faces 696 bank pins and about 220 nets and cannot
        be routed.
      - Medium
      - Pin channels of 80 um, a bank column of 1,851 um.
      - Top global route
-     - Open: run T1 overflows, the pin channels not yet counted apart
+     - Open: run T1 overflows; in run T5 most of the overflow lies at the
+       mouths of the p1 and p2 channels (make top-congestion)
    * - S1
      - The plan's span of 28 + 8 D2 + 2 D1 + D0 rows already fills the 36-row
        band at a level-2 limit of one pixel, so no usable limit remains.

@@ -451,10 +451,11 @@ following table.
 ======================  ==============================================================
 Region                  Contents
 ======================  ==============================================================
-Lane column             ``u_lane0`` (north) to ``u_lane3`` (south), each 1,420.80 x
-                        506.52 um in orientation R0, abutted except a 40 um channel
-                        between ``u_lane1`` and ``u_lane2`` for the row stream
-Spine                   about 120 um wide, with the lane stations, the read scheduler
+Lane column             ``u_lane0`` (north) to ``u_lane3`` (south), each 1,308.00 x
+                        506.52 um (78% starting utilization) in orientation R0,
+                        abutted except a 40 um channel between ``u_lane1`` and
+                        ``u_lane2`` for the row stream
+Spine                   about 320 um wide, with the lane stations, the read scheduler
                         and the row writer at mid height, the return bus and the
                         registers at the north end
 Current-frame banks     four pairs, pair j level with lane j, each pair facing an

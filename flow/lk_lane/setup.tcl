@@ -4,10 +4,12 @@
 
 # Floorplan
 # The height is 134 rows, so four lanes and the row-stream channel fit the
-# lane column. The width gives the full-size netlist 72% starting utilization
-# after scan insertion.
-set flow(die)              {0 0 1420.80 506.52}
-set flow(core)             {2.88 3.78 1417.92 502.74}
+# lane column. The width gives the full-size netlist 78% starting utilization
+# after scan insertion (72% at 1,420.80 um before): the top's spine takes the
+# 112.80 um that this frees, since its upright wires bind the top's route
+# (runs/top_congestion.rst), and the lane still routes with no violation.
+set flow(die)              {0 0 1308.00 506.52}
+set flow(core)             {2.88 3.78 1305.12 502.74}
 set flow(macro_halo)       10.0
 set flow(macro_pin_halo)   20.0
 set flow(macro_east_gap)   60.0

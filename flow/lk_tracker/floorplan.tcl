@@ -48,15 +48,15 @@ proc snap {value} {
 # columns, so its width follows the lane abstract, the spine and the banks.
 # The lanes hang from the core's north edge, abutted but for the row-stream
 # channel between u_lane1 and u_lane2, and the bank columns stand beside
-# them from the same edge. A spine of 209 um and a die height of 2156 um
+# them from the same edge. A spine of 321.8 um and a die height of 2156 um
 # give the 3:2 outline at 62% starting utilization for the netlists of
-# commit 1aaa051 (2,508,967 um2 of cells), and the wider spine relieves its
-# vertical wires. The rows left under u_lane3 and the taller
+# commit 1aaa051 (2,508,967 um2 of cells); the spine holds the 112.80 um by
+# which the lane narrowed from 1,420.80 um, for its upright wires. The rows left under u_lane3 and the taller
 # south strip take the rest of the height.
 set die_height      2156.0
 set side_margin     17.0
 set stream_channel  40.0
-set spine_width     209.0
+set spine_width     321.8
 
 set lanes [instances_of lk_lane]
 if {[llength $lanes] != 4} {
