@@ -36,6 +36,9 @@ T3    top, 1aaa051, 62%  global rt.  -0.601    -39.721   -0.537  103,288        
 T4    top, 1aaa051, 62%  placement   +0.123    0.000     -0.341                     665,148    top_congestion
 T4    top, 1aaa051, 62%  clock tree  +0.100    0.000     +0.100                     672,725    top_congestion
 T4    top, 1aaa051, 62%  global rt.  -1.279    -43.494   -0.331  49,960                        top_congestion
+L7    lane 64d2581, 78%  sign-off    +0.562    0.000     +0.131            0        509,710    lane_signoff
+T5    top, 1aaa051, 62%  clock tree  +0.106    0.000     +0.100                                top_congestion
+T5    top, 1aaa051, 62%  global rt.  -1.342    -15.833   -0.166  16,360                        top_congestion
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -47,4 +50,6 @@ DRC column counts the router's violations at that point. T4 runs the flow
 of commit 0d2c5fd (crosstalk cures off, TopMetal1 at its pitch, wider layer
 shares, writer fan-out by pair row) at eight threads; its overflow is
 against larger capacities than T1 to T3's (runs/top_congestion.rst, which
-also lists the scratch runs that led to it).
+also lists the scratch runs that led to it). L7 is the lane narrowed to
+1,308.00 um (78% starting utilization), signed off whole; T5 is the top
+with that lane and a spine of 321.8 um.

@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. lane_signoff.rst : first whole sign-off run of the lane
+.. lane_signoff.rst : whole sign-off runs of the lane
 .. ---------------------------------------------------------------------------
 
 First whole sign-off run of the lane
@@ -78,3 +78,36 @@ compared. Its last lines are these.
 The bench figures of this run (track 49,260 cycles) come from the top's
 testbench with the top RTL that followed, of the commit that carries this
 record; the lane RTL is that of run L5.
+
+5. Run L7: the narrower lane
+----------------------------
+
+The lane's outline went from 1,420.80 to 1,308.00 um wide (height
+unchanged, 506.52 um), so that the top's spine takes the 112.80 um; the
+reason and the top's figures are in ``top_congestion``. The netlist is
+unchanged (RTL of commit 64d2581, 21,670 synthesized cells), and it now
+starts at 78.0% utilization (71.3% before). The flow, at eight threads,
+routed it with no violation, and ``signoff run signoff/lk_lane.toml
+--record`` on its GDS gave SIGNOFF PASS in 12 minutes (DRC 702 s): 28
+checks passed, and frozen, rebuilt, levels, goals, faults and record had
+nothing to judge. The run rewrote the lane's rows of ``runs/signoff.csv``.
+Its figures against run L6 are given in the following table.
+
+=========================  ==================  ==================
+Figure                     L6                  L7
+=========================  ==================  ==================
+Die area                   719,660 um2         662,530 um2
+Cell area                  513,370 um2         509,710 um2
+Wire length                1,285,300 um        1,219,020 um
+Setup slack                +0.528 ns           +0.562 ns
+Hold slack                 +0.120 ns           +0.131 ns
+Power (workload)           16.64 mW            16.52 mW
+=========================  ==================  ==================
+
+Its last lines are these.
+
+::
+
+    PASS  drc          3 of 3 items passed, 702 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lk_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record

@@ -14,7 +14,8 @@ outline of run T3 (3,233.76 x 2,156.00 um, spine 209 um) unless the table
 says otherwise. Each run changes the flow of the run named in its second
 column. The runs F to S were made in scratch copies of the repository; the
 changes that were kept are in the flow from the commit that adds this
-record, and T4 is the repository's own build of them. Overflow is the
+record, and T4 and T5 are the repository's own builds of them. X1 and X2
+ran on a lane rebuilt at four threads. Overflow is the
 global router's total over its adjusted capacity; from run H on the layer
 adjustments leave the router more tracks, so overflow before and after H
 measures the same layout against different capacities. The mid cut counts
@@ -55,6 +56,14 @@ S75   R75    row writer's fan-out split by pair row                    24,060   
 S150  R150   row writer's fan-out split by pair row                    14,487     1,448   -0.941
 T4    T3     F, G, M and P's changes in the repository,      5,686     49,960     1,289   -1.279
              the split on the SRAMs' pins only
+V     T4     lane laid out at 1,345.92 um (75.6% starting),            27,807     1,307   -2.216
+             spine 283.88 um
+V2    T4     lane at 1,270.56 um (80.5%): its placement
+             stops, the rows cannot hold its cells
+V3    T4     lane at 1,308.00 um (78.0%), spine 321.8 um     5,682     16,360     1,382   -1.342
+X1    V3     pin channels 70, 90, 90 and 70 um (80 each)               18,751     1,342   -2.906
+X2    V3     pin channels 60, 100, 100 and 60 um                       25,529     1,338   -3.322
+T5    T4     V3's lane and spine in the repository           5,682     16,360     1,382   -1.342
 ====  =====  ==============================================  ========  =========  ======  =========
 
 A blank buffer cell was not read for that run. Run P's clock tree gave WNS +0.060 ns,
@@ -69,6 +78,18 @@ router's report: red is horizontal overflow, green upright, grey the
 macros, 8 um a pixel. The report's records sum to 44,835 of the router's
 total of 49,960; the map and the region sums that the make target prints
 count the records.
+
+The lanes of V and V3 are real layouts of the lane's netlist: at 75.6% and
+78.0% starting utilization both route with no violation (V3: 84.9% at the
+end, setup +0.486 ns, hold +0.356 ns by the flow's own report; run L7 is
+the same lane in the repository). T5's clock tree gave WNS +0.106 ns, hold
++0.100 ns and 7,252 buffers, starting utilization 62.1%, and its mid cut
+carries 1,382 wires against 1,851 tracks. The detailed route of V3 (the
+same flow as T5, seven threads) reached 48,513 violations after its first
+pass and 97,467 after its second, and was stopped: most of them are shorts
+and spacing on Metal5 and TopMetal1 over the current-frame column between
+y = 750 and 1,500 um, on nets of the writer's pair-row buffers and of the
+return tiers, where the channels of p1 and p2 meet the spine.
 
 R75 to S150 do not lay out a narrower lane: they cut the routed lane's
 abstract to the narrower width (pins moved with its east edge) and widen
@@ -132,10 +153,15 @@ pin channels of p1 and p2 (run S150, make top-congestion).
 3. Next
 -------
 
-Neither a denser lane alone nor the flow alone brings the top to no
-overflow. The options with figures behind them are a narrower lane (a new
-lane layout and sign-off at 76 to 80% starting utilization) and narrower
-upright buses in the RTL: a 64-bit row write bus with the even beat held at
-each pair row (saves 64 upright wires across the spine, no added cycle),
-and one read address for each pair with the odd bank's address formed at
-the pair (saves up to 64). Each needs its own run from this record's flow.
+The lane now stands at 78% (1,308.00 x 506.52 um), which takes the top from
+49,960 to 16,360 and leaves the spine's mid cut under its tracks. What is
+left lies across the mouths of the p1 and p2 pin channels and over the
+current-frame column between them. Channels of unequal width (X1, X2) were
+worse. The detailed route does not converge yet (run V3). The options with
+figures behind them are narrower buses into those channels: the writer's
+pair-row nets, which now run along every channel to both columns, and the
+template returns from the previous-frame column; a 64-bit row write bus
+with the even beat held at each pair row would add about 16,000 to 32,000
+um2 of registers and multiplexers; at 62% that needs 26,000 to 52,000 um2
+more die, against 28,000 left under the 7 mm2 ceiling (6,971,947 um2 now),
+so it needs an area saving elsewhere first.

@@ -15,11 +15,11 @@ an AXI4-Lite port on a divided clock. The specification is in
 
 ![Placed top](doc/placed_top.png)
 
-The picture is the placed top of run T3 (`runs/top_first_route.rst`): four
+The picture is the placed top of run T5 (`runs/top_congestion.rst`): four
 lanes in the west column with the row-stream channel between `u_lane1` and
 `u_lane2`, the spine, the current-frame and previous-frame bank columns
 with their pin channels, and the south strip with the feature queue and
-reorder buffer. `doc/top_congestion.png` maps run T4's global-route
+reorder buffer. `doc/top_congestion.png` maps run T5's global-route
 overflow (red horizontal, green upright, grey the macros), written by
 `make top-congestion`.
 
@@ -27,7 +27,8 @@ overflow (red horizontal, green upright, grey the macros), written by
 
 The figures come from the runs named in the table, on the RTL of commit
 1aaa051 (lane RTL of commit 64d2581), with records in `runs/`; run T3 is on
-the flow of commit 4ffb42a and run T4 on that of commit 0d2c5fd. Figures marked "est." rest on wires estimated from the
+the flow of commit 4ffb42a, run T4 on that of commit 0d2c5fd, and runs L7
+and T5 on the lane outline of the commit that adds their records. Figures marked "est." rest on wires estimated from the
 placement or on the global route. The table gives each target with its
 measured value.
 
@@ -38,16 +39,16 @@ measured value.
 | Lane iteration interval | 16 cycles at 4 pixels | 64 at 1 pixel = 16 | bench run `workload` |
 | Window request to first row | 8 cycles | 7, each lane alone 7 | bench runs `latency`, `lanes` |
 | Row beat to bank write | 4 cycles | 4 | bench run `latency` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run L6, `runs/lane_signoff.rst` |
-| Lane routed WNS / hold (sign-off) | 0 ns | +0.528 / +0.120 ns, 0 DRC, LVS clean | run L6 |
-| Lane cells (planned about 24,000) | 48,000 | 21,670 | run L6 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record written) | run L7, `runs/lane_signoff.rst` |
+| Lane routed WNS / hold (sign-off) | 0 ns | +0.562 / +0.131 ns, 0 DRC, LVS clean, 1,308.00 x 506.52 um at 78% | run L7 |
+| Lane cells (planned about 24,000) | 48,000 | 21,670 | run L7 |
 | Top cells (planned about 19,000) | 38,000 | 31,786 | run T3 |
 | Die | 3:2, at most 7 mm2 | 3,233.76 x 2,156.00 um, 6.97 mm2 | run T3 |
-| Starting utilization | 62% | 62.2% | run T3, `make top-check` |
-| Top clock tree WNS / hold | 0 ns | +0.100 / +0.100 ns est., 7,293 buffers | run T4 |
-| Top global route | no overflow | 49,960 over capacity; mid cut 1,289 wires on 1,351 tracks | run T4, `make top-congestion` |
-| Top detailed route | 0 violations | does not converge (485,831 at 2,700 s in T2; 319,705 after two passes on T4's flow) | runs T2, P |
-| Flat timing, both modes | 0 ns | func +0.026 setup, +0.083 fast hold est.; not run on extracted wires | run T3, `make flat-timing-placed` |
+| Starting utilization | 62% | 62.1% | run T5, `make top-check` |
+| Top clock tree WNS / hold | 0 ns | +0.106 / +0.100 ns est., 7,252 buffers | run T5 |
+| Top global route | no overflow | 16,360 over capacity, mostly at the p1 and p2 channel mouths; mid cut 1,382 wires on 1,851 tracks | run T5, `make top-congestion` |
+| Top detailed route | 0 violations | does not converge (485,831 at 2,700 s in T2; 48,513 then 97,467 after two passes on T5's flow) | runs T2, V3 |
+| Flat timing, both modes | 0 ns | func +0.099 setup, +0.085 fast hold est.; not run on extracted wires | run T5, `make flat-timing-placed` |
 | Bus slack (bus plan) | 0 ns | +0.026 ns worst, est. | `doc/bus_plan.rst` |
 | Scan flush, four-state reset | pass | pass (lane routed, top clock tree) | `make lane-scan-flush`, `top-scan-flush`, `four-state` |
 | Mutants | 85% / 70% | top 90% / 85%, lane 90% / 85% | `runs/function_checks.rst` |
@@ -57,7 +58,9 @@ measured value.
 
 Closed: the RTL of every unit at full size with its self-checking
 testbench (eleven runs), the reference model and its cases, the protocol
-models, and the lane, which passes a whole sign-off run from its GDS. The
+models, and the lane, which passes a whole sign-off run from its GDS in its
+narrower outline of 1,308.00 x 506.52 um (78% starting utilization), which
+gives the top's spine 321.8 um. The
 top has its designed floorplan at the outline that 62% starting
 utilization gives, meets setup and hold at its clock tree (placement
 estimates), and passes its floorplan, scan flush, equivalence and
@@ -72,8 +75,8 @@ flat timing or whole sign-off run; the top has about 65% more cells than
 planned; the clock balance across the levels has no script of its own yet;
 some surviving mutants have no killing test; RTL freeze is not declared.
 The design is not signed off. `runs/top_congestion.rst` gives the runs
-behind the top's present flow and the options left: a narrower lane (a
-wider spine) and narrower upright buses in the RTL.
+behind the top's present flow and what is left: the mouths of the p1 and
+p2 pin channels and the current-frame column between them.
 
 ## Building and testing
 
