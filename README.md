@@ -28,7 +28,7 @@ overflow (red horizontal, green upright, grey the macros), written by
 The figures come from the runs named in the table, on the RTL of commit
 1aaa051 (lane RTL of commit 64d2581), with records in `runs/`; run T3 is on
 the flow of commit 4ffb42a, run T4 on that of commit 0d2c5fd, and runs L7
-and T5 on the lane outline of the commit that adds their records. Figures marked "est." rest on wires estimated from the
+and T5 on the lane outline and flow of commit 18820c0. Figures marked "est." rest on wires estimated from the
 placement or on the global route. The table gives each target with its
 measured value.
 
