@@ -41,8 +41,47 @@ if {$corner eq "slow"} {
 }
 item hold_${mode}_${corner}_wns_ns [format %.3f [sta::worst_slack -min]]
 
-# The annotation count shows a parasitics file that missed its nets
-report_parasitic_annotation
+# The annotation count shows a parasitics file that missed its nets. A
+# driver whose net has no load (an unused SRAM output) has no wire to
+# annotate, so it is counted apart and passes.
+set annotation_report $flow(reports)/check_routed_${mode}_${corner}_unannotated.txt
+report_parasitic_annotation -report_unannotated > $annotation_report
+set annotation_lines [split [read [set annotation_file [open $annotation_report]]] "\n"]
+close $annotation_file
+set reported -1
+set loaded 0
+set unloaded 0
+set listing 0
+foreach line $annotation_lines {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> reported]} {
+        set listing 1
+        continue
+    }
+    if {[regexp {^Found \d+ partially} $line]} {
+        puts $line
+        set listing 0
+        continue
+    }
+    set name [string trim $line]
+    if {!$listing || $name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        error "check_routed: unannotated driver $name is no pin"
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+    set ports [get_ports -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $loads] + [llength $ports] > 0} {
+        incr loaded
+        puts "unannotated driver with loads: $name"
+    } else {
+        incr unloaded
+    }
+}
+if {$reported < 0 || $loaded + $unloaded != $reported} {
+    error "check_routed: the annotation report was not read in full"
+}
+puts "Found $loaded unannotated drivers with loads"
+puts "Found $unloaded unannotated drivers without loads"
 
 # ---------------------------------------------------------------------------
 # Layout checks, once
