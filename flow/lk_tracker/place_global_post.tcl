@@ -1,6 +1,14 @@
 # ---------------------------------------------------------------------------
-# place_global_post.tcl : row writer fan-out by pair row
+# place_global_post.tcl : lane stations freed, row writer fan-out by pair row
 # ---------------------------------------------------------------------------
+
+# The registers that place_pre.tcl held at the lanes' pins take part in
+# repair and legalization like every other cell.
+foreach inst $::lk_anchored {
+    $inst setPlacementStatus PLACED
+}
+figure released_registers [llength $::lk_anchored]
+
 # The writer's address, enables and data reach the same pin of all eight
 # pairs' SRAMs, in both bank columns. As one net each, their trees run upright over
 # both columns on TopMetal1, twice a bit. A buffer for each pair row at the

@@ -12,9 +12,10 @@ set ::flow(sdc_modes)  {func constraints/lk_tracker_func.sdc shift constraints/l
 # ---------------------------------------------------------------------------
 # Placement and routing
 # ---------------------------------------------------------------------------
-# The top's regions start near 43%. A bin may fill to 65%, which lets the
-# stations crowd to their pins and leaves room for the buses between them.
-set ::flow(place_density)  0.65
+# The top's regions start near 40%. A bin may fill to 50%: with the wider
+# spine, spreading the cells that far gave the least global-route overflow
+# of 0.48 to 0.75 (runs/top_congestion.rst).
+set ::flow(place_density)  0.50
 
 # Repair buffers add about half the netlist's area again, which the regions'
 # rows hold only without cell padding.
@@ -28,12 +29,13 @@ set ::flow(place_timing_driven)  0
 set ::flow(min_layer)      Metal2
 set ::flow(max_layer)      TopMetal1
 
-# The global route still overflows at the spine and over the bank columns,
-# so the detailed route runs for at most 45 minutes and its violations stay
-# listed; the repair round after it would route again and is left out.
+# The global route still overflows at the mouths of the p1 and p2 pin
+# channels, which the detailed route clears; it keeps a limit of 45 minutes
+# against a route that does not converge. A repair round on the extracted
+# wires follows, as at the lane.
 set ::flow(route_allow_congestion)  1
 set ::flow(route_seconds)           2700
-set ::flow(route_repair)            0
+set ::flow(route_repair)            1
 
 # The spine's upright wires need Metal2 and Metal4 and the pin channels'
 # Metal3, so these keep more of their tracks than the common shares, which
