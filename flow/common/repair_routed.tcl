@@ -21,6 +21,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+source_hook repair_routed_pre
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)
 detailed_placement

@@ -57,3 +57,8 @@ set ::flow(scan_domains)  {clk {0 1 2} lite_clk {3}}
 # ---------------------------------------------------------------------------
 set ::flow(cts_cluster_size)  8
 set ::flow(hold_margin)       0.1
+
+# Sign-off read the routed top's setup 0.23 ns worse than the flow's own
+# extraction (run T6: -0.323 against -0.093 ns), so the repairs aim that
+# far past zero.
+set ::flow(setup_margin)      0.25

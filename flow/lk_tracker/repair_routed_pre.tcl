@@ -1,0 +1,9 @@
+# ---------------------------------------------------------------------------
+# repair_routed_pre.tcl : slew and load repair on the extracted top
+# ---------------------------------------------------------------------------
+
+# On extracted wires a few long nets to the SRAMs broke their slew and load
+# limits after the repairs on estimated ones (run T6: A_ADDR[0] of
+# u_bank_cur_p3's even bank at 0.83 ns against 0.60 ns), so the round after
+# the detailed route repairs them first.
+repair_design
