@@ -36,6 +36,24 @@ gds  = "build/lk_lane/6_final.gds"
 lib  = { slow = "build/lk_lane/abstract/lk_lane_slow.lib", typical = "build/lk_lane/abstract/lk_lane_typ.lib", fast = "build/lk_lane/abstract/lk_lane_fast.lib" }
 
 # ---------------------------------------------------------------------------
+# Ports the design leaves unread or constant, as LK Tracker Interface gives them
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32-bit words: address bits [1:0] are ignored (LK Tracker Interface, AXI4-Lite)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_feat_tdata[10]", "s_feat_tdata[11]", "s_feat_tdata[12]", "s_feat_tdata[13]", "s_feat_tdata[14]", "s_feat_tdata[15]", "s_feat_tdata[25]", "s_feat_tdata[26]", "s_feat_tdata[27]", "s_feat_tdata[28]", "s_feat_tdata[29]", "s_feat_tdata[30]", "s_feat_tdata[31]", "s_feat_tdata[33]", "s_feat_tdata[34]", "s_feat_tdata[35]", "s_feat_tdata[36]", "s_feat_tdata[37]", "s_feat_tdata[38]", "s_feat_tdata[39]", "s_feat_tdata[40]", "s_feat_tdata[41]", "s_feat_tdata[42]", "s_feat_tdata[43]", "s_feat_tdata[44]", "s_feat_tdata[45]", "s_feat_tdata[46]", "s_feat_tdata[47]", "s_feat_tdata[60]", "s_feat_tdata[61]", "s_feat_tdata[62]", "s_feat_tdata[63]"]
+reason = "s_feat_tdata carries x in [9:0], y in [24:16], the pair parity in [32] and the tag in [59:48]; the other bits are ignored (LK Tracker Interface, feature stream)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_res_tdata[60]", "m_res_tdata[61]", "m_res_tdata[62]", "m_res_tdata[63]", "s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "m_res_tdata[63:60] are 0 and every AXI4-Lite response is OKAY (LK Tracker Interface)"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 [[crossing]]
@@ -44,11 +62,9 @@ from   = ["rst_n", "lite_rst_n"]
 modes  = ["func"]
 reason = "outside reset pins, asserted and released through two flops on their own clock"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "lite_rst_n"]
-modes  = ["shift"]
-reason = "test_mode passes the reset pins straight through, and the tester holds them deasserted in shift"
+# In shift the reset pins reach no register across a clock: test_mode passes
+# them straight through, and the first whole run found no crossing of theirs
+# in that mode, so they need no entry there.
 
 # ---------------------------------------------------------------------------
 # Inserted logic
