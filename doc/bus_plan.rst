@@ -5,12 +5,13 @@
 Bus plan of lk_tracker
 ======================
 
-Revision 1. The top has not been routed in full yet, so the wire figures below
-come from the global route and the slack from the clock-tree stage with
-wires estimated from the placement. They are estimates, and every one of
-them rests on the lane's timing view. The plan's limits are taken from the
-specification (section 8 for the spine and channels, section 11 for the
-budgets).
+Revision 2. The wire figures come from the routed top of run T7 (lane of
+1,308.00 x 506.52 um, spine 321.8 um), and the slack from the flat timing
+of both levels on extracted wires (the top's SPEF with each lane's by its
+instance path; make bus-figures). They rest on the routed lane's timing
+view and parasitics. Revision 1 gave estimates from run T3's global route.
+The plan's limits are taken from the specification (section 8 for the
+spine and channels, section 11 for the budgets).
 
 1. Buses
 --------
@@ -43,70 +44,67 @@ Settings            77     ``lk_regs`` working set            none (static durin
 2. Measured figures
 -------------------
 
-The figures are printed by ``make bus-figures`` (wires, on the routed top
-once it exists) and ``make bus-figures-placed`` (slack on placement
-estimates). The figures of each bus are given in the following table. Lengths and
-layers are read from the route guides of the top's global route (run T3,
-stage 3_groute), repeaters are the buffers on the bus's nets, and the
-slack is the worst of the bus's paths in the flat timing of both levels at
-the clock-tree stage (run T3, stage 4_cts, slow corner for setup and fast
-for hold, top wires estimated from the placement, lane wires extracted).
-A net counts as feedthrough where its guides cross a lane's outline.
+The figures are printed by ``make bus-figures`` on the routed top. The
+figures of each bus are given in the following table. Lengths and layers
+are read from the routed wires of run T7 (stage 6_final), repeaters are the
+buffers on the bus's nets, and the slack is the worst of the
+bus's paths in the flat timing of both levels (slow corner for setup, fast
+for hold). A net counts as feedthrough where its wires cross a lane's
+outline.
 
 ==================  =====  ========  =======  =========  ===========  =======  =======  =========================================
 Bus                 Bits   Longest   Mean     Repeaters  Over a lane  Setup    Hold     Layers (share of length)
                            (um)      (um)                (nets)       (ns)     (ns)
 ==================  =====  ========  =======  =========  ===========  =======  =======  =========================================
-Window requests     22     648.0     34.7     581        0            +0.026   +0.145   M2 24%, M3 31%, M4 28%, M5 14%, TM1 3%
-Template requests   26     907.2     46.3     886        0            +0.067   +0.138   M2 9%, M3 34%, M4 10%, M5 45%, TM1 2%
-Bank reads          236    1,612.8   136.2    227        0            +0.889   +0.101   M2 8%, M3 23%, M4 17%, M5 34%, TM1 19%
-Window returns      135    2,289.6   117.7    5,106      0            +0.183   +0.103   M2 16%, M3 19%, M4 29%, M5 30%, TM1 6%
-Template returns    70     1,800.0   99.0     5,748      0            +0.183   +0.101   M2 12%, M3 22%, M4 23%, M5 36%, TM1 6%
-Row stream          72     2,520.0   194.5    4,003      0            +0.059   +0.100   M2 9%, M3 16%, M4 16%, M5 32%, TM1 27%
-Dispatch            40     835.2     134.5    497        0            +2.481   +0.113   M2 19%, M3 19%, M4 37%, M5 22%, TM1 4%
-Results             63     950.4     175.0    596        0            +2.880   +0.105   M2 21%, M3 13%, M4 42%, M5 20%, TM1 3%
-Settings            77     770.4     285.1    538        0            +2.315   +0.152   M2 25%, M3 10%, M4 48%, M5 14%, TM1 3%
+Window requests     22     1,378.0   53.7     324        0            +0.110   +0.175   M2 22%, M3 29%, M4 25%, M5 18%, TM1 7%
+Template requests   26     1,095.1   48.6     367        0            +0.155   +0.157   M2 17%, M3 27%, M4 10%, M5 42%, TM1 4%
+Bank reads          236    1,616.1   231.6    168        0            +1.648   +0.147   M2 10%, M3 30%, M4 10%, M5 25%, TM1 25%
+Window returns      135    1,649.2   180.8    1,461      0            +0.193   +0.147   M2 19%, M3 21%, M4 37%, M5 19%, TM1 4%
+Template returns    70     2,519.2   175.5    1,598      0            +0.193   +0.143   M2 12%, M3 15%, M4 27%, M5 40%, TM1 7%
+Row stream          72     5,276.0   366.2    2,576      0            -0.006   +0.143   M2 7%, M3 32%, M4 14%, M5 39%, TM1 8%
+Dispatch            40     2,262.1   171.9    246        0            +2.847   +0.151   M2 28%, M3 20%, M4 36%, M5 13%, TM1 3%
+Results             63     1,440.4   259.4    60         0            +1.619   +0.143   M2 27%, M3 21%, M4 39%, M5 10%, TM1 3%
+Settings            77     2,035.9   1,009.2  83         0            +3.474   +0.164   M2 25%, M3 11%, M4 44%, M5 14%, TM1 7%
 ==================  =====  ========  =======  =========  ===========  =======  =======  =========================================
 
-Every bus has non-negative slack in this estimate, and no bus's route
-guide crosses a lane. The return buses carry most of the top's
-repeaters, because each of their segments runs the full height of a tier
-with up to eight loads. The row stream writes all sixteen banks from one
-writer register at mid height, so a quarter of its wire runs on TopMetal1
-over the bank columns.
+No bus crosses a lane. Every bus has non-negative slack but the row stream,
+whose worst path misses by 6 ps at the slow corner: the placer puts the row
+station and the writer near the scheduler in the south strip (see
+runs/top_congestion.rst), so the stream's longest net runs 5.3 mm from the
+west pins down the spine and back up to the pair rows. The return buses
+still carry most of the repeaters, because each segment runs a tier's full
+height with up to eight loads.
 
 3. Spine cut at mid height
 --------------------------
 
 The vertical wires that cross the spine and the bank columns at mid height
 (y = 1,102.7 um, between ``u_lane1`` and ``u_lane2``) are counted from the
-same global route in the following table, against the tracks left after
-the supply stripes.
+routed wires of run T7 in the following table, against the tracks left
+after the supply stripes, a track counting where a wire of the layer's
+width and spacing fits beside the last one.
 
 =============  ========================  =====  ======
 Layer          Region                    Wires  Tracks
 =============  ========================  =====  ======
-Metal2         spine                     423    437
-Metal4         spine                     492    437
-TopMetal1      spine                     42     40
-TopMetal1      over the bank columns     353    302
-Metal2, 4      bank column edge          79     0
-Total                                    1,389  1,216
+Metal2         spine                     340    672
+Metal4         spine                     598    672
+TopMetal1      spine                     75     86
+TopMetal1      over the bank columns     160    421
+Metal2, 4      bank column edge          0      0
+Total                                    1,173  1,851
 =============  ========================  =====  ======
 
 The plan counted about 530 bus wires at this cut against about 840
-tracks. The buses of section 2 account for about 740 of the 1,389, and the
-rest are local nets of the read scheduler and the row writer, which sit at
-this height. The cut is over by 14%, and the global route overflows
-(103,288 over capacity in run T3), most of it on Metal2 and Metal4 in the
-spine and on TopMetal1 over the bank columns. This is design review item
-R10, and it is open.
+tracks; the routed top puts 1,173 wires there against 1,851 tracks, with
+the spine widened from the planned 120 um to 321.8 um. Design review item
+R10 is met in the routed top.
 
 4. Bank pin channels
 --------------------
 
-Each pair's 80 um pin channel runs across both bank columns. The wires
-that cross each channel's cut at the spine edge and between the two
+Each pair's 80 um pin channel runs across both bank columns. The routed
+wires that cross each channel's cut at the spine edge and between the two
 columns are given in the following table, against the tracks of the
 channel's horizontal layers.
 
@@ -114,22 +112,21 @@ channel's horizontal layers.
 Pair   Metal3 at the spine   Metal5 at the spine   Metal3 between the    Metal5 between the
                                                    columns               columns
 =====  ====================  ====================  ====================  ====================
-p0     150 / 191             163 / 191             115 / 191             111 / 191
-p1     267 / 190             207 / 190             122 / 190             124 / 190
-p2     262 / 191             216 / 191             108 / 191             108 / 191
-p3     184 / 190             165 / 190             125 / 190             148 / 190
+p0     131 / 191             121 / 191             101 / 191             82 / 191
+p1     151 / 190             129 / 190             131 / 190             102 / 190
+p2     163 / 191             152 / 191             115 / 191             89 / 191
+p3     121 / 190             113 / 190             88 / 190              82 / 190
 =====  ====================  ====================  ====================  ====================
 
-The channels of p1 and p2, next to the read scheduler, are over at the
-spine edge on both layers, and every channel is under between the columns.
-This is design review item R12, and it is open for p1 and p2.
+Every channel is under its tracks in the routed top, so design review item
+R12 is met there; the global route still counts overflow at the mouths of
+p1 and p2, which the detailed route clears.
 
 5. Open items
 -------------
 
-The bus plan becomes final once the top routes in full, with the
-following changes under study, each to be decided from a routed run: a
-write register for each pair row at the spine end of its channel, so that
-the row stream's sixteen-bank fan-out leaves TopMetal1; a second reset
-input for the scheduler; and the read scheduler's candidate multiplexer,
-whose logic depth binds the bank reads.
+The row stream misses its slack by 6 ps (signoff/pending, flat_timing).
+The read scheduler's candidate multiplexer and a second reset input for
+the scheduler stay under study (signoff/pending). The figures rest on the
+flow's own extraction; the sign-off command's reading of the same top is
+in runs/top_first_signoff.rst.

@@ -39,6 +39,9 @@ T4    top, 1aaa051, 62%  global rt.  -1.279    -43.494   -0.331  49,960         
 L7    lane 64d2581, 78%  sign-off    +0.562    0.000     +0.131            0        509,710    lane_signoff
 T5    top, 1aaa051, 62%  clock tree  +0.106    0.000     +0.100                                top_congestion
 T5    top, 1aaa051, 62%  global rt.  -1.342    -15.833   -0.166  16,360                        top_congestion
+T6    top, 1aaa051, 62%  final       -0.093    -0.116    +0.114            0                   top_first_signoff
+T6    top, 1aaa051, 62%  sign-off    -0.323              +0.114            0        761,100    top_first_signoff
+T7    top, 1aaa051, 62%  final       -0.032    -0.032    +0.122            0                   top_first_signoff
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -52,4 +55,6 @@ shares, writer fan-out by pair row) at eight threads; its overflow is
 against larger capacities than T1 to T3's (runs/top_congestion.rst, which
 also lists the scratch runs that led to it). L7 is the lane narrowed to
 1,308.00 um (78% starting utilization), signed off whole; T5 is the top
-with that lane and a spine of 321.8 um.
+with that lane and a spine of 321.8 um. T6 and T7 are the first routed
+tops; their hold is the fast corner's, and T6's sign-off row is the sign-off
+command's reading (DRC column: the router's violations).

@@ -64,6 +64,15 @@ V3    T4     lane at 1,308.00 um (78.0%), spine 321.8 um     5,682     16,360   
 X1    V3     pin channels 70, 90, 90 and 70 um (80 each)               18,751     1,342   -2.906
 X2    V3     pin channels 60, 100, 100 and 60 um                       25,529     1,338   -3.322
 T5    T4     V3's lane and spine in the repository           5,682     16,360     1,382   -1.342
+Z1    T5     lane-pin registers held at the pins (as N)                11,893     1,443   -1.083
+Z2    Z1     also registers one gate from a lane pin                   19,499     1,461   -0.862
+Z3    Z1     placement density 0.55 (was 0.65)                         8,412      1,341
+Z4    Z1     placement density 0.75                                    11,428     1,432
+Z5    Z1     placement density 0.48                                    8,570      1,328   -0.368
+Z6    Z1     placement density 0.50                                    6,727      1,421   -0.409
+T6    T5     Z1 and Z6 in the repository, repair round                 6,727      1,421   -0.409
+             after the detailed route
+T7    T6     setup margin 0.25 ns, slew repair after route
 ====  =====  ==============================================  ========  =========  ======  =========
 
 A blank buffer cell was not read for that run. Run P's clock tree gave WNS +0.060 ns,
@@ -150,18 +159,26 @@ utilization: 75 um is a lane at 76% starting utilization (now 72%), 150 um
 one at 80%. Even at 359 um, 14,487 remain, most of it at the mouths of the
 pin channels of p1 and p2 (run S150, make top-congestion).
 
-3. Next
+3. Detailed route
+-----------------
+
+With the lane-pin registers held at their pins and a density of 0.50 (run
+Z6), the detailed route converged: 13,556 violations after the first pass,
+5,422, 4,265, 2,676, 185, 57, 5 and then 0, in about five minutes at eight
+threads, although the global route still counted 11,641 over capacity
+(the route stage's own global route). Z6's route read setup -0.923 ns on
+extracted wires without a repair round, at a read sequencer's candidate
+multiplexer into the read address (a weak cell driving a long wire). Run
+T6 adds the repair round after the route that the lane has: 0 violations,
+setup -0.093 ns, hold +0.114 ns at the flow's own extraction, and a whole
+sign-off run (runs/top_first_signoff.rst). Run T7 aims its repairs 0.25 ns
+past zero, since sign-off read T6's setup 0.23 ns worse than the flow, and
+repairs slew and load on the extracted wires: 0 violations, setup -0.032
+ns (one SRAM read path), hold +0.122 ns.
+
+4. Next
 -------
 
-The lane now stands at 78% (1,308.00 x 506.52 um), which takes the top from
-49,960 to 16,360 and leaves the spine's mid cut under its tracks. What is
-left lies across the mouths of the p1 and p2 pin channels and over the
-current-frame column between them. Channels of unequal width (X1, X2) were
-worse. The detailed route does not converge yet (run V3). The options with
-figures behind them are narrower buses into those channels: the writer's
-pair-row nets, which now run along every channel to both columns, and the
-template returns from the previous-frame column; a 64-bit row write bus
-with the even beat held at each pair row would add about 16,000 to 32,000
-um2 of registers and multiplexers; at 62% that needs 26,000 to 52,000 um2
-more die, against 28,000 left under the 7 mm2 ceiling (6,971,947 um2 now),
-so it needs an area saving elsewhere first.
+The overflow figures of section 1 no longer decide routability: the router
+clears T6's and T7's. The top's open items are in signoff/pending with the
+sign-off run's figures.

@@ -15,11 +15,12 @@ an AXI4-Lite port on a divided clock. The specification is in
 
 ![Placed top](doc/placed_top.png)
 
-The picture is the placed top of run T5 (`runs/top_congestion.rst`): four
+The picture is the routed top of run T7 (`runs/top_first_signoff.rst`),
+drawn from its placement: four
 lanes in the west column with the row-stream channel between `u_lane1` and
 `u_lane2`, the spine, the current-frame and previous-frame bank columns
 with their pin channels, and the south strip with the feature queue and
-reorder buffer. `doc/top_congestion.png` maps run T5's global-route
+reorder buffer. `doc/top_congestion.png` maps run T7's trial global-route
 overflow (red horizontal, green upright, grey the macros), written by
 `make top-congestion`.
 
@@ -27,8 +28,9 @@ overflow (red horizontal, green upright, grey the macros), written by
 
 The figures come from the runs named in the table, on the RTL of commit
 1aaa051 (lane RTL of commit 64d2581), with records in `runs/`; run T3 is on
-the flow of commit 4ffb42a, run T4 on that of commit 0d2c5fd, and runs L7
-and T5 on the lane outline and flow of commit 18820c0. Figures marked "est." rest on wires estimated from the
+the flow of commit 4ffb42a, run T4 on that of commit 0d2c5fd, runs L7
+and T5 on the lane outline and flow of commit 18820c0, and run T7, the
+routed top, on the flow of commit 2caf95d. Figures marked "est." rest on wires estimated from the
 placement or on the global route. The table gives each target with its
 measured value.
 
@@ -42,17 +44,17 @@ measured value.
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record written) | run L7, `runs/lane_signoff.rst` |
 | Lane routed WNS / hold (sign-off) | 0 ns | +0.562 / +0.131 ns, 0 DRC, LVS clean, 1,308.00 x 506.52 um at 78% | run L7 |
 | Lane cells (planned about 24,000) | 48,000 | 21,670 | run L7 |
-| Top cells (planned about 19,000) | 38,000 | 31,786 | run T3 |
-| Die | 3:2, at most 7 mm2 | 3,233.76 x 2,156.00 um, 6.97 mm2 | run T3 |
+| Top cells (planned about 19,000) | 38,000 | 31,786 (33,736 by the sign-off command's count) | runs T3, T6 |
+| Die | 3:2, at most 7 mm2 | 3,233.76 x 2,156.00 um, 6.97 mm2 | runs T3 to T7 |
 | Starting utilization | 62% | 62.1% | run T5, `make top-check` |
-| Top clock tree WNS / hold | 0 ns | +0.106 / +0.100 ns est., 7,252 buffers | run T5 |
-| Top global route | no overflow | 16,360 over capacity, mostly at the p1 and p2 channel mouths; mid cut 1,382 wires on 1,851 tracks | run T5, `make top-congestion` |
-| Top detailed route | 0 violations | does not converge (485,831 at 2,700 s in T2; 48,513 then 97,467 after two passes on T5's flow) | runs T2, V3 |
-| Flat timing, both modes | 0 ns | func +0.099 setup, +0.085 fast hold est.; not run on extracted wires | run T5, `make flat-timing-placed` |
-| Bus slack (bus plan) | 0 ns | +0.026 ns worst, est. | `doc/bus_plan.rst` |
-| Scan flush, four-state reset | pass | pass (lane routed, top clock tree) | `make lane-scan-flush`, `top-scan-flush`, `four-state` |
+| Top clock tree WNS / hold | 0 ns | -0.002 / +0.100 ns est. | run T7 |
+| Top global route | no overflow | 9,447 over capacity at the trial route, mostly at the p1 and p2 channel mouths; routed mid cut 1,173 wires on 1,851 tracks | run T7, `make top-congestion`, `doc/bus_plan.rst` |
+| Top detailed route | 0 violations | 0 violations | runs T6, T7 |
+| Flat timing, both modes | 0 ns | func setup -0.032 (2 endpoints), fast hold +0.112; shift passes; extracted | run T7, `make flat-timing` |
+| Bus slack (bus plan) | 0 ns | row stream -0.006 ns, every other bus positive | run T7, `doc/bus_plan.rst` |
+| Scan flush, four-state reset | pass | pass (both levels routed) | `make lane-scan-flush`, `top-scan-flush`, `four-state` |
 | Mutants | 85% / 70% | top 90% / 85%, lane 90% / 85% | `runs/function_checks.rst` |
-| Top sign-off | SIGNOFF PASS | not run whole (no routed top) | `signoff/pending` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (LVS, IR, routing, levels, goals among them), 5 fail: setup -0.134 ns, slew, 2 antenna nets, 1 DRC fault, gate-level bench from a random start | run T7, `runs/top_first_signoff.rst` |
 
 ## What is closed and what is open
 
@@ -60,23 +62,26 @@ Closed: the RTL of every unit at full size with its self-checking
 testbench (eleven runs), the reference model and its cases, the protocol
 models, and the lane, which passes a whole sign-off run from its GDS in its
 narrower outline of 1,308.00 x 506.52 um (78% starting utilization), which
-gives the top's spine 321.8 um. The
-top has its designed floorplan at the outline that 62% starting
-utilization gives, meets setup and hold at its clock tree (placement
-estimates), and passes its floorplan, scan flush, equivalence and
-early sign-off checks. The project's own checks (routed-level exit rules,
-flat timing, bus figures, scan flush, four-state reset, utilization) are in
-place, and the first issue of the bus plan is in `doc/bus_plan.rst`.
+gives the top's spine 321.8 um. The top has its floorplan at the outline
+that 62% starting utilization gives, routes with no router violation,
+reaches GDS with the lanes and SRAMs merged, and passes LVS, IR drop,
+routing, equivalence, levels and its goals in a whole sign-off run, with
+its floorplan, scan flush, four-state and early checks. The project's own
+checks (routed-level exit rules, flat timing on extracted wires, bus
+figures, scan flush, four-state reset, utilization, congestion map) run on
+the routed top, and the bus plan's second revision in `doc/bus_plan.rst`
+comes from it.
 
-Open, each listed with its figure in `signoff/pending`: the top's global
-route overflows, most of it upright in the spine and at the mouths of the
-pin channels, so its detailed route does not converge and the top has no routed database, GDS, extracted
-flat timing or whole sign-off run; the top has about 65% more cells than
-planned; the clock balance across the levels has no script of its own yet;
-some surviving mutants have no killing test; RTL freeze is not declared.
-The design is not signed off. `runs/top_congestion.rst` gives the runs
-behind the top's present flow and what is left: the mouths of the p1 and
-p2 pin channels and the current-frame column between them.
+Open, each listed with its figure in `signoff/pending`: the top's setup at
+the slow corner (-0.134 ns by sign-off, -0.032 ns by the flow) with a few
+slew and load faults, two antenna nets and one NWell spacing fault, for an
+ECO stage on the routed database; the SRAM clock lead; the gate-level bench
+of the top from a random start, where a lane assertion fires before the
+synchronized reset arrives; the trial global route's overflow, which the
+detailed route clears; about 65% more top cells than planned; some
+surviving mutants without a killing test; RTL freeze is not declared. The
+design is not signed off. `runs/top_congestion.rst` gives the runs that
+made the top routable.
 
 ## Building and testing
 
@@ -84,9 +89,9 @@ The test command is `bash .ci/run`. It runs, side by side, the functional
 sign-off checks (lock, design, bench, coverage, mutants) at both levels
 with the four-state reset check, and the layout: the lane through GDS with
 its floorplan check, early sign-off, routed-level exit checks, abstract,
-equivalence and scan flush, then the top through its clock tree and global
-route with its floorplan check, early sign-off, equivalence and scan
-flush. It prints `N passed, N failed` and exits non-zero on any failed
+equivalence and scan flush, then the top through detailed routing and GDS
+with its floorplan check, early sign-off, routed-level exit checks,
+equivalence and scan flush on its final netlist. It prints `N passed, N failed` and exits non-zero on any failed
 step.
 
 `make signoff` rebuilds every level from its RTL to GDS, runs the
