@@ -119,6 +119,14 @@ only) -0.175 ns at 4 endpoints with no antenna fault, but 22 slew and 7
 load faults, most on SRAM data pins of the previous-frame column. T7's
 setting stays.
 
+A second scratch run (W1) ended the rows 3 um short of every macro's side
+instead of 2, for the NWell fault beside the banks. Sign-off on it, for
+drc, grid, placement, antenna, slack and electrical only: grid and
+placement pass, electrical passes in full, setup -0.046 ns at one endpoint
+(an SRAM read path of u_bank_cur_p2), and three antenna nets (ratios 200.42
+to 407.21). Its DRC had not finished when this record was written, so
+whether it mends NW.b1 is not known, and the change is not in the flow.
+
 4. What is left
 ---------------
 
