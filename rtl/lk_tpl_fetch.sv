@@ -159,9 +159,24 @@ module lk_tpl_fetch
   // Checks
   // ---------------------------------------------------------------------------
   // A check fails only on a condition known to be false, so that the state
-  // before the first reset, unknown in four-state simulation, passes.
+  // before the first reset, unknown in four-state simulation, passes. From a
+  // random two-state start the lane's reset arrives through the top's
+  // synchronizer a few clocks late, and shift mode loads every register of
+  // the top's netlist, so the checks also wait for the next reset.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       if (rsp_valid) begin
         assert ((land_write) !== 1'b0)
           else $error("template row for slot %0d without an open request", rsp_slot);
