@@ -6,6 +6,7 @@
 module lk_axil_monitor (
   input  logic        lite_clk,
   input  logic        lite_rst_n,
+  input  logic        test_mode,
   input  logic        awvalid,
   input  logic        awready,
   input  logic        wvalid,
@@ -50,8 +51,12 @@ module lk_axil_monitor (
     end
   endfunction
 
+  // Shift mode loads every register of a netlist, so nothing is judged from
+  // there until the next reset
   always @(posedge lite_clk) begin
-    if (pin_2 === 1'b0) begin
+    if (test_mode !== 1'b0) begin
+      reset_seen = 1'b0;
+    end else if (pin_2 === 1'b0) begin
       reset_seen     = 1'b1;
       addresses      = 0;
       data_beats     = 0;

@@ -9,6 +9,7 @@ module lk_stream_monitor #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             tvalid,
   input  logic             tready,
   input  logic [WIDTH-1:0] tdata,
@@ -38,8 +39,12 @@ module lk_stream_monitor #(
   endfunction
 
   // The synchronizer holds the block in reset from the second edge after the pin falls
+  // Shift mode loads every register of a netlist, so nothing is judged from
+  // there until the next reset
   always @(posedge clk) begin
-    if (pin_2 === 1'b0) begin
+    if (test_mode !== 1'b0) begin
+      reset_seen = 1'b0;
+    end else if (pin_2 === 1'b0) begin
       reset_seen = 1'b1;
       stalled    = 1'b0;
       if (tvalid !== 1'b0)

@@ -360,7 +360,8 @@ module lk_tracker_tb;
   // ---------------------------------------------------------------------------
   // The synchronized reset is asserted in the cycle before edge e exactly when the pin was
   // low at edge e - 2, so the ports must be quiet at that edge. Shift mode bypasses the
-  // synchronizers, so its pulses are left unchecked.
+  // synchronizers, so its pulses are left unchecked. In a netlist the scan chains load every
+  // register in shift mode, so the ports are judged again only after the next reset.
   logic   core_pin_1        = 1'b1;
   logic   core_pin_2        = 1'b1;
   bit     core_reset_seen   = 1'b0;
@@ -390,7 +391,9 @@ module lk_tracker_tb;
 
   always @(posedge clk) begin
     core_in_reset = (core_pin_2 === 1'b0);
-    if (core_in_reset) begin
+    if (test_mode !== 1'b0) begin
+      core_reset_seen = 1'b0;
+    end else if (core_in_reset) begin
       core_reset_seen = 1'b1;
       if ({s_rows_tready, s_feat_tready} !== 2'b00)
         fail($sformatf("s_rows_tready %b s_feat_tready %b while the core is in reset", s_rows_tready, s_feat_tready));
@@ -455,7 +458,9 @@ module lk_tracker_tb;
 
   always @(posedge lite_clk) begin
     lite_in_reset = (lite_pin_2 === 1'b0);
-    if (lite_in_reset) begin
+    if (test_mode !== 1'b0) begin
+      lite_reset_seen = 1'b0;
+    end else if (lite_in_reset) begin
       lite_reset_seen = 1'b1;
       for (int index = 0; index < SETTINGS; index++)
         setting_value[index] = setting_default(index);
@@ -489,6 +494,7 @@ module lk_tracker_tb;
     .tvalid        (m_res_tvalid),
     .tready        (m_res_tready),
     .tdata         (m_res_tdata),
+    .test_mode     (test_mode),
     .check_unknown (core_reset_seen && lite_reset_seen),
     .errors        (result_stream_errors)
   );
@@ -496,6 +502,7 @@ module lk_tracker_tb;
   lk_axil_monitor u_lite_monitor (
     .lite_clk   (lite_clk),
     .lite_rst_n (lite_rst_n | test_mode),
+    .test_mode  (test_mode),
     .awvalid    (s_axil_awvalid),
     .awready    (s_axil_awready),
     .wvalid     (s_axil_wvalid),
