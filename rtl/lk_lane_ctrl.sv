@@ -500,23 +500,24 @@ module lk_lane_ctrl
   // ---------------------------------------------------------------------------
   // A check fails only on a condition known to be false, so that the state
   // before the first reset, unknown in four-state simulation, passes. From a
-  // random two-state start the lane's reset arrives through the top's
-  // synchronizer a few clocks late, and shift mode loads every register of
-  // the top's netlist, so the checks also wait for the next reset.
-  logic reset_seen;
+  // random two-state start the top's reset copies can give the lane a pulse
+  // of a few cycles that leaves the top's logic around it unreset, and shift
+  // mode loads every register of the top's netlist. The checks therefore wait
+  // for a reset of 6 cycles or more (the minimum is 8) after shift mode.
+  int reset_cycles;
 
-  initial reset_seen = 1'b0;
+  initial reset_cycles = 0;
 
   always @(posedge clk) begin
     if (scan_en) begin
-      reset_seen <= 1'b0;
-    end else if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_cycles <= 0;
+    end else if (!rst_n && reset_cycles < 6) begin
+      reset_cycles <= reset_cycles + 1;
     end
   end
 
   always @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_cycles == 6) begin
       if (disp_valid) begin
         assert ((dispatch_found) !== 1'b0)
           else $error("dispatch without a free slot");

@@ -160,23 +160,24 @@ module lk_tpl_fetch
   // ---------------------------------------------------------------------------
   // A check fails only on a condition known to be false, so that the state
   // before the first reset, unknown in four-state simulation, passes. From a
-  // random two-state start the lane's reset arrives through the top's
-  // synchronizer a few clocks late, and shift mode loads every register of
-  // the top's netlist, so the checks also wait for the next reset.
-  logic reset_seen;
+  // random two-state start the top's reset copies can give the lane a pulse
+  // of a few cycles that leaves the top's logic around it unreset, and shift
+  // mode loads every register of the top's netlist. The checks therefore wait
+  // for a reset of 6 cycles or more (the minimum is 8) after shift mode.
+  int reset_cycles;
 
-  initial reset_seen = 1'b0;
+  initial reset_cycles = 0;
 
   always @(posedge clk) begin
     if (scan_en) begin
-      reset_seen <= 1'b0;
-    end else if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_cycles <= 0;
+    end else if (!rst_n && reset_cycles < 6) begin
+      reset_cycles <= reset_cycles + 1;
     end
   end
 
   always @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_cycles == 6) begin
       if (rsp_valid) begin
         assert ((land_write) !== 1'b0)
           else $error("template row for slot %0d without an open request", rsp_slot);
