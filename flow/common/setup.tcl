@@ -152,9 +152,42 @@ proc report_cell_area {prefix} {
     figure ${prefix}_utilization_pct     [format %.1f [expr {100 * ($cell_area + $buffer_area) / $free_area}]]
 }
 
+# The platform's RC script gives the cut layers its estimates' resistance,
+# and that setting reaches the technology that extraction reads (Via1 at
+# 0.002 ohm against 20 in the technology LEF), so extraction first takes the
+# technology LEF's values again.
+proc lef_cut_resistances {lef} {
+    set values {}
+    set layer ""
+    set cut 0
+    set file [open $lef]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set values $layer $ohms
+        } elseif {$layer ne "" && [regexp "^\\s*END\\s+$layer\\s*$" $line]} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $file
+    if {[dict size $values] == 0} {
+        error "read_extracted: no cut layer resistance in $lef"
+    }
+    return $values
+}
+
 # Extracted wires replace the estimates of earlier steps in the session
 proc read_extracted {} {
     global flow
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [lef_cut_resistances $::env(FLOW_TECH_LEF)] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $flow(platform)/IHP_rcx_patterns.rules
     write_spef $flow(results)/$flow(stage).spef
     read_spef $flow(results)/$flow(stage).spef
