@@ -164,11 +164,11 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Rows and keep-outs
 # ---------------------------------------------------------------------------
-# Rows end 2 um short of every macro's side and 3 um short of its top and
-# bottom, which keeps cell rails clear of the macros' Metal1 and lets the
-# outermost rail reach the TopMetal1 stripes beside a lane. No row is left
-# over a lane.
-set halo_x 2.0
+# Rows end 3 um short of every macro, which keeps cell rails clear of the
+# macros' Metal1 and lets the outermost rail reach the TopMetal1 stripes
+# beside a lane. At 2 um a cell's NWell at a row end stood closer than
+# 1.8 um to the SRAM's own (NW.b1). No row is left over a lane.
+set halo_x 3.0
 set halo_y 3.0
 
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
