@@ -79,6 +79,80 @@ dict for {row x} $row_fill {
 }
 figure anchored_row_um [format %.1f [expr {$widest / double($dbu)}]]
 
+# ---------------------------------------------------------------------------
+# SRAM output registers
+# ---------------------------------------------------------------------------
+# A read spends 6.8 ns of the 7.94 ns cycle inside the SRAM at the slow
+# corner, so its output register must stand at the data pin. Left free, the
+# placer drew the banks' registers 200 to 880 um away into the spine, where
+# sign-off missed setup on these paths (run W1). Each register is put in
+# the nearest row beside its pin's edge, under or over the pin, and held
+# there through the global placement like the stations.
+proc rows_beside {box x edge_y below} {
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set row_box [$row getBBox]
+        if {$x < [$row_box xMin] || $x > [$row_box xMax]} continue
+        if {$below && [$row_box yMax] <= $edge_y} {
+            lappend rows [list [expr {$edge_y - [$row_box yMax]}] $row]
+        } elseif {!$below && [$row_box yMin] >= $edge_y} {
+            lappend rows [list [expr {[$row_box yMin] - $edge_y}] $row]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+}
+
+set output_registers 0
+set output_unplaced 0
+foreach macro [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+    set macro_box [$macro getBBox]
+    set pins {}
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach pin [$net getITerms] {
+            set other [$pin getInst]
+            if {[[$pin getMTerm] getName] ne "D" || ![is_register $other]} continue
+            set pin_box [$iterm getBBox]
+            lappend pins [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+                [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $other]
+        }
+    }
+    set row_next {}
+    foreach entry [lsort -integer -index 0 $pins] {
+        lassign $entry pin_x pin_y inst
+        set below [expr {$pin_y < ([$macro_box yMin] + [$macro_box yMax]) / 2}]
+        set edge_y [expr {$below ? [$macro_box yMin] : [$macro_box yMax]}]
+        set width [[$inst getMaster] getWidth]
+        set placed 0
+        foreach row [lrange [rows_beside $macro_box $pin_x $edge_y $below] 0 3] {
+            set row_box [$row getBBox]
+            set x [expr {[$row_box xMin] + (($pin_x - $width / 2 - [$row_box xMin]) / $site_width) * $site_width}]
+            set x [expr {max($x, [$row_box xMin])}]
+            if {[dict exists $row_next $row] && $x < [dict get $row_next $row]} continue
+            if {$x + $width > [$row_box xMax]} continue
+            dict set row_next $row [expr {$x + $width}]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [$row_box yMin]
+            $inst setPlacementStatus FIRM
+            lappend ::lk_anchored $inst
+            incr output_registers
+            set placed 1
+            break
+        }
+        if {!$placed} {
+            incr output_unplaced
+        }
+    }
+}
+if {$output_registers == 0} {
+    error "place_pre: no register meets an SRAM data output"
+}
+figure sram_output_registers $output_registers
+figure sram_output_unplaced $output_unplaced
+
 # The settings that only the router understands live with the tools
 # (FLOW_ROUTER_SETTINGS, given by the Makefile); the database keeps them
 # for the later stages.
