@@ -147,7 +147,8 @@ FLOORPLAN_INPUTS = flow/common/tracks.tcl flow/common/scan_swap.tcl flow/$(1)/fl
 PLACE_INPUTS     = flow/common/scan_stitch.tcl $($(1)_SDC) $($(1)_PLACE_SETTINGS)
 GROUTE_INPUTS    = flow/common/route_layers.tcl $($(1)_SDC)
 CTS_INPUTS       = flow/$(1)/clock.tcl $($(1)_SDC)
-ROUTE_INPUTS     = flow/common/route_layers.tcl flow/common/repair_routed.tcl $($(1)_SDC)
+ROUTE_INPUTS     = flow/common/route_layers.tcl flow/common/repair_routed.tcl \
+                   $(wildcard flow/$(1)/repair_routed_*.tcl) $($(1)_SDC)
 FINAL_INPUTS     = $($(1)_SDC)
 
 # $(1) level, $(2) target prefix, $(3) RTL, $(4) black boxes

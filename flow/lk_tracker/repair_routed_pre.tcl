@@ -5,5 +5,7 @@
 # On extracted wires a few long nets to the SRAMs broke their slew and load
 # limits after the repairs on estimated ones (run T6: A_ADDR[0] of
 # u_bank_cur_p3's even bank at 0.83 ns against 0.60 ns), so the round after
-# the detailed route repairs them first.
-repair_design
+# the detailed route repairs them first. The slow corner is signed off at
+# maximum RC, with 12% more wire capacitance than the extraction rules give,
+# so the repair keeps a margin.
+repair_design -slew_margin 20 -cap_margin 10
