@@ -111,3 +111,32 @@ Its last lines are these.
     PASS  drc          3 of 3 items passed, 702 s
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS lk_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+4. Run L8
+---------
+
+Run L8 rebuilt the lane from its floorplan with the flow's extraction
+corrected. The platform's RC script had left the technology's via
+resistance far below its value (Via1 at 2 ohm in the saved database and
+0.002 ohm once the script ran again, against 20 in the technology LEF), and
+read_extracted now takes the LEF's values first.
+The lane's RTL gained only simulation-time guards on its checks, and its
+synthesized netlist is the same file. The flow ended at +0.482 ns setup and
++0.352 ns hold (fast). ``signoff run signoff/lk_lane.toml --record`` gave
+SIGNOFF PASS with 28 checks passed (DRC 591 s), and rewrote the lane's rows
+of ``runs/signoff.csv``. The following table compares it with L7.
+
+=========================  ==================  ==================
+Figure                     L7                  L8
+=========================  ==================  ==================
+Cell area                  509,710 um2         509,820 um2
+Setup slack                +0.562 ns           +0.561 ns
+Hold slack                 +0.131 ns           +0.130 ns
+Power (workload)           16.52 mW            16.52 mW
+=========================  ==================  ==================
+
+::
+
+    PASS  drc          3 of 3 items passed, 591 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lk_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record

@@ -124,8 +124,11 @@ instead of 2, for the NWell fault beside the banks. Sign-off on it, for
 drc, grid, placement, antenna, slack and electrical only: grid and
 placement pass, electrical passes in full, setup -0.046 ns at one endpoint
 (an SRAM read path of u_bank_cur_p2), and three antenna nets (ratios 200.42
-to 407.21). Its DRC had not finished when this record was written, so
-whether it mends NW.b1 is not known, and the change is not in the flow.
+to 407.21). Its DRC, read after this record was first written, has no NW.b1
+fault. It has 2,048 metal1_pin off-grid markers, all inside the kit SRAMs of
+the lanes (cell RM_IHPSG13_1P_BLDRV, first at (1220.52, 2044.56)): that
+partial run had no lane report at its path, so the lane was not a black box.
+The 3 um rows went into the flow (runs/top_closure.rst).
 
 4. What is left
 ---------------
