@@ -27,6 +27,10 @@ ROUTER_VERSION := laypnr -version
 ROUTER_SETTINGS := tools/router_settings.tcl
 export FLOW_ROUTER_SETTINGS := $(ROUTER_SETTINGS)
 
+# Estimates from the extraction rules, for every level and stage
+ESTIMATE_SETTINGS := tools/estimates.tcl
+export FLOW_ESTIMATE_SETTINGS := $(ESTIMATE_SETTINGS)
+
 # ---------------------------------------------------------------------------
 # Sign-off and pictures
 # ---------------------------------------------------------------------------
