@@ -80,7 +80,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-flow_common = flow/common/setup.tcl flow/common/$(1).tcl
+flow_common = flow/common/setup.tcl flow/common/$(1).tcl $(ESTIMATE_SETTINGS)
 flow_hooks  = $(wildcard flow/$(1)/setup.tcl flow/$(1)/$(2)_*.tcl)
 macro_views = $($(1)_MACRO_LEF) $($(1)_MACRO_LIB_slow) $($(1)_MACRO_LIB_typ) $($(1)_MACRO_LIB_fast)
 

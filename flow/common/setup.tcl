@@ -78,6 +78,8 @@ proc read_constraints {{tree_built 0}} {
     # from each flop to the next one's scan data pin, whose hold binds
     unset_case_analysis [get_ports $flow(scan_enable)]
     source $flow(platform)/setRC.tcl
+    restore_cut_resistances
+    source $::env(FLOW_ESTIMATE_SETTINGS)
     set_dont_use $flow(dont_use)
 }
 
@@ -153,9 +155,9 @@ proc report_cell_area {prefix} {
 }
 
 # The platform's RC script gives the cut layers its estimates' resistance,
-# and that setting reaches the technology that extraction reads (Via1 at
-# 0.002 ohm against 20 in the technology LEF), so extraction first takes the
-# technology LEF's values again.
+# and that setting reaches the technology that extraction and the estimates
+# read (Via1 at 0.002 ohm against 20 in the technology LEF), so both take
+# the technology LEF's values again.
 proc lef_cut_resistances {lef} {
     set values {}
     set layer ""
@@ -181,13 +183,17 @@ proc lef_cut_resistances {lef} {
     return $values
 }
 
-# Extracted wires replace the estimates of earlier steps in the session
-proc read_extracted {} {
-    global flow
+proc restore_cut_resistances {} {
     set tech [ord::get_db_tech]
     dict for {layer ohms} [lef_cut_resistances $::env(FLOW_TECH_LEF)] {
         [$tech findLayer $layer] setResistance $ohms
     }
+}
+
+# Extracted wires replace the estimates of earlier steps in the session
+proc read_extracted {} {
+    global flow
+    restore_cut_resistances
     extract_parasitics -ext_model_file $flow(platform)/IHP_rcx_patterns.rules
     write_spef $flow(results)/$flow(stage).spef
     read_spef $flow(results)/$flow(stage).spef
