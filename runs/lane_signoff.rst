@@ -112,31 +112,36 @@ Its last lines are these.
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS lk_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-4. Run L8
----------
+4. Runs L8 and L9
+-----------------
 
-Run L8 rebuilt the lane from its floorplan with the flow's extraction
-corrected. The platform's RC script had left the technology's via
+Runs L8 and L9 rebuilt the lane from its floorplan with the flow's wire
+figures corrected. The platform's RC script had left the technology's via
 resistance far below its value (Via1 at 2 ohm in the saved database and
-0.002 ohm once the script ran again, against 20 in the technology LEF), and
-read_extracted now takes the LEF's values first.
-The lane's RTL gained only simulation-time guards on its checks, and its
-synthesized netlist is the same file. The flow ended at +0.482 ns setup and
-+0.352 ns hold (fast). ``signoff run signoff/lk_lane.toml --record`` gave
-SIGNOFF PASS with 28 checks passed (DRC 591 s), and rewrote the lane's rows
-of ``runs/signoff.csv``. The following table compares it with L7.
+0.002 ohm once the script ran again, against 20 in the technology LEF).
+In L8 read_extracted takes the LEF's values first, and in L9 the estimates
+of every stage also come from the extraction rules with those values. The
+lane's RTL gained only simulation-time guards on its checks, and its
+synthesized netlist is the same file. In L9 the flow ended at +0.455 ns
+setup and +0.321 ns hold (fast). ``signoff run signoff/lk_lane.toml
+--record`` gave SIGNOFF PASS with 28 checks passed on each (DRC 591 s and
+661 s), and L9's run rewrote the lane's rows of ``runs/signoff.csv``. The
+following table compares them with L7.
 
-=========================  ==================  ==================
-Figure                     L7                  L8
-=========================  ==================  ==================
-Cell area                  509,710 um2         509,820 um2
-Setup slack                +0.562 ns           +0.561 ns
-Hold slack                 +0.131 ns           +0.130 ns
-Power (workload)           16.52 mW            16.52 mW
-=========================  ==================  ==================
+=========================  ============  ============  ============
+Figure                     L7            L8            L9
+=========================  ============  ============  ============
+Cell area                  509,710 um2   509,820 um2   503,840 um2
+Wire length                1,219,020 um  1,219,020 um  1,241,540 um
+Setup slack                +0.562 ns     +0.561 ns     +0.488 ns
+Hold slack                 +0.131 ns     +0.130 ns     +0.122 ns
+Power (workload)           16.52 mW      16.52 mW      15.74 mW
+=========================  ============  ============  ============
+
+L9's last lines are these.
 
 ::
 
-    PASS  drc          3 of 3 items passed, 591 s
+    PASS  drc          3 of 3 items passed, 661 s
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS lk_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
