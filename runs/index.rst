@@ -42,6 +42,13 @@ T5    top, 1aaa051, 62%  global rt.  -1.342    -15.833   -0.166  16,360         
 T6    top, 1aaa051, 62%  final       -0.093    -0.116    +0.114            0                   top_first_signoff
 T6    top, 1aaa051, 62%  sign-off    -0.323              +0.114            0        761,100    top_first_signoff
 T7    top, 1aaa051, 62%  final       -0.032    -0.032    +0.122            0                   top_first_signoff
+L8    lane adeae4d, 78%  sign-off    +0.561    0.000     +0.130            0        509,819    lane_signoff
+L9    lane adeae4d, 78%  sign-off    +0.488    0.000     +0.122            0        503,835    lane_signoff
+B1    top, 1aaa051, 62%  final       -0.201    -0.201    +0.113            0        684,709    top_closure
+B2    top, 1aaa051, 62%  final       +0.225    0.000     +0.113            0        684,838    top_closure
+C2    top, 1aaa051, 62%  final       +0.310    0.000     +0.109            0        672,623    top_closure
+C3    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0        677,473    top_closure
+C4    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0        677,473    top_closure
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -57,4 +64,8 @@ also lists the scratch runs that led to it). L7 is the lane narrowed to
 1,308.00 um (78% starting utilization), signed off whole; T5 is the top
 with that lane and a spine of 321.8 um. T6 and T7 are the first routed
 tops; their hold is the fast corner's, and T6's sign-off row is the sign-off
-command's reading (DRC column: the router's violations).
+command's reading (DRC column: the router's violations). L8 and L9 are the
+lane with the extraction's via resistance corrected, and L9 also with
+estimates from the extraction rules; B1 and B2 are scratch runs of the top,
+and C2 to C4 the main build's tops after those corrections (C1 stopped in
+its route stage).
