@@ -49,6 +49,7 @@ B2    top, 1aaa051, 62%  final       +0.225    0.000     +0.113            0    
 C2    top, 1aaa051, 62%  final       +0.310    0.000     +0.109            0        672,623    top_closure
 C3    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0        677,473    top_closure
 C4    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0        677,473    top_closure
+C4    top, 1aaa051, 62%  sign-off    +0.159              +0.136            0        765,954    top_closure
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -68,4 +69,5 @@ command's reading (DRC column: the router's violations). L8 and L9 are the
 lane with the extraction's via resistance corrected, and L9 also with
 estimates from the extraction rules; B1 and B2 are scratch runs of the top,
 and C2 to C4 the main build's tops after those corrections (C1 stopped in
-its route stage).
+its route stage). C4's sign-off row is the command's whole run (SIGNOFF
+PASS; DRC column: the DRC deck's faults).

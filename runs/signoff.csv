@@ -21,18 +21,18 @@ lk_tracker,bench_pixels_per_cycle,1
 lk_tracker,bench_row_write_latency_cycles,4
 lk_tracker,bench_track_cycles,49260
 lk_tracker,bench_window_latency_cycles,7
-lk_tracker,cell_area_um2,767615
+lk_tracker,cell_area_um2,765954
 lk_tracker,core_area_um2,6.78416e+06
 lk_tracker,die_area_um2,6.97199e+06
 lk_tracker,excepted_endpoints,6
 lk_tracker,exceptions,8
-lk_tracker,hold_slack_ns,0.110275
+lk_tracker,hold_slack_ns,0.136492
 lk_tracker,iteration_cycles_at_4_pixels,16
 lk_tracker,max_delays_ns,7.936
 lk_tracker,period_ns,7.936
-lk_tracker,power_mw,114.076
-lk_tracker,setup_slack_ns,-0.13434
-lk_tracker,synth_cells,33736
+lk_tracker,power_mw,110.203
+lk_tracker,setup_slack_ns,0.159369
+lk_tracker,synth_cells,33789
 lk_tracker,timed_endpoints,41669
 lk_tracker,track_cycles_at_4_pixels,12315
-lk_tracker,wire_length_um,5.70073e+06
+lk_tracker,wire_length_um,5.79734e+06

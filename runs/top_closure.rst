@@ -96,3 +96,54 @@ round's setup repair broke the load limit once routed (rebuffer15541/X at
 379 fF), which the flow's own extraction also showed (360 fF). C4's round
 on the routed wires added 8 buffers on 7 nets and rerouted 13, and every
 item of the five checks passed.
+
+4. Whole sign-off run of C4
+---------------------------
+
+``signoff run signoff/lk_tracker.toml --record`` on run C4's GDS (the
+lanes of run L9 merged), DEF and synthesized netlist, with the lane's
+whole run of L9 in its report folder, took 31 minutes (DRC 1,846 s) and
+gave SIGNOFF PASS: 30 checks passed, and frozen, rebuilt, faults and record
+had nothing to judge. The run rewrote the top's rows of runs/signoff.csv.
+Its figures against T7's whole run are given in the following table.
+
+=========================  ==================  ==================
+Figure                     T7                  C4
+=========================  ==================  ==================
+Setup slack, slow          -0.134 ns           +0.159 ns
+Hold slack                 +0.110 ns           +0.136 ns
+Cell area                  767,620 um2         765,950 um2
+Wire length                5,700,730 um        5,797,340 um
+Power (workload, typical)  114.1 mW            110.2 mW
+Synthesized cells          33,736              33,789
+=========================  ==================  ==================
+
+Static IR drop is 0.54% on VDD and 0.19% on VSS against 2%. The worst
+setup path is now an SRAM read of u_bank_prev_p0 into its output register,
+the worst hold path a read address into u_bank_prev_p1, and the port
+registers of clk lie within 87 ps of their mean. The last lines of the run
+are these.
+
+::
+
+    PASS  lvs          12 of 12 items passed, 941 s
+    PASS  mutants      2 of 2 items passed, 1007 s
+    PASS  drc          3 of 3 items passed, 1846 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lk_tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+5. What was not done
+--------------------
+
+The SRAM clocks lead their output registers by -0.278 to +0.098 ns at the
+slow corner, since no lead is set after the tree; with the registers at
+the pins the read paths pass without one. The trial global route still
+counts 6,289 tracks over capacity, which the detailed route clears. The
+stricter antenna deck that also counts a driver joined only on a higher
+metal was not run on the top's GDS, so antennas at the lanes' edges rest on
+the sign-off command's check and the diodes beside the lane inputs. The
+whole runs of L9 and C4 were made on the main build step by step, not by
+one call of ``make signoff`` from a clean checkout.

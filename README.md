@@ -15,22 +15,21 @@ an AXI4-Lite port on a divided clock. The specification is in
 
 ![Placed top](doc/placed_top.png)
 
-The picture is the routed top of run T7 (`runs/top_first_signoff.rst`),
-drawn from its placement: four
-lanes in the west column with the row-stream channel between `u_lane1` and
-`u_lane2`, the spine, the current-frame and previous-frame bank columns
-with their pin channels, and the south strip with the feature queue and
-reorder buffer. `doc/top_congestion.png` maps run T7's trial global-route
-overflow (red horizontal, green upright, grey the macros), written by
-`make top-congestion`.
+The picture is the routed top of run C4 (`runs/top_closure.rst`), drawn
+from its placement: four lanes in the west column with the row-stream
+channel between `u_lane1` and `u_lane2`, the spine, the current-frame and
+previous-frame bank columns with their pin channels, and the south strip
+with the feature queue and reorder buffer. `doc/top_congestion.png` maps
+run C4's trial global-route overflow (red horizontal, green upright, grey
+the macros), written by `make top-congestion`.
 
 ## Targets and results
 
-The figures come from the runs named in the table, on the RTL of commit
-1aaa051 (lane RTL of commit 64d2581), with records in `runs/`; run T3 is on
-the flow of commit 4ffb42a, run T4 on that of commit 0d2c5fd, runs L7
-and T5 on the lane outline and flow of commit 18820c0, and run T7, the
-routed top, on the flow of commit 2caf95d. Figures marked "est." rest on wires estimated from the
+The figures come from the runs named in the table, with records in
+`runs/`. Runs L9 (lane) and C4 (top) ran the flow of commits 12a45b4 and
+ed5688b, whose files they share with the current commit, on the RTL of
+commit adeae4d (top RTL unchanged since commit 1aaa051); the earlier runs
+are on the commits that their records name. Figures marked "est." rest on wires estimated from the
 placement or on the global route. The table gives each target with its
 measured value.
 
@@ -41,47 +40,50 @@ measured value.
 | Lane iteration interval | 16 cycles at 4 pixels | 64 at 1 pixel = 16 | bench run `workload` |
 | Window request to first row | 8 cycles | 7, each lane alone 7 | bench runs `latency`, `lanes` |
 | Row beat to bank write | 4 cycles | 4 | bench run `latency` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record written) | run L7, `runs/lane_signoff.rst` |
-| Lane routed WNS / hold (sign-off) | 0 ns | +0.562 / +0.131 ns, 0 DRC, LVS clean, 1,308.00 x 506.52 um at 78% | run L7 |
-| Lane cells (planned about 24,000) | 48,000 | 21,670 | run L7 |
-| Top cells (planned about 19,000) | 38,000 | 31,786 (33,736 by the sign-off command's count) | runs T3, T6 |
-| Die | 3:2, at most 7 mm2 | 3,233.76 x 2,156.00 um, 6.97 mm2 | runs T3 to T7 |
-| Starting utilization | 62% | 62.1% | run T5, `make top-check` |
-| Top clock tree WNS / hold | 0 ns | -0.002 / +0.100 ns est. | run T7 |
-| Top global route | no overflow | 9,447 over capacity at the trial route, mostly at the p1 and p2 channel mouths; routed mid cut 1,173 wires on 1,851 tracks | run T7, `make top-congestion`, `doc/bus_plan.rst` |
-| Top detailed route | 0 violations | 0 violations | runs T6, T7 |
-| Flat timing, both modes | 0 ns | func setup -0.032 (2 endpoints), fast hold +0.112; shift passes; extracted | run T7, `make flat-timing` |
-| Bus slack (bus plan) | 0 ns | row stream -0.006 ns, every other bus positive | run T7, `doc/bus_plan.rst` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record written) | run L9, `runs/lane_signoff.rst` |
+| Lane routed WNS / hold (sign-off) | 0 ns | +0.488 / +0.122 ns, 0 DRC, LVS clean, 1,308.00 x 506.52 um at 78% | run L9 |
+| Lane cells (planned about 24,000) | 48,000 | 21,670 | run L9 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (record written) | run C4, `runs/top_closure.rst` |
+| Top routed WNS / hold (sign-off) | 0 ns | +0.159 / +0.136 ns, 0 DRC, LVS clean | run C4 |
+| Top cells (planned about 19,000) | 38,000 | 33,789 by the sign-off command's count | run C4 |
+| Die | 3:2, at most 7 mm2 | 3,233.76 x 2,156.00 um, 6.97 mm2 | runs T3 to C4 |
+| Starting utilization | 62% | 62.2% | run C4, `make top-utilization` |
+| IR drop, top | 2% | VDD 0.54%, VSS 0.19% | run C4 |
+| Power, workload at the typical corner | | 110.2 mW (lane alone 15.7 mW) | runs C4, L9 |
+| Top global route | no overflow | 6,289 over capacity at the trial route, mostly upright in the spine; routed mid cut 1,151 wires on 1,851 tracks, every pin channel under its tracks | run C4, `make top-congestion`, `doc/bus_plan.rst` |
+| Top detailed route | 0 violations | 0 violations | runs C2 to C4 |
+| Flat timing, both modes | 0 ns | func setup +0.135, fast hold +0.109; shift passes; extracted | run C4, `make flat-timing` |
+| Bus slack (bus plan) | 0 ns | every bus positive, row stream +0.193 ns the least | run C4, `doc/bus_plan.rst` |
 | Scan flush, four-state reset | pass | pass (both levels routed) | `make lane-scan-flush`, `top-scan-flush`, `four-state` |
 | Mutants | 85% / 70% | top 90% / 85%, lane 90% / 85% | `runs/function_checks.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (LVS, IR, routing, levels, goals among them), 5 fail: setup -0.134 ns, slew, 2 antenna nets, 1 DRC fault, gate-level bench from a random start | run T7, `runs/top_first_signoff.rst` |
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size with its self-checking
-testbench (eleven runs), the reference model and its cases, the protocol
-models, and the lane, which passes a whole sign-off run from its GDS in its
-narrower outline of 1,308.00 x 506.52 um (78% starting utilization), which
-gives the top's spine 321.8 um. The top has its floorplan at the outline
-that 62% starting utilization gives, routes with no router violation,
-reaches GDS with the lanes and SRAMs merged, and passes LVS, IR drop,
-routing, equivalence, levels and its goals in a whole sign-off run, with
-its floorplan, scan flush, four-state and early checks. The project's own
-checks (routed-level exit rules, flat timing on extracted wires, bus
-figures, scan flush, four-state reset, utilization, congestion map) run on
-the routed top, and the bus plan's second revision in `doc/bus_plan.rst`
-comes from it.
+Both levels are signed off: the lane passes a whole sign-off run from its
+GDS (run L9) and the top, with the four lanes and 19 SRAMs merged, passes
+its whole run with 30 checks (run C4), and the project's own checks pass on
+those builds (routed-level exit rules at both levels, flat timing on
+extracted wires, bus figures, scan flush at both levels, four-state reset,
+utilization). The two runs were made on the main build stage by stage
+rather than by one call of `make signoff` from a clean checkout.
 
-Open, each listed with its figure in `signoff/pending`: the top's setup at
-the slow corner (-0.134 ns by sign-off, -0.032 ns by the flow) with a few
-slew and load faults, two antenna nets and one NWell spacing fault, for an
-ECO stage on the routed database; the SRAM clock lead; the gate-level bench
-of the top from a random start, where a lane assertion fires before the
-synchronized reset arrives; the trial global route's overflow, which the
-detailed route clears; about 65% more top cells than planned; some
-surviving mutants without a killing test; RTL freeze is not declared. The
-design is not signed off. `runs/top_congestion.rst` gives the runs that
-made the top routable.
+The RTL is frozen at commit adeae4d. The synthesized netlists have 21,670
+cells (lane) and 33,789 (top) by the sign-off command's count, the routed
+standard-cell areas are 503,835 um2 (lane) and 765,954 um2 (top), and the
+outlines are 1,308.00 x 506.52 um (lane) and 3,233.76 x 2,156.00 um (top).
+A change from here on is an ECO on the routed database.
+
+Open, each listed in `signoff/pending`: the trial global route's overflow,
+which the detailed route clears; about 78% more top cells than planned,
+within the limit; the SRAM clock lead, which the plan allows up to 0.5 ns
+and no script sets, since the read paths pass with the output registers at
+the pins; the scheduler's reset copy serving 1,065 pins against the
+planned 800; the read sequencers' deep logic, which meets timing; the
+scheduler's late-pair rules, which no bench run covers; and some surviving
+mutants without a killing test. The stricter antenna deck that counts
+drivers joined only on a higher metal was not run on the top's GDS.
+`runs/top_congestion.rst` gives the runs that made the top routable and
+`runs/top_closure.rst` those that closed it.
 
 ## Building and testing
 
