@@ -54,7 +54,9 @@ own run records. The findings are listed in the following table.
        stay out of the chains.
      - Bench reset_min (shift part), scan shift simulation, crossings in both
        modes
-     - reset_min passes, scan shift and crossings not yet run
+     - Passes: reset_min (shift part) on the RTL and on both netlists, the
+       scan flush through every chain at both levels (make lane-scan-flush,
+       top-scan-flush), and crossings in the whole sign-off runs L9 and C4
    * - R4
      - A setting written while features run lets a lane read rows that the
        band has already released.
@@ -106,9 +108,11 @@ own run records. The findings are listed in the following table.
      - Segmented return bus shared by window and template rows, shared
        dispatch and result buses, registers at the north end.
      - Top global route with the mid-height congestion figure
-     - Open: run T1 puts 1,416 wires across the cut against 1,088 tracks;
-       run T5, with a spine of 321.8 um, 1,382 against 1,851, and its
-       overflow lies at the pin channels (runs/top_congestion.rst)
+     - Passes in the routed top: run C4 puts 1,151 wires across the cut
+       against 1,851 tracks (doc/bus_plan.rst). Run T1 had 1,416 against
+       1,088; the trial global route of C4 still counts 6,289 tracks over
+       capacity, mostly upright in the spine, which the detailed route
+       clears (runs/top_congestion.rst, runs/top_closure.rst)
    * - R11
      - A 1,400 x 480 um lane starts at 77% and overflows once the tree and
        repair are added.
@@ -126,8 +130,10 @@ own run records. The findings are listed in the following table.
      - Medium
      - Pin channels of 80 um, a bank column of 1,851 um.
      - Top global route
-     - Open: run T1 overflows; in run T5 most of the overflow lies at the
-       mouths of the p1 and p2 channels (make top-congestion)
+     - Passes in the routed top: every channel of run C4 is under its
+       tracks (doc/bus_plan.rst). Run T1 overflowed; the trial global route
+       of C4 still counts 2,273 tracks over capacity in the current-frame
+       column, which the detailed route clears (make top-congestion)
    * - S1
      - The plan's span of 28 + 8 D2 + 2 D1 + D0 rows already fills the 36-row
        band at a level-2 limit of one pixel, so no usable limit remains.
