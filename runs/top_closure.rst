@@ -141,9 +141,15 @@ are these.
 The SRAM clocks lead their output registers by -0.278 to +0.098 ns at the
 slow corner, since no lead is set after the tree; with the registers at
 the pins the read paths pass without one. The trial global route still
-counts 6,289 tracks over capacity, which the detailed route clears. The
-stricter antenna deck that also counts a driver joined only on a higher
-metal was not run on the top's GDS, so antennas at the lanes' edges rest on
-the sign-off command's check and the diodes beside the lane inputs. The
-whole runs of L9 and C4 were made on the main build step by step, not by
-one call of ``make signoff`` from a clean checkout.
+counts 6,289 tracks over capacity, which the detailed route clears. A
+probe ran a copy of the kit's antenna deck, changed at run time so that a
+driver joined only on a higher metal does not count as a diode, on C4's
+GDS: it ran all 31 rules in 29 minutes and found no marker. The probe is not
+a project check and was not seen failing on a bad input.
+
+The whole runs of L9 and C4 were made on the main build stage by stage.
+One call of ``make signoff`` on a clean checkout of commit cd4871a at four
+threads then rebuilt both levels with the same flow figures (top setup
++0.135 ns, hold +0.109 ns), passed every project check and gave SIGNOFF
+PASS at both levels, with the record check within 2% (55 minutes); its lock
+check had nothing to compare in that folder.

@@ -64,8 +64,12 @@ GDS (run L9) and the top, with the four lanes and 19 SRAMs merged, passes
 its whole run with 30 checks (run C4), and the project's own checks pass on
 those builds (routed-level exit rules at both levels, flat timing on
 extracted wires, bus figures, scan flush at both levels, four-state reset,
-utilization). The two runs were made on the main build stage by stage
-rather than by one call of `make signoff` from a clean checkout.
+utilization). One call of `make signoff` on a clean checkout of commit
+cd4871a, at the default four threads, rebuilt both levels to GDS in 9
+minutes with the same figures, passed every project check, and gave
+SIGNOFF PASS at both levels in 55 minutes in all, its record check within
+2% of runs/signoff.csv; its lock check had nothing to compare in that
+folder, which runs L9 and C4 passed.
 
 The RTL is frozen at commit adeae4d. The synthesized netlists have 21,670
 cells (lane) and 33,789 (top) by the sign-off command's count, the routed
@@ -80,8 +84,10 @@ and no script sets, since the read paths pass with the output registers at
 the pins; the scheduler's reset copy serving 1,065 pins against the
 planned 800; the read sequencers' deep logic, which meets timing; the
 scheduler's late-pair rules, which no bench run covers; and some surviving
-mutants without a killing test. The stricter antenna deck that counts
-drivers joined only on a higher metal was not run on the top's GDS.
+mutants without a killing test. A probe with a stricter copy of the kit's
+antenna deck, which also counts a driver joined only on a higher metal,
+found no marker in run C4's GDS; it is not a project check and was not
+seen failing on a bad input.
 `runs/top_congestion.rst` gives the runs that made the top routable and
 `runs/top_closure.rst` those that closed it.
 
