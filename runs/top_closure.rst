@@ -135,8 +135,8 @@ are these.
     N/A   record       20 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS lk_tracker: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-5. What was not done
---------------------
+5. Open items and further runs
+------------------------------
 
 The SRAM clocks lead their output registers by -0.278 to +0.098 ns at the
 slow corner, since no lead is set after the tree; with the registers at
