@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0               # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.24]
+
+# Lane outline fixed at RTL freeze with the top's floorplan: 1,308.00 x 506.52 um
+[[goal]]
+figure = "die_area_um2"
+min = 662000
+max = 663000

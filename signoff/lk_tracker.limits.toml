@@ -84,10 +84,11 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Outline ceiling; the outline from 62% utilization joins at RTL freeze
+# Outline fixed at RTL freeze: 3,233.76 x 2,156.00 um (3:2), 62% starting utilization, within 7 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 6971000
+max = 6973000
 
 # Throughput from the workload, scaled to four pixels a cycle; latencies from every run that prints them
 [[goal]]
