@@ -127,6 +127,9 @@ port pair at the top.
 3. Sizing
 =========
 
+3.1 Lane
+--------
+
 The sizing parameter is ``PIXELS_PER_CYCLE`` (P) in ``lk_pkg``, the number of
 pixels that a lane's warp and mismatch datapath handles a cycle. Trial
 synthesis of the full lane at the slow corner gave the figures in the
@@ -145,7 +148,97 @@ lane did not fit its planned outline, as the run record of the lane outline
 shows. At P = 1 a lane iteration takes 64 cycles, four times the 16 cycles
 of P = 4, and every cycle figure of this specification that depends on the
 datapath scales by 4/P. The run record of
-the lane trial synthesis holds the details.
+the lane trial synthesis holds the details. The frozen lane netlist has
+21,670 cells (run L9) against the planned 24,000.
+
+3.2 Top
+-------
+
+The plan put the top at about 19,000 cells. The synthesized top of run C4
+has 33,789 cells by the sign-off command's count, which leaves out the 19
+SRAMs and the four lanes, and 6,062 of them are registers. The planned top
+size is therefore corrected to about 34,000 cells, and the top's cell limit
+of 38,000 stands.
+
+The top is synthesized flat. Its units were counted in a second synthesis of
+the same RTL with the same settings that keeps the module hierarchy (the run
+record of the top sizing). That netlist holds the flat netlist's cells and
+registers plus 682 buffers at module borders, and the 551 of these that fan
+out the SRAMs' tied pins inside each wrapper are left out here. The cells
+and registers of each top-level instance of ``lk_tracker`` are given in the
+following table, with the register bits that the unit's function needs,
+counted from the RTL's parameters and widths.
+
+=====================  ========  ======  =========  =======  ================================================
+Unit                   Copies    Cells   Registers  Needed   Registers the function needs
+=====================  ========  ======  =========  =======  ================================================
+``lk_bank_pair``       8         1,341   1,032      1,032    a pair's SRAM output registers (2 x 64) and the
+                                                             read flag that opens their clock gates
+``lk_return``          1         8,323   732        732      for each of four tiers, the return station at
+                                                             the lane (137) and the read tags beside the
+                                                             SRAM access and its output register (2 x 23)
+``lk_read_sched``      1         9,466   1,042      890      request stations as received (4 x 48), row
+                                                             sequencers (4 x 94), read commands (8 pairs x
+                                                             19 and 84 tag bits), arbiter turn (6),
+                                                             WIN_LAT_MAX monitor (80)
+``lk_lane_station``    4         1,047   412        412      for each lane, dispatch (40), result grant (1),
+                                                             result request, valid and data (62)
+``lk_scheduler``       1         5,309   1,065      829      input register and count (44), queue pointers
+                                                             (34), queue read register (41), head (96),
+                                                             running table (20 x 18), lane credits (12),
+                                                             landed rows (55), dispatch (43), reject (61),
+                                                             keep marks (60), order, protection and pair
+                                                             change (23)
+``lk_reorder``         1         2,491   667        667      result input (68), arbiter (18), 256 entry
+                                                             flags and head (265), read capture (62), output
+                                                             register and three-entry buffer (243), events
+                                                             (11)
+``lk_row_in``          1         2,426   400        274      station and skid with ages (161), ready and
+                                                             pairing (5), row and word counters (6 x 16),
+                                                             stream start and order flags (12)
+``lk_row_writer``      1         1,020   309        301      channel station (98), write command (178), row
+                                                             report and ROW_LAT_MAX (21), pair change (4)
+``lk_regs``            1         1,524   381        381      AXI4-Lite channels (96), settings (80), working
+                                                             set (86), status and counters (115), write
+                                                             events (4)
+Reset synchronizers    22        22      22         22       two synchronizers of two flops, 18 copies
+and copies
+Between units          -         951     0          -        logic that one unit drives into another
+Total                            33,920  6,062      5,540
+=====================  ========  ======  =========  =======  ================================================
+
+The cells between units are those that the hierarchical synthesis left at
+the top level. About 420 form the row station's beat fields and its
+ownership check against the keep marks, about 280 the reorder buffer's
+entry-flag multiplexer behind the reject handshake, about 180 the writer's
+data buffers to the 16 banks, and the rest the reset bypass multiplexers and
+smaller joins. The table's total is 131 cells above the flat count because
+of the remaining border buffers.
+
+No unit is far above its function's need. The 522 registers beyond the need
+are pipeline and copy registers kept for timing: the scheduler's second head
+stage (96), its registered copies of the writer's row report and the row
+station's counters (70) and its two-stage minimum over the running table
+(70), the read scheduler's stations, which hold each request decoded into
+band addresses (86 bits a lane against 48 as received), the row station's
+slot base and reach of each stream (114), stepped with its counters so that
+no row number is divided, and its one-hot stream fields (12), and the
+writer's second copy of its write select (8). Among the needed bits, 19 of
+the scheduler's reject register are always 0, and its keep marks repeat the
+same rows for both frames (30 bits). These are not defects and are left as
+they are.
+
+The cells follow the width of the spine's datapaths. The read scheduler and
+the return bus hold 52% of the top. A lane's request station decodes the
+band slot and word addresses of the first row of both requests, with a
+modulo by comparison for each level (about 940 cells), each of the eight
+sequencers steps its band address by level (about 410 cells), and the
+arbiter, the read command multiplexers and the latency monitor take about
+2,400. Each return tier selects the even or odd half of two 128-bit reads,
+aligns the template row by a 16-position shift and merges up to four
+138-bit records into its station and its two segments (about 2,080 cells a
+tier). The plan's 19,000 was not broken down by unit, so the excess cannot
+be laid against one unit.
 
 4. Image Band
 =============
