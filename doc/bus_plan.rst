@@ -127,7 +127,8 @@ p1 and p2, which the detailed route clears.
 5. Open items
 -------------
 
-The read scheduler's candidate multiplexer and a second reset input for
-the scheduler stay under study (signoff/pending). The figures rest on the
+The read sequencers' logic depth and the loads of the reset copies are
+stated as design figures in the LK Tracker Specification, sections 7.1 and
+2.2, and meet timing in run C4. The figures rest on the
 flow's own extraction; the sign-off command's reading of the same top is
 in runs/top_closure.rst.

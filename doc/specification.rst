@@ -70,6 +70,32 @@ net spans the die. A copy enters reset together with the synchronized reset
 and leaves it one ``clk`` cycle later, so the top and the lanes enter and
 leave reset in the same cycle.
 
+The copies and the register resets that each drives are given in the
+following table, counted in the synthesized netlist of run C4. The largest
+copy, ``u_rst_copy_sched``, resets the 1,065 registers of the feature
+scheduler, and its net is buffered in layout like every other copy's. In
+the flat timing of run C4 the least recovery slack of any copy's net is
++0.767 ns (``u_rst_copy_rows``, slow corner) and the least removal slack
++0.200 ns (``u_rst_copy_pair0``, fast corner).
+
+==============================================  ==============================================  ==============
+Copy                                            Registers reset                                 Reset pins
+==============================================  ==============================================  ==============
+``u_rst_copy_sched``                            ``lk_scheduler``                                1,065
+``u_rst_copy_return``                           ``lk_return``                                   732
+``u_rst_copy_rows``                             ``lk_row_in`` and ``lk_row_writer``             709
+``u_rst_copy_read``                             ``lk_read_sched`` less the request stations     698
+``u_rst_copy_reorder``                          ``lk_reorder``                                  667
+``u_rst_copy_pair0`` to ``u_rst_copy_pair3``    the previous and current bank pair of index j   258 each
+``u_rst_copy_regs``                             ``lk_regs``, ``clk`` side                       205
+``u_rst_copy_spine0`` to ``u_rst_copy_spine3``  lane k's request station and bus station        189 each
+``u_lane_rst0`` to ``u_lane_rst3``              lane k's ``rst_n`` (4,878 registers inside)     1 each
+==============================================  ==============================================  ==============
+
+The 18 copies take 18 pins of ``u_rst_sync`` and reset 5,864 registers at
+the top. ``lite_rst_n`` has no copy, and its synchronizer resets the 176
+``lite_clk`` registers of ``lk_regs``.
+
 While a domain's synchronized reset is asserted, every ready and valid output
 of its ports is 0 (``s_rows_tready``, ``s_feat_tready`` and ``m_res_tvalid``
 on ``clk``, and every AXI4-Lite ready and valid on ``lite_clk``). A transfer
@@ -497,6 +523,20 @@ Cycle  Register or edge
 The first row is therefore back after 6 cycles by construction, against a
 bound of 8. WIN_LAT_MAX records every request, contended or not, so a
 measurement of the uncontended figure clears it first.
+
+The deepest logic of the read path ends at the cycle-2 register. Each row
+sequencer chooses between its head and a new request, steps the row index,
+pair and band slot, and writes the result back into its head, and the same
+candidate feeds the arbiter and the read command multiplexers. In the
+synthesized netlist of run C4, timed alone at the slow corner with ideal
+clocks, the 5% derate and no wires, the head loops of the eight sequencers
+carry 4.1 to 4.8 ns of gates and the path to the read address register
+4.5 ns, against 7.49 ns required. The row station's ownership check and
+ready prediction start from registers that step with its counters, so the
+writes' claim on the pairs reaches the arbiter from the writer's and the
+channel's registers only. After layout these paths meet timing in run C4,
+where the flat timing gives the bank reads +1.829 ns and the window and
+template requests +0.351 and +0.343 ns (the bus plan of lk_tracker, section 2).
 
 A row beat accepted at the west port in cycle 0 passes the channel station at
 cycle 1 and the write command register at cycle 2, and is written at the SRAM
