@@ -9,15 +9,17 @@ LK Tracker Design Review
 1. Findings
 ===========
 
-The plan was reviewed twice before design work. Every finding below was
-shown with a failing case, and the plan was fixed before the RTL was written.
-R1 to R12 come from the first review and S1 to S5 from the second, whose
-fixes the LK Tracker Specification and the LK Tracker Interface carry.
+The plan was reviewed twice, and every finding below was shown with a
+failing case. R1 to R12 come from the first review, which was held on the
+plan before design work and whose fixes were in the plan before the RTL was
+written. S1 to S5 come from the second review, whose fixes the LK Tracker
+Specification and the LK Tracker Interface carry. Not all of these preceded
+the RTL. Section 2 gives the commit in which each of them landed.
 
 The status column tells which tests exist and pass now and which are
 planned. The bench runs pass at P = 1 at the slow-corner period. The protocol
-models run outside the continuous checks, and their results stand in their
-own run records. The findings are listed in the following table.
+models run outside the continuous checks (make model), and no run record
+holds their results yet. The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -174,13 +176,82 @@ own run records. The findings are listed in the following table.
      - 150 ps bound in the LK Tracker Interface, added to the inter-clock
        uncertainty in the constraints.
      - Timing of both clocks at the top
-     - In the constraints, not yet timed on a routed top
+     - Passes in run C4: sign-off timing and flat timing include the 150 ps
+       between the clocks, and the worst fast-corner hold path of the block,
+       ``lite_clk`` to ``clk`` in ``lk_regs``, keeps +0.109 ns
 
-2. Open Points
+2. Fixes of the Second Review
+=============================
+
+The first RTL commit is 9cd86b9, and the RTL was frozen at commit adeae4d.
+Of the design files, only the reference model and the package (commit
+850571b) precede the RTL. The specification, the interface and this table
+were first committed in 299a2ea, after the RTL, and no record of the second
+review is older. The commits in which each fix of the second
+review landed are given in the following table, from the commit messages and
+the run records, in commit order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 40
+
+   * - ID
+     - Change and commits
+     - Against the RTL
+   * - S1
+     - 850571b: the reference model clamps LIM_V2 and LIM_V and derives the
+       row margins c0, c1 and c2. 9cd86b9: ``lk_regs`` clamps the limits and
+       passes the margins to the scheduler. 299a2ea: the specification states
+       the span of 27 + 4 c2 + c0 rows (section 4.3).
+     - Before the RTL in the reference model, and in the RTL from its first
+       commit. Written into the specification after the RTL.
+   * - S2
+     - 850571b: the feature word carries the pair parity bit, and the
+       reference model rejects a feature outside the image or out of order
+       with status 3. 9cd86b9: the scheduler checks pair, order and late rows.
+       fb0c69d: the late test, which had judged a head late in every cycle and
+       rejected in-image features of a full band, takes the west station's
+       exact row count and spares a protected head. 355a52e: the protocol
+       models, whose counterexamples settled the late test, its protection
+       rule and the feature source's obligations (specification, section 8).
+       7b6ec5b: the pair-rule gaps that the models show are listed as
+       pending.
+     - The parity bit and the order rule before the RTL, in the reference
+       model. The late rule was fixed after the RTL (fb0c69d) and settled by
+       the protocol models after it (355a52e), both before the freeze. The
+       pair rules are still open after the freeze (``pair_rules`` in the
+       pending list).
+   * - S3
+     - 9cd86b9: bit 4 of ``s_rows_tuser`` marks the start of an image, and
+       the row station discards beats until it arrives. The reference model
+       has no such bit. b1d1b28: bench run core_reset. 299a2ea: the
+       specification (section 2.2) and the interface (section 2.2).
+     - With the first RTL commit, not before it. Written into the documents
+       after the RTL.
+   * - S4
+     - 9cd86b9: both synchronizers take their reset on their own clock with
+       no asynchronous reset, and each lane's copy is a plain flop.
+       fb0c69d: the lane copies take the synchronizer's second flop.
+       1aaa051: fourteen copies for the top's regions join the lane copies,
+       and every copy enters reset with the synchronized reset and leaves it
+       one cycle later (specification, section 2.2). 3e1045e and adeae4d: the
+       lane's checks wait for a reset of six cycles, since a random start
+       gave a lane a reset pulse of one or two cycles.
+     - The synchronizers with the first RTL commit. The copies changed after
+       the RTL (fb0c69d, 1aaa051), and the checks at the freeze itself
+       (adeae4d).
+   * - S5
+     - 299a2ea: the interface and the specification (both section 2.1)
+       bound the pin skew at 150 ps. def7b87: the constraints of both modes
+       add it to the uncertainty between ``clk`` and ``lite_clk``. cd4871a:
+       run C4 times it on the routed top.
+     - No RTL change. Written and constrained after the RTL, and timed on a
+       routed top after the freeze.
+
+3. Open Points
 ==============
 
-The reset_min run passes at the seed that sign-off uses. Started from a random
-power-up state with other seeds, it stops on lane assertions that check
-request counts before the lane's reset has acted. The assertions need to wait
-for the lane's reset. The scan shift simulation and the crossing checks are
-given in the run records once they are run.
+S2's pair rules and the surviving mutants stay open in the pending list. The
+reset_min run passes from random start states (seeds 1 to 4) since the lane
+checks wait for the lane's reset (commits 3e1045e and adeae4d), and the scan
+shift simulation and the crossing checks have run (R3).

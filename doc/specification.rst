@@ -571,8 +571,9 @@ section 5.4, the keep marks of section 5.3, and the front end's obligations on
 feature order and on features in every pair in the LK Tracker Interface,
 section 3, under which the rules of sections 5.4 and 5.6 hold. The
 models leave out resets, AXI4-Lite, the read network and the arithmetic, and
-use fewer rows, lanes and features than the block. Their sizes and results
-stand in their own run records.
+use fewer rows, lanes and features than the block. ``make model`` runs them
+outside the continuous checks, and no run record holds their sizes and
+results yet.
 
 9. Floorplan
 ============
