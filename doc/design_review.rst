@@ -177,8 +177,9 @@ holds their results yet. The findings are listed in the following table.
        uncertainty in the constraints.
      - Timing of both clocks at the top
      - Passes in run C4: sign-off timing and flat timing include the 150 ps
-       between the clocks, and the worst fast-corner hold path of the block,
-       ``lite_clk`` to ``clk`` in ``lk_regs``, keeps +0.109 ns
+       between the clocks, and in the flat timing the worst fast-corner hold
+       path of the block, ``lite_clk`` to ``clk`` in ``lk_regs``, keeps
+       +0.109 ns
 
 2. Fixes of the Second Review
 =============================
