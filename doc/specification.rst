@@ -193,7 +193,8 @@ registers plus 682 buffers at module borders, and the 551 of these that fan
 out the SRAMs' tied pins inside each wrapper are left out here. The cells
 and registers of each top-level instance of ``lk_tracker`` are given in the
 following table, with the register bits that the unit's function needs,
-counted from the RTL's parameters and widths.
+counted from the RTL's parameters and widths. Each figure is the total over
+a unit's copies.
 
 =====================  ========  ======  =========  =======  ================================================
 Unit                   Copies    Cells   Registers  Needed   Registers the function needs
