@@ -22,3 +22,105 @@ clock_tree_synthesis \
     -balance_levels
 
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Bank SRAM clock lead
+# ---------------------------------------------------------------------------
+# A 512 x 64 read spends 6.4 to 6.6 ns of the period in the SRAM, so its
+# clock leads the output registers by a planned 0.25 ns (0.5 ns at most).
+# The tree lands the SRAM pins level with the registers. Each pair's SRAM
+# leaf buffer is therefore hung one or more levels higher on its own branch,
+# the level whose arrival comes nearest the planned lead. The branch above
+# keeps the kit's fanout limit of 8.
+set sram_lead_target 0.25
+set sram_lead_limit  0.45
+set sram_fanout_max  8
+
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc pin_arrival {iterm} {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+set leaf_buffers {}
+foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_512x64*"] {
+    set name [get_full_name $sram]
+    regexp {^(.*)[./]u_(even|odd)[./]} $name -> pair side
+    set registers [get_pins -quiet ${pair}.rd_data_${side}*/CLK]
+    if {![llength $registers]} {
+        error "clock: no output register found for $name"
+    }
+    set register_arrival [tcl::mathfunc::min {*}[lmap pin $registers { get_property $pin arrival_max_rise }]]
+    set leaf [clock_driver [[[$block findInst $name] findITerm A_CLK] getNet]]
+    set leaf_inst [$leaf getInst]
+    if {![dict exists $leaf_buffers [$leaf_inst getName]]} {
+        dict set leaf_buffers [$leaf_inst getName] [list $leaf $register_arrival]
+    } else {
+        set earlier [lindex [dict get $leaf_buffers [$leaf_inst getName]] 1]
+        dict set leaf_buffers [$leaf_inst getName] [list $leaf [expr {min($earlier, $register_arrival)}]]
+    }
+}
+
+set moved 0
+set shared_leaves 0
+set leads {}
+dict for {leaf_name entry} $leaf_buffers {
+    lassign $entry leaf register_arrival
+    set leaf_inst  [$leaf getInst]
+    set leaf_input [$leaf_inst findITerm A]
+    set shared 0
+    foreach iterm [[$leaf getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            set shared 1
+        }
+    }
+    if {$shared} {
+        incr shared_leaves
+        continue
+    }
+
+    # Candidate branches up the tree, with the SRAM arrival each would give
+    set own_delay [expr {[pin_arrival $leaf] - [pin_arrival [clock_driver [$leaf_input getNet]]]}]
+    set lead      [expr {$register_arrival - [pin_arrival $leaf]}]
+    set best_net  NULL
+    set best_lead $lead
+    set net [$leaf_input getNet]
+    while {1} {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL" || [$driver getInst] eq "NULL"} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        set upper [clock_driver $net]
+        if {$upper eq "NULL"} break
+        set candidate [expr {$register_arrival - [pin_arrival $upper] - $own_delay}]
+        if {$candidate > $sram_lead_limit} break
+        if {[llength [$net getITerms]] - 1 >= $sram_fanout_max} continue
+        if {abs($candidate - $sram_lead_target) < abs($best_lead - $sram_lead_target)} {
+            set best_net  $net
+            set best_lead $candidate
+        }
+    }
+    if {$best_net ne "NULL"} {
+        $leaf_input disconnect
+        $leaf_input connect $best_net
+        incr moved
+    }
+    lappend leads [format %.3f $best_lead]
+}
+if {$moved == 0} {
+    error "clock: no SRAM leaf buffer could be hung higher"
+}
+figure sram_leaf_buffers_moved $moved
+figure sram_leaf_buffers_shared $shared_leaves
+figure sram_planned_leads      [join [lsort -real $leads] ,]
