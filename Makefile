@@ -300,7 +300,7 @@ top-utilization: $(TOP_DIR)/2_floorplan.odb
 .PHONY: top-check top-utilization
 
 # ---------------------------------------------------------------------------
-# Pictures of the placed levels
+# Pictures of the placed and routed levels
 # ---------------------------------------------------------------------------
 # $(1) level, $(2) target prefix, $(3) microns a pixel
 define picture_rules
@@ -310,7 +310,13 @@ $(2)-picture: $(BUILD)/$(1)/3_place.odb
 	PICTURE_RESOLUTION=$(3) PICTURE_OUTPUT=$(BUILD)/$(1)/placed.png \
 	$(VIEWER) flow/common/picture.tcl
 
-.PHONY: $(2)-picture
+$(2)-picture-routed: $(BUILD)/$(1)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(1)/6_final.def \
+	PICTURE_LEF="$(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF)" \
+	PICTURE_RESOLUTION=$(3) PICTURE_OUTPUT=$(BUILD)/$(1)/routed.png \
+	$(VIEWER) flow/common/picture.tcl
+
+.PHONY: $(2)-picture $(2)-picture-routed
 endef
 
 $(eval $(call picture_rules,$(LANE),lane,1.5))
