@@ -12,8 +12,8 @@ wires (the top's SPEF with each lane's by its instance path; make
 bus-figures), whose vias now carry the technology LEF's resistance.
 Revision 2 gave the figures of run T7, and revision 1 estimates from run
 T3's global route.
-The plan's limits are taken from the specification (section 8 for the
-spine and channels, section 11 for the budgets).
+The plan's limits are taken from the specification (section 9 for the
+spine and channels) and the port budgets from the interface (section 4.1).
 
 1. Buses
 --------

@@ -579,9 +579,9 @@ results yet.
 9. Floorplan
 ============
 
-The outline is a 3:2 rectangle of 3,150 x 2,100 um (6.6 mm2), derived from a
-starting utilization of 62%. The regions from west to east are listed in the
-following table.
+The outline is a 3:2 rectangle of 3,233.76 x 2,156.00 um (6.97 mm2), derived
+from a starting utilization of 62% and fixed at RTL freeze. The regions from
+west to east are listed in the following table.
 
 ======================  ==============================================================
 Region                  Contents
@@ -590,9 +590,11 @@ Lane column             ``u_lane0`` (north) to ``u_lane3`` (south), each 1,308.0
                         506.52 um (78% starting utilization) in orientation R0,
                         abutted except a 40 um channel between ``u_lane1`` and
                         ``u_lane2`` for the row stream
-Spine                   about 320 um wide, with the lane stations, the read scheduler
-                        and the row writer at mid height, the return bus and the
-                        registers at the north end
+Spine                   321.8 um wide, with the lane stations along its west edge,
+                        the row station level with the row-stream channel, the row
+                        writer's registers at the bank columns' edge midway
+                        between pairs 1 and 2, the read scheduler, the return bus
+                        and the registers at the north end
 Current-frame banks     four pairs, pair j level with lane j, each pair facing an
                         80 um pin channel that holds its output registers and its
                         return segment

@@ -41,6 +41,23 @@ proc pair_row_of {y channels} {
     return $best
 }
 
+# The SRAM pin that a load is, or that its gate drives directly
+proc sram_pin_box {iterm} {
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
+        return [$iterm getBBox]
+    }
+    foreach output [$load getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach sink [[$output getNet] getITerms] {
+            if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isBlock]} {
+                return [$sink getBBox]
+            }
+        }
+    }
+    return NULL
+}
+
 set split_nets 0
 set row_buffers {}
 foreach inst [$block getInsts] {
@@ -53,10 +70,12 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     set groups {}
     foreach iterm [$net getITerms] {
-        # Only the SRAMs' pins move: the writer's own logic and the scan
-        # chain's next flop stay on the register's net.
-        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
-        set box [$iterm getBBox]
+        # The SRAMs' pins move, and so do the address and enable gates
+        # that drive an SRAM pin, by that pin's pair row. The writer's own
+        # logic and the scan chain's next flop stay on the register's net.
+        if {![$iterm isInputSignal]} continue
+        set box [sram_pin_box $iterm]
+        if {$box eq "NULL"} continue
         set j [pair_row_of [expr {([$box yMin] + [$box yMax]) / 2}] [array get channel_y]]
         dict lappend groups $j $iterm
     }

@@ -153,6 +153,128 @@ if {$output_registers == 0} {
 figure sram_output_registers $output_registers
 figure sram_output_unplaced $output_unplaced
 
+# ---------------------------------------------------------------------------
+# Row stream stations
+# ---------------------------------------------------------------------------
+# Left free, the placer drew the row station and the writer towards the
+# scheduler in the south strip, and the row stream's longest net ran
+# 3,634.8 um (run C4). The station takes the stream where the channel
+# between u_lane1 and u_lane2 meets the spine, and the writer's registers
+# stand at the bank columns' west edge, level with the pair rows that they
+# serve. Both are held there through the global placement like the lane
+# stations.
+# Registers go round the rows, each row filled from x_start away from it,
+# east (direction 1) or west (-1), no further than span.
+proc place_in_rows {insts rows x_start direction gap span site_width} {
+    set row_next {}
+    set placed 0
+    set turn 0
+    foreach inst $insts {
+        set width [[$inst getMaster] getWidth]
+        for {set k 0} {$k < [llength $rows]} {incr k} {
+            set row [lindex $rows [expr {($turn + $k) % [llength $rows]}]]
+            set row_box [$row getBBox]
+            if {![dict exists $row_next $row]} {
+                dict set row_next $row [expr {$direction < 0 ? min($x_start, [$row_box xMax]) : max($x_start, [$row_box xMin])}]
+            }
+            set x [dict get $row_next $row]
+            if {$direction < 0} {
+                set x [expr {$x - $width}]
+            }
+            set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+            if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+            if {abs($x + ($direction < 0 ? 0 : $width) - $x_start) > $span} continue
+            dict set row_next $row [expr {$direction < 0 ? $x - $gap : $x + $width + $gap}]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [$row_box yMin]
+            $inst setPlacementStatus FIRM
+            lappend ::lk_anchored $inst
+            incr placed
+            set turn [expr {($turn + $k + 1) % [llength $rows]}]
+            break
+        }
+    }
+    return $placed
+}
+
+proc rows_between {y_low y_high x} {
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] >= $y_low && [$row_box yMax] <= $y_high && [$row_box xMin] <= $x && [$row_box xMax] >= $x} {
+            lappend rows [list [$row_box yMin] $row]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+}
+
+proc insts_matching {pattern} {
+    set insts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]] && [is_register $inst]} {
+            lappend insts $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
+}
+
+proc macro_box_of {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            return [$inst getBBox]
+        }
+    }
+    error "place_pre: no macro matches $pattern"
+}
+
+# The channel is only 40 um tall between two lanes, so the station stands in
+# the spine rows level with it, east of the lane stations.
+set lane_north [[$block findInst u_lane1] getBBox]
+set lane_south [[$block findInst u_lane2] getBBox]
+set channel_mid [expr {([$lane_south yMax] + [$lane_north yMin]) / 2}]
+set station_x [expr {$spine_x0 + round(100 * $dbu)}]
+set station_rows [rows_between [expr {$channel_mid - round(45 * $dbu)}] [expr {$channel_mid + round(45 * $dbu)}] $station_x]
+set station [insts_matching {^u_row_in\.(station_|skid_|ready_q)}]
+if {![llength $station_rows] || ![llength $station]} {
+    error "place_pre: no rows at the row channel or no row station registers"
+}
+set station_placed [place_in_rows $station $station_rows $station_x 1 [expr {4 * $site_width}] \
+                        [expr {round(200 * $dbu)}] $site_width]
+figure row_station_registers $station_placed
+figure row_station_unplaced  [expr {[llength $station] - $station_placed}]
+
+# Channel y of each pair row, between its odd and even SRAMs
+set spine_x1 [[macro_box_of u_bank_cur_p0*u_even*] xMin]
+for {set j 0} {$j < 4} {incr j} {
+    set channel_y($j) [expr {([[macro_box_of u_bank_cur_p${j}*u_odd*] yMax] + [[macro_box_of u_bank_cur_p${j}*u_even*] yMin]) / 2}]
+}
+
+# Data, address and strobes serve all four pair rows and stand midway
+set writer [insts_matching {^u_row_writer\.(wr_data_even|wr_data_odd|wr_addr|wr_even|wr_odd)}]
+set writer_mid [expr {($channel_y(1) + $channel_y(2)) / 2}]
+set writer_rows [rows_between [expr {$writer_mid - round(60 * $dbu)}] [expr {$writer_mid + round(60 * $dbu)}] \
+                     [expr {$spine_x1 - round(10 * $dbu)}]]
+set writer_placed [place_in_rows $writer $writer_rows $spine_x1 -1 [expr {4 * $site_width}] \
+                       [expr {round(110 * $dbu)}] $site_width]
+
+# Each bank pair's write enable stands at its pair row, in the rows
+# nearest the pin channel
+foreach inst [insts_matching {^u_row_writer\.wr_sel}] {
+    regexp {wr_sel\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bank
+    dict lappend enables [expr {$bank % 4}] $inst
+}
+dict for {pair insts} $enables {
+    set y $channel_y($pair)
+    set rows {}
+    foreach row [rows_between [expr {$y - round(40 * $dbu)}] [expr {$y + round(40 * $dbu)}] [expr {$spine_x1 - round(10 * $dbu)}]] {
+        lappend rows [list [expr {abs([[$row getBBox] yMin] - $y)}] $row]
+    }
+    set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+    incr writer_placed [place_in_rows $insts $rows $spine_x1 -1 $site_width [expr {round(120 * $dbu)}] $site_width]
+}
+figure row_writer_registers $writer_placed
+figure row_writer_unplaced  [expr {[llength $writer] + 8 - $writer_placed}]
+
 # The settings that only the router understands live with the tools
 # (FLOW_ROUTER_SETTINGS, given by the Makefile); the database keeps them
 # for the later stages.
