@@ -136,7 +136,7 @@ $(foreach c,slow typ fast,$(eval lk_lane_MACRO_LIB_$(c) := $(foreach m,$(LANE_MA
 lk_tracker_SDC         := $(TOP_SDC)
 lk_tracker_PLACE_SETTINGS := $(ROUTER_SETTINGS)
 lk_tracker_MACRO_LEF   := $(foreach m,$(TOP_MACROS),$(call sram_lef,$(m))) $(LANE_VIEWS)/$(LANE).lef
-$(foreach c,slow typ fast,$(eval lk_tracker_MACRO_LIB_$(c) := $(foreach m,$(TOP_MACROS),$(call sram_lib,$(m),$(SRAM_CORNER_$(c)))) $(LANE_VIEWS)/$(LANE)_$(c).lib))
+$(foreach c,slow typ fast,$(eval lk_tracker_MACRO_LIB_$(c) := $(foreach m,$(TOP_MACROS),$(call sram_lib,$(m),$(SRAM_CORNER_$(c)))) $(LANE_VIEWS)/$(LANE)_func_$(c).lib))
 
 # ---------------------------------------------------------------------------
 # Level rules
@@ -198,30 +198,86 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/common/merge_gds.py
 	test -s $@
 
 # ---------------------------------------------------------------------------
-# Lane abstract
+# Block views
 # ---------------------------------------------------------------------------
-# One session for each corner, since a session with several corners writes
-# the slow clock-to-output into the fast view.
-LANE_VIEW_FILES := $(LANE_VIEWS)/$(LANE).lef \
-                   $(foreach c,slow typ fast,$(LANE_VIEWS)/$(LANE)_$(c).lib)
+# Each level's abstract and netlist, its SPEF at each corner, and its timing
+# model and SDC in each mode, from its routed database. One session for each
+# mode and corner, since a session with several corners writes the slow
+# clock-to-output into the fast view. The functional session of a corner
+# writes the SPEF that the shift session of that corner reads.
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow typ fast
 
-$(LANE_VIEWS)/abstract.stamp: $(LANE_DIR)/$(LANE_ABSTRACT_SOURCE).odb FORCE
-	$(call write_stamp,$(LANE_DIR)/$(LANE_ABSTRACT_SOURCE).odb flow/common/abstract.tcl flow/common/setup.tcl $(LANE_SDC),$(LANE_ABSTRACT_SOURCE) $(shell $(ROUTER_VERSION)))
+lk_lane_VIEW_SOURCE    := $(LANE_DIR)/$(LANE_ABSTRACT_SOURCE).odb
+lk_tracker_VIEW_SOURCE := $(TOP_DIR)/6_final.odb
 
-$(LANE_VIEW_FILES): $(LANE_VIEWS)/abstract.stamp
-	@mkdir -p $(LANE_DIR)/logs
-	for corner in slow typ fast; do \
-	  FLOW_DESIGN=$(LANE) FLOW_BLOCK_DIR=flow/$(LANE) FLOW_RESULTS=$(LANE_DIR) \
-	  FLOW_INPUT=$(LANE_DIR)/$(LANE_ABSTRACT_SOURCE).odb FLOW_STAGE=abstract \
-	  FLOW_VIEWS=$(LANE_VIEWS) FLOW_CORNER=$$corner FLOW_THREADS=$(THREADS) \
-	  FLOW_SDC=$(firstword $(LANE_SDC)) \
-	  FLOW_MACRO_LEF="$(lk_lane_MACRO_LEF)" FLOW_MACRO_LIB_SLOW="$(lk_lane_MACRO_LIB_slow)" \
-	  FLOW_MACRO_LIB_TYP="$(lk_lane_MACRO_LIB_typ)" FLOW_MACRO_LIB_FAST="$(lk_lane_MACRO_LIB_fast)" \
-	  flock $(LANE_DIR)/.lock $(ROUTER) $(ROUTER_LOG) $(LANE_DIR)/logs/abstract_$$corner.log flow/common/abstract.tcl > /dev/null \
-	    || { tail -30 $(LANE_DIR)/logs/abstract_$$corner.log; exit 1; }; \
+# $(1) level
+view_files = $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1).v \
+             $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(c).spef) \
+             $(foreach m,$(VIEW_MODES),$(BUILD)/$(1)/abstract/$(1)_$(m).sdc \
+               $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(m)_$(c).lib))
+
+# $(1) level, $(2) target prefix
+define abstract_rules
+$(BUILD)/$(1)/abstract/abstract.stamp: $($(1)_VIEW_SOURCE) $(call macro_views,$(1)) FORCE
+	$$(call write_stamp,$($(1)_VIEW_SOURCE) flow/common/abstract.tcl flow/common/setup.tcl flow/$(1)/setup.tcl $($(1)_SDC) $(call macro_views,$(1)),$(VIEW_MODES) $(VIEW_CORNERS) $$(shell $(ROUTER_VERSION)))
+
+$(call view_files,$(1)) &: $(BUILD)/$(1)/abstract/abstract.stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_RESULTS=$(BUILD)/$(1) \
+	    FLOW_INPUT=$($(1)_VIEW_SOURCE) FLOW_STAGE=abstract FLOW_THREADS=$(THREADS) \
+	    FLOW_VIEWS=$(BUILD)/$(1)/abstract FLOW_VIEWS_TARGET=views \
+	    FLOW_MODE=$$$$mode FLOW_CORNER=$$$$corner FLOW_SDC=constraints/$(1)_$$$$mode.sdc \
+	    FLOW_MACRO_LEF="$($(1)_MACRO_LEF)" FLOW_MACRO_LIB_SLOW="$($(1)_MACRO_LIB_slow)" \
+	    FLOW_MACRO_LIB_TYP="$($(1)_MACRO_LIB_typ)" FLOW_MACRO_LIB_FAST="$($(1)_MACRO_LIB_fast)" \
+	    flock $(BUILD)/$(1)/.lock $(ROUTER) $(ROUTER_LOG) $(BUILD)/$(1)/logs/abstract_$$$${mode}_$$$$corner.log \
+	      flow/common/abstract.tcl > /dev/null \
+	      || { tail -30 $(BUILD)/$(1)/logs/abstract_$$$${mode}_$$$$corner.log; exit 1; }; \
+	    grep -h "^FIGURE" $(BUILD)/$(1)/logs/abstract_$$$${mode}_$$$$corner.log || true; \
+	  done; \
 	done
 
-lane-abstract: $(LANE_VIEW_FILES)
+$(2)-abstract: $(call view_files,$(1))
+
+.PHONY: $(2)-abstract
+endef
+
+$(eval $(call abstract_rules,$(LANE),lane))
+$(eval $(call abstract_rules,$(TOP),top))
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The merged GDS of the top, and the views of both levels, in one folder.
+# The LEF and Liberty views are also committed in views/, which
+# views-update renews from a build.
+VIEWS_DIR := $(BUILD)/views
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds \
+              $(foreach level,$(LANE) $(TOP),$(addprefix $(VIEWS_DIR)/,$(notdir $(call view_files,$(level)))))
+
+$(TOP_DIR)/6_final.gds: $(LANE_DIR)/6_final.gds
+
+$(VIEWS_DIR)/$(TOP).gds: $(TOP_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(LANE)%: $(LANE_DIR)/abstract/$(LANE)%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)%: $(TOP_DIR)/abstract/$(TOP)%
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
+
+views-update: views
+	@mkdir -p views
+	cp $(filter %.lef %.lib,$(VIEW_FILES)) views/
+
+.PHONY: views views-update
 
 # ---------------------------------------------------------------------------
 # Lane ECO
@@ -274,7 +330,7 @@ lane-check: $(if $(filter $(LANE_DIR)/3_place.def,$(LANE_CHECK_DEF)),$(LANE_DIR)
 	CHECK_LEF="$(TECH_LEF) $(CELL_LEF) $(lk_lane_MACRO_LEF)" \
 	$(VIEWER) scripts/check_floorplan_lane
 
-.PHONY: lane-abstract lane-check
+.PHONY: lane-check
 
 # ---------------------------------------------------------------------------
 # Floorplan targets of the placed top
@@ -321,11 +377,11 @@ include tools/equivalence.mk
 # ---------------------------------------------------------------------------
 # Sign-off of both levels
 # ---------------------------------------------------------------------------
-# Every level from its RTL to GDS, the command's whole run on the lane and
-# then on the top, and the project's own checks. Every step runs, so that
-# one failure still leaves the other reports, and the target fails at the
-# end if any did.
-SIGNOFF_STEPS := lane-gds lane-abstract lane-route-check top-gds top-route-check \
+# Every level from its RTL to GDS, the hand-off views, the command's whole
+# run on the lane and then on the top, and the project's own checks. Every
+# step runs, so that one failure still leaves the other reports, and the
+# target fails at the end if any did.
+SIGNOFF_STEPS := lane-gds lane-abstract lane-route-check top-gds top-route-check views \
                  lane-scan-flush top-scan-flush four-state flat-timing bus-figures \
                  top-utilization
 

@@ -33,7 +33,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "lk_lane"
 lef  = "build/lk_lane/abstract/lk_lane.lef"
 gds  = "build/lk_lane/6_final.gds"
-lib  = { slow = "build/lk_lane/abstract/lk_lane_slow.lib", typical = "build/lk_lane/abstract/lk_lane_typ.lib", fast = "build/lk_lane/abstract/lk_lane_fast.lib" }
+lib  = { slow = "build/lk_lane/abstract/lk_lane_func_slow.lib", typical = "build/lk_lane/abstract/lk_lane_func_typ.lib", fast = "build/lk_lane/abstract/lk_lane_func_fast.lib" }
 
 # ---------------------------------------------------------------------------
 # Ports the design leaves unread or constant, as LK Tracker Interface gives them

@@ -62,3 +62,11 @@ set ::flow(hold_margin)       0.1
 # extraction (run T6: -0.323 against -0.093 ns), so the repairs aim that
 # far past zero.
 set ::flow(setup_margin)      0.25
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+# The chip's grid feeds the TopMetal2 stripes at the west and east edges,
+# so the abstract must show the supply pins there.
+set ::flow(supply_pin_layer)  TopMetal2
+set ::flow(supply_pin_edges)  {west east}
