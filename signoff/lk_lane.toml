@@ -42,6 +42,18 @@ driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 # ---------------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------------
+# make views builds them and make views-update copies them into views/
+[[rebuilt]]
+committed = "views/lk_lane.lef"
+built     = "build/views/lk_lane.lef"
+
+[[rebuilt]]
+committed = "views/lk_lane_*.lib"
+built     = "build/views/lk_lane_*.lib"
+
+# ---------------------------------------------------------------------------
 # Macros and inserted logic
 # ---------------------------------------------------------------------------
 [[macro]]

@@ -36,6 +36,18 @@ gds  = "build/lk_lane/6_final.gds"
 lib  = { slow = "build/lk_lane/abstract/lk_lane_func_slow.lib", typical = "build/lk_lane/abstract/lk_lane_func_typ.lib", fast = "build/lk_lane/abstract/lk_lane_func_fast.lib" }
 
 # ---------------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------------
+# make views builds them and make views-update copies them into views/
+[[rebuilt]]
+committed = "views/lk_tracker.lef"
+built     = "build/views/lk_tracker.lef"
+
+[[rebuilt]]
+committed = "views/lk_tracker_*.lib"
+built     = "build/views/lk_tracker_*.lib"
+
+# ---------------------------------------------------------------------------
 # Ports the design leaves unread or constant, as LK Tracker Interface gives them
 # ---------------------------------------------------------------------------
 [[allow]]
