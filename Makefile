@@ -280,6 +280,60 @@ views-update: views
 .PHONY: views views-update
 
 # ---------------------------------------------------------------------------
+# Timing models against extracted timing
+# ---------------------------------------------------------------------------
+# Each level's model in each mode and corner against the level's own routed
+# netlist on the same SPEF: setup and hold at every input, clock-to-output
+# at every output and the clock tree arcs against the registers' clock
+# arrival. The top's own timing takes the lanes by their models, as its
+# sign-off does. Every session runs, and the target fails if any fails.
+MODEL_DIR             := $(BUILD)/models
+MODEL_LEVELS          ?= $(LANE) $(TOP)
+MODEL_PORT_MARGIN_NS  ?= 0.010
+MODEL_CLOCK_MARGIN_NS ?= 0.005
+MODEL_DRIVERS         ?= 0
+MODEL_VIEWS_DIR       ?= $(VIEWS_DIR)
+
+# The top's reset pins are bounded by a maximum delay that leaves out the
+# clock latency, which no Liberty arc can carry, so the model times them as
+# setup against the clock and the hand-off SDC must restate the bound.
+# Their differences are printed and not judged.
+MODEL_UNMODELLED := $(TOP)/rst_n $(TOP)/lite_rst_n
+
+model-check: $(filter-out %.gds,$(VIEW_FILES))
+	@mkdir -p $(MODEL_DIR)
+	@status=0; \
+	for level in $(MODEL_LEVELS); do \
+	  for mode in $(VIEW_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	      session=$${level}_$${mode}_$${corner}; \
+	      case $$level.$$corner in \
+	        $(LANE).slow) liberty="$(CELL_LIB_slow) $(lk_lane_MACRO_LIB_slow)";; \
+	        $(LANE).typ)  liberty="$(CELL_LIB_typ) $(lk_lane_MACRO_LIB_typ)";; \
+	        $(LANE).fast) liberty="$(CELL_LIB_fast) $(lk_lane_MACRO_LIB_fast)";; \
+	        $(TOP).slow)  liberty="$(CELL_LIB_slow) $(lk_tracker_MACRO_LIB_slow)";; \
+	        $(TOP).typ)   liberty="$(CELL_LIB_typ) $(lk_tracker_MACRO_LIB_typ)";; \
+	        $(TOP).fast)  liberty="$(CELL_LIB_fast) $(lk_tracker_MACRO_LIB_fast)";; \
+	      esac; \
+	      for side in extracted model; do \
+	        MODEL_SIDE=$$side MODEL_LEVEL=$$level MODEL_MODE=$$mode MODEL_CORNER=$$corner \
+	        MODEL_LIBERTY="$$liberty" MODEL_NETLIST=$(VIEWS_DIR)/$$level.v \
+	        MODEL_SPEF=$(VIEWS_DIR)/$${level}_$$corner.spef MODEL_SDC=constraints/$${level}_$$mode.sdc \
+	        MODEL_VIEW=$(MODEL_VIEWS_DIR)/$$session.lib MODEL_REPORTS=$(MODEL_DIR) \
+	        MODEL_PORT_MARGIN_NS=$(MODEL_PORT_MARGIN_NS) MODEL_CLOCK_MARGIN_NS=$(MODEL_CLOCK_MARGIN_NS) \
+	        MODEL_DRIVERS=$(MODEL_DRIVERS) MODEL_UNMODELLED="$(MODEL_UNMODELLED)" \
+	          $(ROUTER) $(ROUTER_LOG) $(MODEL_DIR)/$${session}_$$side.log scripts/model_check.tcl > /dev/null \
+	          || status=1; \
+	        grep -h -E "^FIGURE model_.*(largest|_ns |registers)|^MODEL|^Error" $(MODEL_DIR)/$${session}_$$side.log; \
+	      done; \
+	    done; \
+	  done; \
+	done; \
+	exit $$status
+
+.PHONY: model-check
+
+# ---------------------------------------------------------------------------
 # Lane ECO
 # ---------------------------------------------------------------------------
 $(LANE_DIR)/7_eco.stamp: $(LANE_DIR)/6_final.odb FORCE
@@ -381,7 +435,7 @@ include tools/equivalence.mk
 # run on the lane and then on the top, and the project's own checks. Every
 # step runs, so that one failure still leaves the other reports, and the
 # target fails at the end if any did.
-SIGNOFF_STEPS := lane-gds lane-abstract lane-route-check top-gds top-route-check views \
+SIGNOFF_STEPS := lane-gds lane-abstract lane-route-check top-gds top-route-check views model-check \
                  lane-scan-flush top-scan-flush four-state flat-timing bus-figures \
                  top-utilization
 
