@@ -15,6 +15,14 @@ FLAT_LANE_SPEF    ?= $(LANE_DIR)/6_final.spef
 # Drivers with loads and without parasitics that a session accepts
 FLAT_UNANNOTATED_MAX ?= 10
 
+# Time outside the lane at each lane port, from the lane's constraints:
+# 7.936 - 0.24 - 2.4 ns at every port in both modes, and 10 ns at the scan
+# ports in shift. A budget miss fails only the lane-boundary target.
+FLAT_LANE_OUTSIDE_NS      := 5.296
+FLAT_LANE_SCAN_OUTSIDE_NS := 10.0
+FLAT_LANE_UNCERTAINTY_NS  := 0.24
+FLAT_BUDGET_VERDICT       ?= 0
+
 # Cells and SRAMs of a corner
 flat_liberty = $(CELL_LIB_$(1)) $(foreach m,$(TOP_MACROS),$(call sram_lib,$(m),$(SRAM_CORNER_$(1))))
 
@@ -25,16 +33,23 @@ flat_liberty = $(CELL_LIB_$(1)) $(foreach m,$(TOP_MACROS),$(call sram_lib,$(m),$
 # runs, and the target fails if any of them fails. The level locks are taken
 # shared, so a session never reads a level while its layout is rewritten.
 # $(1) output folder, $(2) sessions, $(3) script run after the checks,
-# $(4) set where the sessions only serve another report
+# $(4) set where the sessions only serve another report, $(5) model where
+# the lanes are timed by their timing model, $(6) a folder of SPEF files by
+# level and corner in place of the single files above
 define flat_run
 	@mkdir -p $(1)
 	@status=0; \
 	for session in $(2); do \
 	  mode=$${session%_*}; corner=$${session#*_}; \
 	  if [ $$corner = slow ]; then liberty="$(call flat_liberty,slow)"; else liberty="$(call flat_liberty,fast)"; fi; \
+	  $(if $(filter model,$(5)),liberty="$$liberty $(LANE_VIEWS)/$(LANE)_func_$$corner.lib";) \
+	  top_spef=$(if $(6),$(6)/$(TOP)_$$corner.spef,$(FLAT_TOP_SPEF)); \
+	  lane_spef=$(if $(6),$(6)/$(LANE)_$$corner.spef,$(FLAT_LANE_SPEF)); \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBERTY="$$liberty" FLAT_SDC=constraints/$(TOP)_$$mode.sdc \
-	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef \
+	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$$lane_spef FLAT_LANE_VIEW=$(or $(5),netlist) \
+	  FLAT_LANE_OUTSIDE_NS=$(FLAT_LANE_OUTSIDE_NS) FLAT_LANE_SCAN_OUTSIDE_NS=$(FLAT_LANE_SCAN_OUTSIDE_NS) \
+	  FLAT_LANE_UNCERTAINTY_NS=$(FLAT_LANE_UNCERTAINTY_NS) FLAT_BUDGET_VERDICT=$(FLAT_BUDGET_VERDICT) \
 	  FLAT_LANE_PATHS="$(FLAT_LANES)" FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
 	  FLAT_TOP_PARASITICS=$(or $(FLAT_TOP_PARASITICS),extracted) FLAT_REPORTS=$(1) FLAT_THEN=$(3) \
 	  flock -s $(TOP_DIR)/.lock flock -s $(LANE_DIR)/.lock \
@@ -48,6 +63,20 @@ endef
 
 flat-timing:
 	$(call flat_run,$(FLAT_DIR),$(FLAT_SESSIONS),)
+
+# ---------------------------------------------------------------------------
+# Lane boundary
+# ---------------------------------------------------------------------------
+# Flat timing on the hand-off SPEF of both levels at each corner, with the
+# lane port budgets split at every lane pin, after the same sessions with
+# the lanes by their timing model, as the top's sign-off times them. The
+# model sessions are figures for comparison; the flat ones judge.
+LANE_BOUNDARY_DIR := $(FLAT_DIR)/boundary
+
+lane-boundary: FLAT_BUDGET_VERDICT = 1
+lane-boundary: $(filter %.spef %.lib,$(VIEW_FILES))
+	$(call flat_run,$(LANE_BOUNDARY_DIR)/model,$(FLAT_SESSIONS),,report,model,$(VIEWS_DIR))
+	$(call flat_run,$(LANE_BOUNDARY_DIR)/netlist,$(FLAT_SESSIONS),,,netlist,$(VIEWS_DIR))
 
 # ---------------------------------------------------------------------------
 # Bus figures
@@ -104,4 +133,4 @@ flat-timing-placed: flat-placed
 bus-figures-placed: flat-placed
 	$(call bus_run,$(FLAT_PLACED_DIR))
 
-.PHONY: flat-timing bus-figures flat-placed flat-timing-placed bus-figures-placed
+.PHONY: flat-timing lane-boundary bus-figures flat-placed flat-timing-placed bus-figures-placed
