@@ -56,7 +56,17 @@ set lane_netlist $::env(FLAT_LANE_NETLIST)
 set lane_spef    $::env(FLAT_LANE_SPEF)
 set lane_paths   $::env(FLAT_LANE_PATHS)
 
-foreach file [list {*}$liberty $sdc $top_netlist $top_spef $lane_netlist $lane_spef] {
+# The lanes are timed by their netlist and SPEF, or by their timing model as
+# the top's sign-off takes them, which is then named in the verdict.
+set lane_view [expr {[info exists ::env(FLAT_LANE_VIEW)] ? $::env(FLAT_LANE_VIEW) : "netlist"}]
+if {$lane_view eq "model"} {
+    set lane_inputs {}
+    append verdict_note " (lanes by their timing model)"
+} else {
+    set lane_inputs [list $lane_netlist $lane_spef]
+}
+
+foreach file [list {*}$liberty $sdc $top_netlist $top_spef {*}$lane_inputs] {
     if {![file readable $file]} {
         fail "missing input $file"
     }
@@ -75,7 +85,9 @@ foreach lib $liberty {
 # The lane's netlist brings module lk_lane, which the top instantiates four
 # times. Linking keeps the hierarchy, so that each lane's SPEF lands on its
 # own instance and the lane ports stay as pins of the path.
-read_verilog $lane_netlist
+if {$lane_view ne "model"} {
+    read_verilog $lane_netlist
+}
 read_verilog $top_netlist
 if {![link_design -hier -no_black_boxes lk_tracker]} {
     fail "link_design left cells without a Liberty model or a module"
@@ -89,6 +101,7 @@ if {[llength $lane_names] == 0} {
     fail "no instance of lk_lane in $top_netlist"
 }
 foreach lane $lanes {
+    if {$lane_view eq "model"} continue
     set leaves [llength [get_cells -quiet [get_full_name $lane]/*]]
     if {$leaves == 0} {
         fail "[get_full_name $lane] holds no cells"
@@ -101,14 +114,16 @@ foreach lane $lanes {
 if {[catch {read_spef $top_spef} message]} {
     fail "top SPEF $top_spef not read ($message)"
 }
-foreach path $lane_paths {
-    if {[catch {read_spef -path $path $lane_spef} message]} {
-        fail "lane SPEF not read for $path ($message)"
+if {$lane_view ne "model"} {
+    foreach path $lane_paths {
+        if {[catch {read_spef -path $path $lane_spef} message]} {
+            fail "lane SPEF not read for $path ($message)"
+        }
     }
-}
-foreach name $lane_names {
-    if {$name ni $lane_paths} {
-        fail "lane $name got no SPEF"
+    foreach name $lane_names {
+        if {$name ni $lane_paths} {
+            fail "lane $name got no SPEF"
+        }
     }
 }
 
@@ -228,6 +243,144 @@ foreach check $checks {
     set worst_paths [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
     print_paths "Worst $check paths ($session)" [lrange $worst_paths 0 9]
 }
+
+# ---------------------------------------------------------------------------
+# Lane port budgets
+# ---------------------------------------------------------------------------
+# The lane's constraints give the spine a fixed time outside the lane at
+# every port (FLAT_LANE_OUTSIDE_NS, and FLAT_LANE_SCAN_OUTSIDE_NS for the
+# scan ports in shift), counted from the mean clock arrival of the lane's
+# own registers. Each boundary path is cut at the lane pin, and each side
+# is held to that split: the top side delivers an input by the lane's mean
+# plus the outside time and takes an output that the lane gives by the
+# period less the uncertainty and the outside time, and the lane side meets
+# its registers from those times. For hold the outside time is 0. A side's
+# slack is its margin on the split, worst over the lane's pins, so one set
+# of budgets holds wherever both sides are positive in every placement.
+# The clock pin is left out, and so are the scan ports in functional mode,
+# where they carry no data and keep a budget only to stay timed. A miss
+# fails the session only where FLAT_BUDGET_VERDICT is 1.
+proc pin_time {pin property side} {
+    set values {}
+    foreach edge {rise fall} {
+        set value [get_property $pin ${property}_${side}_$edge]
+        if {$value ne "" && abs($value) < 1e6} {
+            lappend values $value
+        }
+    }
+    return $values
+}
+
+proc lane_mean {lane} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {![string match $lane/* $name]} continue
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq "" || abs($early) > 1e6 || abs($late) > 1e6} continue
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+        incr count
+    }
+    expr {$count ? $sum / $count : ""}
+}
+
+set period        [get_property [get_clocks clk] period]
+set uncertainty   $::env(FLAT_LANE_UNCERTAINTY_NS)
+set budget_report $reports/${session}_lane_budgets.txt
+set channel [open $budget_report w]
+puts $channel [format "%-8s %-6s %-7s %10s %10s %10s %10s  %s" lane check side mean_ns flat_ns top_ns lane_ns "worst pins (flat, top, lane)"]
+foreach lane $lanes {
+    set name [get_full_name $lane]
+
+    # A lane timed by its model has no registers, so only its slack is given
+    set mean ""
+    if {$lane_view ne "model"} {
+        set mean [lane_mean $name]
+        if {$mean eq ""} {
+            fail "$name has no timed register for the budget split"
+            continue
+        }
+        figure flat_${session}_${name}_register_mean_ns [format %.3f $mean]
+    }
+
+    foreach check $checks {
+        set side [expr {$check eq "setup" ? "max" : "min"}]
+        foreach direction {input output} {
+            set flat_worst {}
+            set top_worst  {}
+            set lane_worst {}
+            foreach pin [get_pins -of_objects $lane -filter "direction == $direction"] {
+                set port [lindex [split [get_full_name $pin] /] end]
+                if {$port eq "clk" || ($mode eq "func" && [string match scan_* $port])} continue
+                set arrivals [pin_time $pin arrival $side]
+                set slacks   [pin_time $pin slack $side]
+                if {![llength $arrivals] || ![llength $slacks]} continue
+                set arrival [expr {$side eq "max" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
+                set slack   [tcl::mathfunc::min {*}$slacks]
+                if {![llength $flat_worst] || $slack < [lindex $flat_worst 0]} {
+                    set flat_worst [list $slack $port]
+                }
+                if {$mean eq ""} continue
+
+                set outside $::env(FLAT_LANE_OUTSIDE_NS)
+                if {$mode eq "shift" && [string match scan_* $port]} {
+                    set outside $::env(FLAT_LANE_SCAN_OUTSIDE_NS)
+                }
+                if {$check eq "hold"} {
+                    set outside 0.0
+                }
+                if {$check eq "setup"} {
+                    set required [expr {$arrival + $slack}]
+                    if {$direction eq "input"} {
+                        set top_margin  [expr {$mean + $outside - $arrival}]
+                        set lane_margin [expr {$required - $mean - $outside}]
+                    } else {
+                        set handed      [expr {$mean + $period - $uncertainty - $outside}]
+                        set top_margin  [expr {$required - $handed}]
+                        set lane_margin [expr {$handed - $arrival}]
+                    }
+                } else {
+                    set required [expr {$arrival - $slack}]
+                    if {$direction eq "input"} {
+                        set top_margin  [expr {$arrival - $mean}]
+                        set lane_margin [expr {$mean - $required}]
+                    } else {
+                        set top_margin  [expr {$mean - $required}]
+                        set lane_margin [expr {$arrival - $mean}]
+                    }
+                }
+                if {![llength $top_worst] || $top_margin < [lindex $top_worst 0]} {
+                    set top_worst [list $top_margin $port]
+                }
+                if {![llength $lane_worst] || $lane_margin < [lindex $lane_worst 0]} {
+                    set lane_worst [list $lane_margin $port]
+                }
+            }
+            if {![llength $flat_worst]} {
+                figure flat_${session}_${check}_${name}_${direction}_data_wns_ns missing
+                continue
+            }
+            figure flat_${session}_${check}_${name}_${direction}_data_wns_ns [format %.3f [lindex $flat_worst 0]]
+            if {$mean eq ""} {
+                puts $channel [format "%-8s %-6s %-7s %10s %10.3f %10s %10s  %s" $name $check $direction - \
+                                   [lindex $flat_worst 0] - - [lindex $flat_worst 1]]
+                continue
+            }
+            figure flat_${session}_${check}_${name}_${direction}_top_budget_ns  [format %.3f [lindex $top_worst 0]]
+            figure flat_${session}_${check}_${name}_${direction}_lane_budget_ns [format %.3f [lindex $lane_worst 0]]
+            puts $channel [format "%-8s %-6s %-7s %10.3f %10.3f %10.3f %10.3f  %s, %s, %s" $name $check $direction $mean \
+                               [lindex $flat_worst 0] [lindex $top_worst 0] [lindex $lane_worst 0] \
+                               [lindex $flat_worst 1] [lindex $top_worst 1] [lindex $lane_worst 1]]
+            if {$::env(FLAT_BUDGET_VERDICT) && ([lindex $top_worst 0] < 0 || [lindex $lane_worst 0] < 0)} {
+                fail "$name $direction $check misses the lane port budget (top [format %.3f [lindex $top_worst 0]], lane [format %.3f [lindex $lane_worst 0]] ns)"
+            }
+        }
+    }
+}
+close $channel
 
 # ---------------------------------------------------------------------------
 # Clock balance across the levels
