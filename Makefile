@@ -334,6 +334,39 @@ model-check: $(filter-out %.gds,$(VIEW_FILES))
 .PHONY: model-check
 
 # ---------------------------------------------------------------------------
+# Lane clock landing
+# ---------------------------------------------------------------------------
+# Where each lane's registers land against the top's register mean, by the
+# lane's timing model, on the clock tree stage and on the final layout with
+# placement estimates, and on the final layout extracted (the hand-off SPEF
+# of each corner unless BALANCE_SPEF_DIR names another folder).
+BALANCE_DIR      := $(BUILD)/balance
+BALANCE_SPEF_DIR ?= $(VIEWS_DIR)
+BALANCE_RUNS     := 4_cts:estimate 6_final:estimate 6_final:extracted
+
+top-clock-balance: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/6_final.odb $(filter %.spef,$(VIEW_FILES))
+	@mkdir -p $(BALANCE_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  for run in $(BALANCE_RUNS); do \
+	    stage=$${run%%:*}; wires=$${run#*:}; label=$${stage}_$${wires}_$$corner; \
+	    spef=""; [ $$wires = extracted ] && spef=$(BALANCE_SPEF_DIR)/$(TOP)_$$corner.spef; \
+	    FLOW_DESIGN=$(TOP) FLOW_BLOCK_DIR=flow/$(TOP) FLOW_RESULTS=$(BALANCE_DIR) \
+	    FLOW_INPUT=$(TOP_DIR)/$$stage.odb FLOW_STAGE=balance FLOW_THREADS=$(THREADS) \
+	    FLOW_SDC=$(firstword $(TOP_SDC)) FLOW_MACRO_LEF="$(lk_tracker_MACRO_LEF)" \
+	    FLOW_MACRO_LIB_SLOW="$(lk_tracker_MACRO_LIB_slow)" FLOW_MACRO_LIB_TYP="$(lk_tracker_MACRO_LIB_typ)" \
+	    FLOW_MACRO_LIB_FAST="$(lk_tracker_MACRO_LIB_fast)" \
+	    BALANCE_CORNER=$$corner BALANCE_SPEF=$$spef BALANCE_LABEL=$$label \
+	    flock -s $(TOP_DIR)/.lock $(ROUTER) $(ROUTER_LOG) $(BALANCE_DIR)/$$label.log scripts/clock_balance.tcl > /dev/null \
+	      || status=1; \
+	    grep -h -E "^BALANCE|^Error" $(BALANCE_DIR)/$$label.log; \
+	  done; \
+	done; \
+	exit $$status
+
+.PHONY: top-clock-balance
+
+# ---------------------------------------------------------------------------
 # Lane ECO
 # ---------------------------------------------------------------------------
 $(LANE_DIR)/7_eco.stamp: $(LANE_DIR)/6_final.odb FORCE
