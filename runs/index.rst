@@ -50,6 +50,7 @@ C2    top, 1aaa051, 62%  final       +0.310    0.000     +0.109            0    
 C3    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0        677,473    top_closure
 C4    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0        677,473    top_closure
 C4    top, 1aaa051, 62%  sign-off    +0.159              +0.136            0        765,954    top_closure
+V1    lane L9, top C4    flat, views -0.181    -0.371    +0.097                                views_and_models
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -70,4 +71,7 @@ lane with the extraction's via resistance corrected, and L9 also with
 estimates from the extraction rules; B1 and B2 are scratch runs of the top,
 and C2 to C4 the main build's tops after those corrections (C1 stopped in
 its route stage). C4's sign-off row is the command's whole run (SIGNOFF
-PASS; DRC column: the DRC deck's faults).
+PASS; DRC column: the DRC deck's faults). V1 is flat timing of run L9's
+lanes in run C4's top on the hand-off SPEF of ``make views`` (the flow's
+extraction with the sign-off command's capacitance scale), from ``make
+lane-boundary``. Its hold is the fast corner's.

@@ -83,8 +83,11 @@ within the limit; the SRAM clock lead, which the plan allows up to 0.5 ns
 and no script sets, since the read paths pass with the output registers at
 the pins; the scheduler's reset copy serving 1,065 pins against the
 planned 800; the read sequencers' deep logic, which meets timing; the
-scheduler's late-pair rules, which no bench run covers; and some surviving
-mutants without a killing test. A probe with a stricter copy of the kit's
+scheduler's late-pair rules, which no bench run covers; some surviving
+mutants without a killing test; the lanes' output port budget, which the
+spine stations' request logic does not hold although every flat boundary
+path passes; and flat setup at the slow corner on the hand-off SPEF
+(`runs/views_and_models.rst`). A probe with a stricter copy of the kit's
 antenna deck, which also counts a driver joined only on a higher metal,
 found no marker in run C4's GDS; it is not a project check and was not
 seen failing on a bad input.
@@ -101,6 +104,17 @@ equivalence and scan flush, then the top through detailed routing and GDS
 with its floorplan check, early sign-off, routed-level exit checks,
 equivalence and scan flush on its final netlist. It prints `N passed, N failed` and exits non-zero on any failed
 step.
+
+`make views` builds the hand-off views of both levels into `build/views`:
+the merged GDS of the top, each level's LEF abstract, final netlist, SPEF
+at each corner, and timing model and SDC in each mode at each corner. The
+LEF and Liberty views are committed in `views/`, where the sign-off
+command's rebuilt check compares them with a build, and `make
+views-update` renews them. `make model-check` holds each model to its
+level's extracted timing, `make lane-boundary` gives flat slack and the
+lane port budget split at every lane placement, and `make
+top-clock-balance` shows where the lanes' registers land against the
+top's (`runs/views_and_models.rst`).
 
 `make signoff` rebuilds every level from its RTL to GDS, runs the
 sign-off command whole on the lane and then the top, and runs the
@@ -124,8 +138,9 @@ KLayout, Verilator, Python 3 and the IHP SG13G2 kit.
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, shared and by level |
-| `scripts/` | floorplan, routed-level, scan, flat timing and bus checks |
+| `scripts/` | floorplan, routed-level, scan, flat timing, bus, timing model and clock landing checks |
 | `tools/` | tool layer |
 | `signoff/` | sign-off configurations, locked limits, pending list |
+| `views/` | LEF and Liberty views of both levels, written by `make views` |
 | `doc/` | specification, interface, design review, bus plan |
 | `runs/` | run table and records |
