@@ -49,6 +49,7 @@ set netlist $::env(MODEL_NETLIST)
 set sdc     $::env(MODEL_SDC)
 set inputs  [list {*}$liberty $netlist $sdc]
 if {$side eq "extracted"} {
+    file delete $table
     set spef $::env(MODEL_SPEF)
     lappend inputs $spef
 } else {
