@@ -94,3 +94,34 @@ four-state:
 	  [ $$verdict = PASS ]
 
 .PHONY: four-state
+
+# ---------------------------------------------------------------------------
+# Testbench
+# ---------------------------------------------------------------------------
+# Each run of the design's bench is a simulation of its own, with the
+# plusargs that the sign-off runs give it; BENCH_RUNS narrows them by name.
+BENCH_RTL ?= $(TOP_RTL) $(filter-out $(TOP_RTL),$(LANE_RTL))
+BENCH_DIR  = $(CHECKS_DIR)/bench
+BENCH_RUNS ?=
+
+bench:
+	@rm -rf $(BENCH_DIR)
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c "import json; [print(run) for run in json.load(open('design.json'))['bench']['plusargs']]" \
+	  > $(BENCH_DIR)/runs.txt
+	@failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  if [ -n "$(BENCH_RUNS)" ] && ! echo " $(BENCH_RUNS) " | grep -q " $${name#test=} "; then continue; fi; \
+	  $(SIMULATOR) $(SIM_OPTIONS) $(BENCH_RTL) -f tb/bench.f $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) \
+	    --top lk_tracker_tb $$run > $(BENCH_DIR)/$$name.log 2>&1; \
+	  simulation=$$?; \
+	  tail -1 $(BENCH_DIR)/$$name.log | grep -q "^BENCH PASS" || simulation=1; \
+	  verdict=$$([ $$simulation -eq 0 ] && echo PASS || echo FAIL); \
+	  [ $$verdict = PASS ] || { grep -h -m 3 "BENCH FAIL" $(BENCH_DIR)/$$name.log; failed=$$((failed + 1)); }; \
+	  echo "BENCH $$name: $$verdict"; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "BENCH $(TOP): $$failed failed after $$SECONDS s"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: bench
