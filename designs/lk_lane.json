@@ -51,6 +51,7 @@
       "tb/lk_tb_pkg.sv",
       "tb/lk_stream_monitor.sv",
       "tb/lk_axil_monitor.sv",
+      "tb/lk_front_monitor.sv",
       "tb/lk_tracker_tb.sv"
     ],
     "inc": [],
@@ -71,7 +72,8 @@
       "+test=mixed",
       "+test=core_reset",
       "+test=lite",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=pair_rules"
     ]
   },
   "spec": "doc/specification.rst",

@@ -157,8 +157,8 @@ Address bits [1:0] are ignored. The slave takes one write and one read at a time
 and the write data may arrive in either order or together, and the response
 follows once both are taken. Every response is OKAY. There is no interrupt.
 
-3. Stream Order
-===============
+3. Stream Order and Feature Rules
+=================================
 
 The front end must send the rows of each frame pair in the following order,
 which the band relies on.
@@ -170,27 +170,57 @@ which the band relies on.
 3. After both frames' level-1 row 2m + 1, the previous frame's level-2 row m
    and then the current frame's. Level-2 row m therefore follows base row
    4m + 3, with no further lag.
-4. Each row is sent whole, and the rows of one frame, level and pair in rising
-   order. All rows of pair N come before any row of pair N + 1.
+4. Each row is sent whole, with ``tlast`` on its last beat, and the rows of one
+   frame, level and pair in rising order. All rows of pair N come before any
+   row of pair N + 1.
+5. A pair begins with the first beat of the previous frame's level-0 row 0,
+   and its parity bit is the same on every beat and alternates from pair to
+   pair. A pair may end after any whole row once every row that its accepted
+   features can need has been sent, because the first beat of the next pair
+   waits until no feature of the pair is queued or running.
 
-The feature source has the following obligations.
+Beats of level 3 may come between rows and are not counted. After ``rst_n``
+the front end restarts at the beginning of a pair, and the block discards the
+beats before it.
 
-1. The features of one pair are sent in rising y.
-2. A feature is sent before the stream replaces a row that it needs. A feature
-   that arrives later is rejected as late.
+A feature is good when it lies inside the image and keeps rules 1 and 2
+below. At level L it needs rows from low_L = (y >> L) - 3 - c_L, taken as 0
+when negative, with the margins c_L of the working set (Specification,
+section 4.3). The feature source must keep the following rules, and a front
+end that keeps them never has a good feature rejected.
+
+1. The features of one pair that lie inside the image are sent in rising y.
+   Equal y is allowed. A feature below the last good one of its pair is
+   rejected as out of order.
+2. A feature is accepted at least 64 cycles before the row stream of its pair
+   completes row low_L + BAND_ROWS_L - 1 of either frame at any level, where
+   BAND_ROWS_L is the band's row count (Specification, section 4.1). The queue
+   takes a feature to its head within about ten cycles, and the head's own
+   keep marks hold its rows five cycles later. The margin grows by one cycle
+   for each feature in the run of features accepted in consecutive cycles that
+   contains it, because the queue is not read in a cycle in which it is
+   written, and by eight cycles for each earlier feature outside the image
+   whose result has not yet been handed out. A feature that arrives later may
+   be rejected as late.
 3. Every feature of pair N is accepted before the first row beat of pair
    N + 1. A feature accepted later than that is ambiguous with one parity bit.
-   It is rejected as a late pair, or tracked on the wrong frames if no
-   feature of pair N + 1 has reached the head before it.
-4. Every pair has at least one feature inside the image that is neither late
-   nor out of order. Only a dispatched feature records its pair, so a pair
-   whose features are all rejected, or that has none, leaves the first
-   features of the pair after it to be rejected as late pairs. A pair without
-   corners sends one such feature, and the receiver discards its result.
+   It is rejected as a late pair, or tracked on the wrong frames if no feature
+   of pair N + 1 has reached the head before it.
+4. Every pair has at least one good feature. Only a dispatched feature records
+   its pair, so a pair whose features are all rejected, or that has none,
+   leaves the first features of the pair after it to be rejected as late
+   pairs. A pair without corners sends one good feature, and the receiver
+   discards its result.
 
 Features may run ahead of the rows by any number of pairs. A feature of a
 later pair waits in the queue until the band reaches its pair, and holds no
 rows while it waits.
+
+The testbench checks every rule of this section at the ports, and a run fails
+when its stimulus breaks one, unless the run names that feature or pair as a
+deliberate breach beforehand. Pairs are counted from the first row beat or
+feature accepted after ``rst_n``, and the features are assigned to pairs by the
+changes of their parity bit, which rule 4 makes exact.
 
 4. Timing
 =========

@@ -266,6 +266,24 @@ def margins_features():
     return [(250, 96)]
 
 
+# The protocol model's late-pair runs at the ports. Pair 0 is glide; pairs 1 and
+# 2 are regions, pair 2 with parity 0, so a feature that the block tracks on the
+# rows of pair 2 gets a result of those frames. Each entry gives the frame pair
+# of its result, its parity bit and whether the block rejects it by timing.
+def pair_rules_features():
+    return [
+        {"x": 300, "y": 4, "pair": 0, "parity": 0},
+        {"x": 310, "y": 2, "pair": 0, "parity": 0},
+        {"x": 320, "y": 4, "pair": 0, "parity": 0, "late": True},
+        {"x": 700, "y": 4, "pair": 0, "parity": 0},
+        {"x": 700, "y": 4, "pair": 1, "parity": 1},
+        {"x": 400, "y": 5, "pair": 1, "parity": 0},
+        {"x": 400, "y": 5, "pair": 1, "parity": 0, "late": True},
+        {"x": 420, "y": 6, "pair": 1, "parity": 0},
+        {"x": 420, "y": 6, "pair": 1, "parity": 0, "late": True},
+    ]
+
+
 def wrap_features():
     generator = random.Random(303)
     return sorted(((int(generator.random() * 640), int(generator.random() * 360))
@@ -289,6 +307,8 @@ CASES = {
                  "points": lanes_features},
     "margins":  {"pairs": ["regions"], "writes": {"LIM_V2": 4, "LIM_V": 1023},
                  "points": margins_features},
+    "pair_rules": {"pairs": ["glide", "regions"], "writes": {},
+                   "points": pair_rules_features},
 }
 
 
@@ -324,6 +344,9 @@ def write_case(directory, name, case, pyramids):
     points = case["points"]()
     features = []
     for tag, point in enumerate(points):
+        if isinstance(point, dict):
+            features.append(dict(point, tag=tag))
+            continue
         x, y = point[0], point[1]
         pair = point[2] if len(point) > 2 else 0
         features.append({"x": x, "y": y, "pair": pair, "tag": tag})
@@ -346,7 +369,8 @@ def write_case(directory, name, case, pyramids):
               for register, value in case["writes"].items()]
     write_lines(os.path.join(directory, "settings.hex"), hex_header(), writes)
 
-    words = [model.feature_word(f["x"], f["y"], f["pair"] & 1, f["tag"]) for f in features]
+    words = [model.feature_word(f["x"], f["y"], f.get("parity", f["pair"] & 1), f["tag"])
+             for f in features]
     write_lines(os.path.join(directory, "features.hex"), hex_header(),
                 ["%016x" % word for word in words])
     write_lines(os.path.join(directory, "expected.hex"), hex_header(),

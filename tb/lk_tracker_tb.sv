@@ -166,6 +166,7 @@ module lk_tracker_tb;
   logic [43:0] case_setting  [0:15];
   logic [63:0] case_feature  [0:MAX_FEATURES-1];
   logic [63:0] case_expected [0:MAX_FEATURES-1];
+  int          case_intent   [0:MAX_FEATURES-1];
 
   function automatic int stream_line_row(int line);
     return int'(stream_order[line][8:0]);
@@ -296,6 +297,31 @@ module lk_tracker_tb;
     if ($isunknown(case_feature[case_features - 1]) || $isunknown(case_expected[case_results - 1]))
       fail($sformatf("case %s did not load", name));
     case_name = name;
+    mark_case_intents();
+  endtask
+
+  // A feature inside the image that the case expects rejected breaks feature rule 1 (order) or 2 (late)
+  task automatic mark_case_intents();
+    int highest [2];
+    bit seen    [2];
+    seen = '{1'b0, 1'b0};
+    for (int index = 0; index < case_features; index++) begin
+      int x;
+      int y;
+      int parity;
+      x      = feature_x(case_feature[index]);
+      y      = feature_y(case_feature[index]);
+      parity = int'(case_feature[index][32]);
+      case_intent[index] = 0;
+      if (x < 640 && y < 360) begin
+        if (result_status(case_expected[index]) == lk_pkg::STATUS_REJECTED) begin
+          case_intent[index] = (seen[parity] && y < highest[parity]) ? 1 : 2;
+        end else begin
+          seen[parity]    = 1'b1;
+          highest[parity] = y;
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -517,6 +543,38 @@ module lk_tracker_tb;
     .rdata      (s_axil_rdata),
     .rresp      (s_axil_rresp),
     .errors     (lite_port_errors)
+  );
+
+  // The front end's obligations are checked, not assumed
+  int front_errors;
+  int front_intended [5];
+  int front_margin [3]  = '{4, 2, 1};
+  int empty_pairs_expected = 0;
+
+  always @(posedge clk)
+    for (int level = 0; level < 3; level++)
+      front_margin[level] = row_margin(level);
+
+  lk_front_monitor u_front_monitor (
+    .clk                  (clk),
+    .rst_n                (rst_n | test_mode),
+    .test_mode            (test_mode),
+    .rows_tvalid          (s_rows_tvalid),
+    .rows_tready          (s_rows_tready),
+    .rows_tuser           (s_rows_tuser),
+    .rows_tlast           (s_rows_tlast),
+    .feat_tvalid          (s_feat_tvalid),
+    .feat_tready          (s_feat_tready),
+    .feat_tdata           (s_feat_tdata),
+    .feat_intent          (feature_intent),
+    .res_tvalid           (m_res_tvalid),
+    .res_tready           (m_res_tready),
+    .margin_0             (front_margin[0]),
+    .margin_1             (front_margin[1]),
+    .margin_2             (front_margin[2]),
+    .empty_pairs_expected (empty_pairs_expected),
+    .errors               (front_errors),
+    .intended             (front_intended)
   );
 
   // ---------------------------------------------------------------------------
@@ -928,6 +986,7 @@ module lk_tracker_tb;
   bit               feature_aborted     = 1'b0;
   int               feature_gap_percent = 0;
   int               feature_phase       = -1;
+  int               feature_intent      = 0;
 
   task automatic feature_request(feature_request_t kind, int first, int last, int parity, output bit aborted);
     if (feature_requests != feature_replies) begin
@@ -960,14 +1019,17 @@ module lk_tracker_tb;
       for (int index = feature_first; index <= feature_last && !feature_aborted; index++) begin
         logic [63:0] word;
         logic [63:0] expected;
+        int          intent;
         if (feature_kind == FEATURES_CASE) begin
           word     = case_feature[index];
           expected = case_expected[index];
+          intent   = case_intent[index];
           if (feature_parity >= 0)
             word = with_parity(word, feature_parity[0]);
         end else begin
           word     = feature_word(640 + $urandom_range(383), $urandom_range(511), feature_parity[0], 'hF00 + index);
           expected = reject_result(word);
+          intent   = 0;
         end
         while ((feature_gap_percent > 0 && $urandom_range(99) < feature_gap_percent)
                || (feature_phase >= 0 && (cycle + 1) % 2 != longint'(feature_phase))) begin
@@ -980,6 +1042,7 @@ module lk_tracker_tb;
         end
         s_feat_tdata     = word;
         feature_expected = expected;
+        feature_intent   = intent;
         s_feat_tvalid    = 1'b1;
         forever begin
           @(posedge clk);
@@ -1016,6 +1079,7 @@ module lk_tracker_tb;
   longint beat_cycle            = 0;
   longint line_done_cycle       = 0;
   int     lines_done            = 0;
+  int     skip_line             = -1;
 
   task automatic row_request(int slot, bit parity, int first_line, int first_beat, int last_line, bit single,
                              output bit aborted);
@@ -1060,6 +1124,8 @@ module lk_tracker_tb;
         int words;
         int start;
         bit invalid;
+        if (line == skip_line)
+          continue;
         frame   = stream_line_frame(line);
         level   = stream_line_level(line);
         row     = stream_line_row(line);
@@ -1838,6 +1904,187 @@ module lk_tracker_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // pair_rules: the protocol model's late-pair runs at the ports
+  // ---------------------------------------------------------------------------
+  // Features of the case: a pair-0 feature, one out of order behind it, one late, two outside
+  // the image with parity 0 and 1, and two features of parity 0, each once as tracked on the
+  // rows of pair 2 and once as rejected. Pair 2 streams the frames of pair 1.
+  localparam int PAIR_GOOD           = 0;
+  localparam int PAIR_ORDER          = 1;
+  localparam int PAIR_LATE           = 2;
+  localparam int PAIR_OUTSIDE_0      = 3;
+  localparam int PAIR_OUTSIDE_1      = 4;
+  localparam int PAIR_NEXT_TRACKED   = 5;
+  localparam int PAIR_NEXT_REJECTED  = 6;
+  localparam int PAIR_AFTER_TRACKED  = 7;
+  localparam int PAIR_AFTER_REJECTED = 8;
+
+  task automatic send_feature(int index, int intent);
+    bit aborted;
+    case_intent[index] = intent;
+    send_case_features(index, index, -1, aborted);
+  endtask
+
+  task automatic stream_rows(int slot, bit parity, int first_line, int last_line);
+    bit aborted;
+    stream_lines(slot, parity, first_line, 0, last_line, aborted);
+  endtask
+
+  task automatic wait_band_pair(bit pair);
+    longint start;
+    start = cycle;
+    forever begin
+      axil_read(REG_STATUS);
+      if (axil_data[1] === pair)
+        return;
+      if (cycle - start > 2000) begin
+        fail($sformatf("STATUS %h: the band did not reach pair parity %0d", axil_data, pair));
+        return;
+      end
+      clk_wait(8);
+    end
+  endtask
+
+  // Results, and the breaches of the feature rules that the case makes on purpose
+  task automatic pair_case_end(string name, int results, int order, int late, int after, int empty);
+    int expected [5];
+    expected = '{0, order, late, after, empty};
+    wait_results(results, 20000);
+    clk_wait(8);
+    for (int rule = 1; rule < 5; rule++)
+      if (front_intended[rule] != expected[rule])
+        fail($sformatf("%s: the monitor saw feature rule %0d broken %0d times, the case breaks it %0d times",
+                       name, rule, front_intended[rule], expected[rule]));
+    $display("NOTE pair case %s: %0d results as specified", name, handed_out);
+  endtask
+
+  task automatic pair_case(int index);
+    string name;
+    int    next_line;
+    int    after_line;
+    int    good_line;
+    next_line  = last_needed_line(PAIR_NEXT_TRACKED, PAIR_NEXT_TRACKED);
+    after_line = last_needed_line(PAIR_AFTER_TRACKED, PAIR_AFTER_TRACKED);
+    good_line  = last_needed_line(PAIR_GOOD, PAIR_GOOD);
+    reset_both(16);
+    result_ready_mode = READY_ON;
+    case (index)
+
+      // pipe_pair: pair 0 without features, pair 1 with one outside the image, and a feature
+      // of parity 0 at the head while the band holds pair 1. No dispatch has recorded a
+      // pair, so it waits and is tracked on the rows of pair 2.
+      0: begin
+        name                 = "pipe_pair";
+        empty_pairs_expected = 2;
+        stream_rows(0, 1'b0, 0, 3);
+        stream_rows(0, 1'b1, 0, 0);
+        wait_band_pair(1'b1);
+        send_feature(PAIR_OUTSIDE_1, 0);
+        send_feature(PAIR_NEXT_TRACKED, 0);
+        clk_wait(200);
+        if (handed_out != 1)
+          fail($sformatf("%s: %0d results with the next pair's feature waiting, expected 1", name, handed_out));
+        stream_rows(0, 1'b1, 1, 3);
+        stream_rows(1, 1'b0, 0, next_line);
+        pair_case_end(name, 2, 0, 0, 0, 2);
+      end
+
+      // The same after a dispatch in pair 0, which records its parity: the feature of
+      // parity 0 is rejected as a late pair
+      1: begin
+        name                 = "pipe_pair recorded";
+        empty_pairs_expected = 1;
+        send_feature(PAIR_GOOD, 0);
+        send_feature(PAIR_ORDER, 1);
+        stream_rows(0, 1'b0, 0, good_line);
+        wait_results(2, 20000);
+        stream_rows(0, 1'b1, 0, 0);
+        wait_band_pair(1'b1);
+        send_feature(PAIR_OUTSIDE_1, 0);
+        send_feature(PAIR_NEXT_REJECTED, 0);
+        pair_case_end(name, 4, 1, 0, 0, 1);
+      end
+
+      // pipe_outside: a feature of pair 1 outside the image is rejected at once while the
+      // band still holds pair 0, and records nothing
+      2: begin
+        name                 = "pipe_outside";
+        empty_pairs_expected = 2;
+        send_feature(PAIR_OUTSIDE_0, 0);
+        stream_rows(0, 1'b0, 0, 3);
+        send_feature(PAIR_OUTSIDE_1, 0);
+        wait_results(2, 2000);
+        axil_read(REG_STATUS);
+        if (axil_data[1] !== 1'b0)
+          fail($sformatf("%s: STATUS %h, expected the band in pair 0 after both rejects", name, axil_data));
+        stream_rows(0, 1'b1, 0, 0);
+        wait_band_pair(1'b1);
+        send_feature(PAIR_NEXT_TRACKED, 0);
+        stream_rows(0, 1'b1, 1, 3);
+        stream_rows(1, 1'b0, 0, next_line);
+        pair_case_end(name, 3, 0, 0, 0, 2);
+      end
+
+      // The same after a dispatch in pair 0; a late feature of pair 0 comes before
+      3: begin
+        name                 = "pipe_outside recorded";
+        empty_pairs_expected = 1;
+        send_feature(PAIR_GOOD, 0);
+        stream_rows(0, 1'b0, 0, good_line);
+        wait_results(1, 20000);
+        stream_rows(0, 1'b0, good_line + 1, line_of_row[0][0][35]);
+        send_feature(PAIR_LATE, 2);
+        send_feature(PAIR_OUTSIDE_1, 0);
+        wait_results(3, 2000);
+        stream_rows(0, 1'b1, 0, 0);
+        wait_band_pair(1'b1);
+        send_feature(PAIR_NEXT_REJECTED, 0);
+        pair_case_end(name, 4, 0, 1, 0, 1);
+      end
+
+      // pipe_change: a feature of pair 0 arrives after pair 1 has begun. With no pair
+      // recorded it waits as a feature of the next pair and is tracked on pair 2's rows.
+      4: begin
+        name                 = "pipe_change";
+        empty_pairs_expected = 2;
+        stream_rows(0, 1'b0, 0, 3);
+        stream_rows(0, 1'b1, 0, 0);
+        wait_band_pair(1'b1);
+        send_feature(PAIR_AFTER_TRACKED, 3);
+        stream_rows(0, 1'b1, 1, 3);
+        stream_rows(1, 1'b0, 0, after_line);
+        pair_case_end(name, 1, 0, 0, 1, 2);
+      end
+
+      // The same after a dispatch in pair 0: the feature is rejected as a late pair
+      default: begin
+        name                 = "pipe_change recorded";
+        empty_pairs_expected = 0;
+        send_feature(PAIR_GOOD, 0);
+        stream_rows(0, 1'b0, 0, good_line);
+        wait_results(1, 20000);
+        stream_rows(0, 1'b1, 0, 0);
+        wait_band_pair(1'b1);
+        send_feature(PAIR_AFTER_REJECTED, 3);
+        pair_case_end(name, 2, 0, 0, 1, 0);
+      end
+    endcase
+  endtask
+
+  task automatic test_pair_rules();
+    int only;
+    only = -1;
+    void'($value$plusargs("pair_case=%d", only));
+    load_pair(0, "glide");
+    load_pair(1, "regions");
+    load_case("pair_rules");
+    for (int index = 0; index < 6; index++)
+      if (only < 0 || only == index)
+        pair_case(index);
+    empty_pairs_expected = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Watchdog
   // ---------------------------------------------------------------------------
   longint watchdog_cycles = 1500000;
@@ -1882,7 +2129,8 @@ module lk_tracker_tb;
       "mixed",
       "core_reset",
       "lite",
-      "reset_min": ;
+      "reset_min",
+      "pair_rules": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_done = 1'b1;
@@ -1978,6 +2226,14 @@ module lk_tracker_tb;
     end
   end
 
+  initial begin
+    wait (test_started);
+    if (test_name == "pair_rules") begin
+      test_pair_rules();
+      test_done = 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Verdict
   // ---------------------------------------------------------------------------
@@ -1988,6 +2244,7 @@ module lk_tracker_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("skip_line=%d", skip_line));
     void'($urandom(seed));
     $display("NOTE test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     load_stream_order();
@@ -1996,11 +2253,11 @@ module lk_tracker_tb;
     clk_wait(20);
     if (expected_queue.size() != 0)
       fail($sformatf("%0d results missing at the end", expected_queue.size()));
-    if (fail_count + result_stream_errors + lite_port_errors == 0) begin
+    if (fail_count + result_stream_errors + lite_port_errors + front_errors == 0) begin
       $display("NOTE %0d cycles, %0d results", cycle, handed_out);
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d check(s) failed", fail_count + result_stream_errors + lite_port_errors);
+      $display("BENCH FAIL %0d check(s) failed", fail_count + result_stream_errors + lite_port_errors + front_errors);
     end
     $finish;
   end

@@ -30,11 +30,15 @@ const
   STREAM      : true;
   SINK_STALL  : false;
 
-  -- Block rules under test; the values below are the specified ones.
-  -- LATE_RULE 0 tests a head against the landed rows in every cycle it
-  -- waits. LATE_RULE 1 tests it against the input station's row count until
-  -- it is protected, by a running feature at or above its row or by its own
-  -- keep marks after KEPT_AGE clear cycles, and dispatches only a protected head.
+  -- Block rules under test. LATE_RULE 0 tests a head against the landed rows
+  -- in every cycle it waits. LATE_RULE 1 tests it against the input station's
+  -- row count until it is protected, by a running feature at or above its row
+  -- or by its own keep marks after KEPT_AGE clear cycles, and dispatches only
+  -- a protected head. The three pair rules set true record the last pair at
+  -- every reject of the band's pair and at a pair change, and hold an outside
+  -- head of another pair until the change. The block has none of them: it
+  -- takes the false values, which the source here does not guard, and the
+  -- front end's feature rules stand in for them.
   LATE_RULE   : 1;
   KEPT_AGE    : 5;
   PAIR_ON_LEAVE  : true;

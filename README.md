@@ -82,9 +82,8 @@ which the detailed route clears; about 78% more top cells than planned,
 within the limit; the SRAM clock lead, which the plan allows up to 0.5 ns
 and no script sets, since the read paths pass with the output registers at
 the pins; the scheduler's reset copy serving 1,065 pins against the
-planned 800; the read sequencers' deep logic, which meets timing; the
-scheduler's late-pair rules, which no bench run covers; and some surviving
-mutants without a killing test. A probe with a stricter copy of the kit's
+planned 800; the read sequencers' deep logic, which meets timing; and some
+surviving mutants without a killing test. A probe with a stricter copy of the kit's
 antenna deck, which also counts a driver joined only on a higher metal,
 found no marker in run C4's GDS; it is not a project check and was not
 seen failing on a bad input.
@@ -102,7 +101,8 @@ with its floorplan check, early sign-off, routed-level exit checks,
 equivalence and scan flush on its final netlist. It prints `N passed, N failed` and exits non-zero on any failed
 step.
 
-`make signoff` rebuilds every level from its RTL to GDS, runs the
+`make bench` runs every testbench run in the simulator, as the sign-off
+command runs them in Verilator. `make signoff` rebuilds every level from its RTL to GDS, runs the
 sign-off command whole on the lane and then the top, and runs the
 project's own checks; it runs outside CI. Single stages are `make
 lane-final`, `make top-cts`, `make top-groute` and so on; every stage
