@@ -103,3 +103,95 @@ lane 112  template request column held          as lane 5; not visible at the to
 
 These readings come from the simulations of each mutant against all eleven
 runs and from the specification, not from a proof.
+
+5. Late-pair rules
+------------------
+
+The scheduler records the last pair only at a dispatch, rejects a head
+outside the image at once, and records nothing at a pair change. The
+scheduler model takes the other value of each of these three rules, and the
+model runs that set one of them to the block's value find a feature of the
+next pair rejected, or a deadlock, with a feature source that keeps no rule
+of its own. The runs were repeated on the model of commit a7630bc, with two
+threads, as given in the following table.
+
+============  ==============  ========  ======  ==========================================
+Run           Rule set false  States    Time    Counterexample
+============  ==============  ========  ======  ==========================================
+pipe_pair     PAIR_ON_LEAVE   308,443   5 s     next pair rejected as late
+pipe_outside  OUTSIDE_WAITS   409,916   7 s     next pair rejected as late
+pipe_change   PAIR_AT_CHANGE  639,313   13 s    deadlock
+============  ==============  ========  ======  ==========================================
+
+Each trace was turned into port stimulus. In pipe_pair, pair 0 streams with
+no feature, pair 1 has one feature outside the image, and a feature of parity
+0 reaches the head while the band holds pair 1. In pipe_outside the outside
+feature of pair 1 arrives while the band still holds pair 0. In pipe_change a
+feature of pair 0 arrives after pair 1 has begun. In the model the record of
+pair 0 came from the rule under test; in the block it comes only from a
+dispatch, so each trace is run twice, once as found and once with a tracked
+feature dispatched in pair 0 first. The bench run ``pair_rules`` holds the six
+cases, each from a reset, and checks every result against the specification,
+section 5.4, with the expected results written by the case generator
+(``tests/cases/pair_rules``). The results are given in the following table.
+
+======================  ======================================  ===============  ======
+Case                    Outcome by the specification            Rules broken     Result
+======================  ======================================  ===============  ======
+pipe_pair               outside rejected, next feature waits    4 (pairs 0, 1)   pass
+                        and is tracked on the rows of pair 2
+pipe_pair recorded      out-of-order and next feature rejected  1, 4 (pair 1)    pass
+pipe_outside            both outside rejected in pair 0, next   4 (pairs 0, 1)   pass
+                        feature tracked on the rows of pair 2
+pipe_outside recorded   late feature and next feature rejected  2, 4 (pair 1)    pass
+pipe_change             late feature of pair 0 tracked on the   3, 4 (pairs 0,   pass
+                        rows of pair 2 (the wrong frames)       1)
+pipe_change recorded    late feature of pair 0 rejected as a    3                pass
+                        late pair
+======================  ======================================  ===============  ======
+
+No feature that the specification tracks was rejected. Every late-pair reject
+that the models found needs a stimulus that breaks one of the feature rules of
+the LK Tracker Interface, section 3, which now state the margin of rule 2
+and the end of a pair exactly.
+
+The bench no longer assumes those rules. A port monitor (``lk_front_monitor``)
+checks the row stream order, the end of each pair and the four feature rules
+in every run, and fails the run at the first breach unless the stimulus named
+that feature or pair as a deliberate breach beforehand. The cases above name
+their breaches, and so do the case runs whose features the specification
+rejects as out of order (``lost``, ``mixed`` and the runs that reuse them).
+The ``backpressure`` run broke rule 2 as first written, with a fixed margin of
+2,048 cycles: feature 257 came 787 cycles before its row could be replaced,
+while the queue ahead of it was empty. The rule now counts the queue's real
+delays, and the run keeps it.
+
+Each check was seen to fail once on a bad stimulus, by hand, in the
+Verilator build of the bench check and in the simulator, with the results in
+the following table. None of these runs is part of CI.
+
+===========================================  ===============================================
+Run                                          First failure
+===========================================  ===============================================
+``pair_rules +strict_front +keep_going``     rule 4 (pair 0 without a good feature), then
+                                             rules 1, 2 and 3 and each case's count; 21
+                                             checks fail
+``backpressure +front_margin=2048``          rule 2, feature accepted 780 cycles before its
+                                             row 311 of level 0 could be replaced
+``latency +skip_line=3``                     stream order, a beat of frame 0 level 1 where
+                                             line 3 (frame 1, level 0, row 1) is due
+``lanes +skip_line=433``                     pair 0 ends before row 30 of frame 1, level 2,
+                                             which its feature needs
+===========================================  ===============================================
+
+The bench check on this RTL (``signoff run signoff/lk_tracker.toml --only
+bench``) passed 16 of 16 items with the twelve runs in 20 s, and the same
+figures as before (``bench_track_cycles=49260``, window latency 7, row write
+latency 4). The new run takes 0.9 s and 48,790 cycles. The simulator runs all
+twelve runs as well (``make bench``). The ``pair_rules`` row is gone from the
+pending list.
+
+The scheduler model itself still takes the three rules as true. A model run
+with the block's values and a source that keeps the feature rules was not
+made, so the claim that the rules suffice rests on the bench cases and on
+reading the scheduler, not on a proof.
