@@ -99,10 +99,13 @@ four-state:
 # Testbench
 # ---------------------------------------------------------------------------
 # Each run of the design's bench is a simulation of its own, with the
-# plusargs that the sign-off runs give it; BENCH_RUNS narrows them by name.
+# plusargs that the sign-off runs give it; BENCH_RUNS narrows them by test.
+# BENCH_START=N starts the design from random two-state values of seed N.
 BENCH_RTL ?= $(TOP_RTL) $(filter-out $(TOP_RTL),$(LANE_RTL))
 BENCH_DIR  = $(CHECKS_DIR)/bench
 BENCH_RUNS ?=
+BENCH_START ?=
+BENCH_STATE = $(if $(BENCH_START),--two-state=random:$(BENCH_START) --two-state-module $(TOP))
 
 bench:
 	@rm -rf $(BENCH_DIR)
@@ -111,9 +114,10 @@ bench:
 	  > $(BENCH_DIR)/runs.txt
 	@failed=0; \
 	while read -r run; do \
-	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
-	  if [ -n "$(BENCH_RUNS)" ] && ! echo " $(BENCH_RUNS) " | grep -q " $${name#test=} "; then continue; fi; \
-	  $(SIMULATOR) $(SIM_OPTIONS) $(BENCH_RTL) -f tb/bench.f $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) \
+	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+	  test=$$(echo "$$run" | sed 's/^+test=\([^ ]*\).*/\1/'); \
+	  if [ -n "$(BENCH_RUNS)" ] && ! echo " $(BENCH_RUNS) " | grep -q " $$test "; then continue; fi; \
+	  $(SIMULATOR) $(SIM_OPTIONS) $(BENCH_STATE) $(BENCH_RTL) -f tb/bench.f $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) \
 	    --top lk_tracker_tb $$run > $(BENCH_DIR)/$$name.log 2>&1; \
 	  simulation=$$?; \
 	  tail -1 $(BENCH_DIR)/$$name.log | grep -q "^BENCH PASS" || simulation=1; \
