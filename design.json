@@ -83,7 +83,7 @@
       "+test=mixed",
       "+test=core_reset",
       "+test=lite",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2",
       "+test=pair_rules"
     ]
   },

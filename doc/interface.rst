@@ -157,6 +157,46 @@ Address bits [1:0] are ignored. The slave takes one write and one read at a time
 and the write data may arrive in either order or together, and the response
 follows once both are taken. Every response is OKAY. There is no interrupt.
 
+2.6 Resets
+----------
+
+Each reset acts on its own domain through a synchronizer, as the LK Tracker
+Specification, section 2.2, describes. While a domain is in reset, every
+ready and valid output of its ports is 0. A transfer presented in the first
+cycle after the pin rises waits until its ready rises, at most four cycles
+after the pin, and is then taken as after any other idle cycle.
+
+The testbench covers each reset test of the requirements with the runs in
+the following table. The runs are those of the sign-off configuration. The
+sign-off command's gate-level check repeats every run on both netlists from
+three random starts and from all ones, and the four-state check starts the
+block from unknown values.
+
+=================================  =================================  =================================  =================================
+Test                               ``rst_n`` alone                    ``lite_rst_n`` alone               Both
+=================================  =================================  =================================  =================================
+In mid-traffic                     ``core_reset``, at a random time   ``lite``, 12 pulses while a job    ``reset_min``, at the minimum
+                                   in both streams, with reads of     runs and settings are written;     length in a running job
+                                   the ``clk`` registers during the   ``reset_min``, at the minimum
+                                   reset; ``reset_min``, at the       length in a running job
+                                   minimum length in a running job
+Transfer in the first cycle after  ``reset_min``: a feature, a row    ``reset_min``: a register read,    ``reset_min``: a feature, a row
+the reset ends                     beat and a counter read            and a write after a second pulse   beat and a register read
+Minimum length                     ``reset_min``, 8 ``clk`` cycles,   ``reset_min``, 4 ``lite_clk``      ``reset_min``, the two pulses
+                                   from the start state and in a job  cycles, from the start state and   offset by 0 to 7 cycles
+                                                                      in a job
+From a random start state          ``reset_min``, which starts from   as for ``rst_n``                   as for ``rst_n``
+                                   random register and memory
+                                   values; gate-level runs
+In each cycle of a transfer        ``reset_min``: a register write,   ``reset_min``: the same three      ``reset_min``: the same three
+between ``clk`` and ``lite_clk``   a counter read and a CLEAR, the    transfers                          transfers
+                                   reset starting 0 to 11 ``clk``
+                                   cycles after the request
+=================================  =================================  =================================  =================================
+
+A CLEAR that a reset cuts must clear all three counters or none of them, and
+one whose response arrived must clear them all.
+
 3. Stream Order and Feature Rules
 =================================
 

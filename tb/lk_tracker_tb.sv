@@ -545,7 +545,9 @@ module lk_tracker_tb;
     .errors     (lite_port_errors)
   );
 
-  // The front end's obligations are checked, not assumed
+  // The front end's obligations are checked, not assumed; the feature agent gives the
+  // rule that a feature breaks on purpose
+  int feature_intent = 0;
   int front_errors;
   int front_intended [5];
   int front_margin [3]  = '{4, 2, 1};
@@ -636,6 +638,7 @@ module lk_tracker_tb;
   int            lite_requests      = 0;
   int            lite_replies       = 0;
   bit            axil_random_ready  = 1'b0;
+  bit            axil_at_once       = 1'b0;
   bit            axil_aborted       = 1'b0;
   logic [31:0]   axil_data          = '0;
   longint        axil_request_cycle = 0;
@@ -721,13 +724,18 @@ module lk_tracker_tb;
     s_axil_rready  = 1'b0;
   endtask
 
+  // An access at once starts in the caller's step, else after the next lite_clk edge
   task automatic lite_do_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
     bit address_done;
     bit data_done;
     int waited;
     axil_aborted = 1'b0;
-    @(posedge lite_clk);
-    #1;
+    if (axil_at_once) begin
+      axil_at_once = 1'b0;
+    end else begin
+      @(posedge lite_clk);
+      #1;
+    end
     if (lite_rst_n !== 1'b1) begin
       axil_aborted = 1'b1;
       return;
@@ -803,8 +811,12 @@ module lk_tracker_tb;
   task automatic lite_do_read(logic [11:0] address);
     int waited;
     axil_aborted = 1'b0;
-    @(posedge lite_clk);
-    #1;
+    if (axil_at_once) begin
+      axil_at_once = 1'b0;
+    end else begin
+      @(posedge lite_clk);
+      #1;
+    end
     if (lite_rst_n !== 1'b1) begin
       axil_aborted = 1'b1;
       return;
@@ -986,7 +998,6 @@ module lk_tracker_tb;
   bit               feature_aborted     = 1'b0;
   int               feature_gap_percent = 0;
   int               feature_phase       = -1;
-  int               feature_intent      = 0;
 
   task automatic feature_request(feature_request_t kind, int first, int last, int parity, output bit aborted);
     if (feature_requests != feature_replies) begin
@@ -1708,6 +1719,110 @@ module lk_tracker_tb;
     clk_wait(8);
   endtask
 
+  // Minimum resets released just after a lite_clk edge; a feature, a row beat and a register
+  // access are presented in the step of the release, so each is sampled in the first cycle
+  // after its reset ends
+  task automatic first_access_after(bit core, bit lite);
+    bit aborted;
+    @(posedge lite_clk);
+    #1;
+    if (core)
+      rst_n = 1'b0;
+    if (lite)
+      lite_rst_n = 1'b0;
+    lite_wait(core ? CORE_RESET_MIN / 2 : LITE_RESET_MIN);
+    rst_n        = 1'b1;
+    lite_rst_n   = 1'b1;
+    axil_at_once = 1'b1;
+    aborted      = 1'b0;
+    fork
+      begin
+        @(posedge clk);
+        if (core && !(s_feat_tvalid && s_rows_tvalid))
+          fail("the feature and the row beat were not presented in the first clk cycle after rst_n");
+      end
+      begin
+        @(posedge lite_clk);
+        if (!s_axil_arvalid)
+          fail("the register read was not presented in the first lite_clk cycle after the reset");
+      end
+    join_none
+    fork
+      if (core)
+        short_job(aborted);
+      if (lite)
+        expect_register(REG_ID, ID_VALUE, "ID read in the first cycle after lite_rst_n");
+      else
+        expect_counter(REG_FEAT_COUNT, "FEAT_COUNT read in the first cycle after rst_n");
+    join
+    if (aborted)
+      fail("a transfer in the first cycle after the reset was lost");
+    if (lite) begin
+      @(posedge lite_clk);
+      #1;
+      lite_rst_n = 1'b0;
+      lite_wait(LITE_RESET_MIN);
+      lite_rst_n   = 1'b1;
+      axil_at_once = 1'b1;
+      axil_write(REG_STOP_THR, 32'd5);
+      expect_register(REG_STOP_THR, 32'd5, "STOP_THR written in the first cycle after lite_rst_n");
+      axil_write(REG_STOP_THR, 32'd2);
+    end
+    clk_wait(4);
+    expect_counters($sformatf("after the first transfers (core %0d, lite %0d)", core, lite));
+  endtask
+
+  // The three counters, read one after another with no events between
+  task automatic read_counters(output int counts [3]);
+    for (int index = 0; index < 3; index++) begin
+      axil_read(REG_FEAT_COUNT + 12'(4 * index));
+      counts[index] = int'(axil_data);
+    end
+  endtask
+
+  // A CLEAR that a reset cuts takes effect on all three counters or on none
+  task automatic clear_under_reset(int delay, bit core, bit lite);
+    int  counts_before [3];
+    int  counts_after  [3];
+    bit  write_aborted;
+    bit  kept;
+    bit  cleared;
+    send_rejects_counted(3);
+    read_counters(counts_before);
+    fork
+      begin
+        axil_write(REG_CLEAR, 32'h1);
+        write_aborted = axil_aborted;
+      end
+      begin
+        clk_wait(delay);
+        fork
+          if (core)
+            core_reset_pulse(CORE_RESET_MIN);
+          if (lite)
+            lite_reset_pulse(LITE_RESET_MIN);
+        join
+      end
+    join
+    clk_wait(4);
+    read_counters(counts_after);
+    kept    = 1'b1;
+    cleared = 1'b1;
+    for (int index = 0; index < 3; index++) begin
+      kept    = kept && counts_after[index] == counts_before[index];
+      cleared = cleared && counts_after[index] == 0;
+    end
+    if (!cleared && (core || !kept || !write_aborted))
+      fail($sformatf("counters %0d/%0d/%0d after a CLEAR with %s %0d cycles into it (before %0d/%0d/%0d, write %s)",
+                     counts_after[0], counts_after[1], counts_after[2],
+                     core ? (lite ? "both resets" : "rst_n") : "lite_rst_n", delay,
+                     counts_before[0], counts_before[1], counts_before[2], write_aborted ? "cut" : "answered"));
+    if (cleared) begin
+      clear_low  = cycle;
+      clear_high = cycle;
+    end
+  endtask
+
   task automatic test_reset_min();
     bit aborted;
     int offset;
@@ -1739,6 +1854,11 @@ module lk_tracker_tb;
     clk_wait(5);
     expect_reset_registers("after both minimum resets");
     short_job(aborted);
+
+    // The first transfer after each reset
+    first_access_after(1'b1, 1'b0);
+    first_access_after(1'b0, 1'b1);
+    first_access_after(1'b1, 1'b1);
 
     // Core alone in mid-traffic, with a setting written during the job; the next job starts afresh
     core_reset_pulse(CORE_RESET_MIN);
@@ -1866,6 +1986,31 @@ module lk_tracker_tb;
       join
       clk_wait(5);
       expect_reset_registers($sformatf("after both resets %0d cycles into a write", delay));
+    end
+
+    // Each clk cycle of a CLEAR under each reset, and of a counter read under both
+    for (int delay = 0; delay < 12; delay++) begin
+      clear_under_reset(delay, 1'b1, 1'b0);
+      clear_under_reset(delay, 1'b0, 1'b1);
+      clear_under_reset(delay, 1'b1, 1'b1);
+    end
+    for (int delay = 0; delay < 12; delay++) begin
+      send_rejects_counted(3);
+      fork
+        axil_read(REG_FEAT_COUNT);
+        begin
+          clk_wait(delay);
+          fork
+            core_reset_pulse(CORE_RESET_MIN);
+            lite_reset_pulse(LITE_RESET_MIN);
+          join
+        end
+      join
+      if (!axil_aborted && axil_data !== 32'd3 && axil_data !== 32'd0)
+        fail($sformatf("FEAT_COUNT read %0d with both resets %0d cycles into the read, expected 3 or 0", axil_data,
+                       delay));
+      clk_wait(5);
+      expect_counters($sformatf("after both resets %0d cycles into a read", delay));
     end
 
     // Shift mode: reset pins pass straight through and every clock gate is open; func mode then
