@@ -195,3 +195,55 @@ The scheduler model itself still takes the three rules as true. A model run
 with the block's values and a source that keeps the feature rules was not
 made, so the claim that the rules suffice rests on the bench cases and on
 reading the scheduler, not on a proof.
+
+6. Resets
+---------
+
+The reset tests of the requirements were mapped onto the bench runs, and the
+result is the table in the LK Tracker Interface, section 2.6. Three were
+missing or only near: no transfer was presented in the first cycle after a
+reset (the agents started a cycle or more later), a CLEAR was never cut by a
+reset, and a counter read was cut by each reset alone but not by both. The
+RTL runs also started from zeros, so only the gate-level runs started from
+a random state.
+
+The run ``reset_min`` now adds the following. A minimum ``rst_n``,
+``lite_rst_n`` and both together are each released just after a
+``lite_clk`` edge, with a feature, a row beat and a register read presented
+in the step of the release, and the bench checks that they are sampled in
+the first cycle after it; each must be taken and give its result. After a
+``lite_rst_n`` a register write is also presented at once and read back. A
+CLEAR is cut by ``rst_n``, by ``lite_rst_n`` and by both, starting 0 to 11
+``clk`` cycles after the request, and a counter read by both resets in the
+same cycles. The run starts from random register and memory values
+(``+verilator+rand+reset+2``, and ``make bench BENCH_START=N`` in the
+simulator). The results are given in the following table.
+
+=====================================  =====================================  ======
+Case                                   Outcome                                Result
+=====================================  =====================================  ======
+first transfers after ``rst_n``        feature tracked, counter read taken    pass
+first transfers after ``lite_rst_n``   ID read, STOP_THR written and read     pass
+first transfers after both             feature tracked, ID read               pass
+CLEAR cut by ``rst_n``, 12 cycles      counters 0                             pass
+CLEAR cut by ``lite_rst_n``, 12        all three cleared or all kept; cut     pass
+cycles                                 writes at 3 to 6 cycles still clear
+CLEAR cut by both, 12 cycles           counters 0                             pass
+counter read cut by both, 12 cycles    old value, reset value or no answer    pass
+random start, Verilator seed 1         as from zeros                          pass
+random start, simulator seeds 7, 11    as from zeros                          pass
+=====================================  =====================================  ======
+
+Each new check was seen to fail on a bad input, by hand, in the simulator: a
+register read started one ``lite_clk`` cycle late fails the first-cycle
+check (3 failures), a feature and row beat started one ``clk`` cycle late
+fail it (2 failures), and an RTL copy whose result counter ignores CLEAR
+fails the CLEAR check (``counters 0/3/0 after a CLEAR with lite_rst_n 3
+cycles into it``). Verilator's random start was confirmed on a one-register
+module, which read ``00000000`` without the option and a different value
+for each seed with it.
+
+The bench check passed at both levels with the new ``reset_min``
+(``lk_tracker`` 16 of 16 items in 18 s, ``lk_lane`` 15 of 15 in 21 s). The
+run now takes 0.8 s and 58,593 cycles in Verilator. Gate-level runs and
+the four-state check were not rerun, since the RTL did not change.
