@@ -403,7 +403,10 @@ Cycle  Register or edge
 
 The first row is therefore back after 6 cycles by construction, against a
 bound of 8. WIN_LAT_MAX records every request, contended or not, so a
-measurement of the uncontended figure clears it first.
+measurement of the uncontended figure clears it first. When the first rows
+of two or more lanes return in one cycle, their latencies are compared, a
+tie going to the lower lane, and the register keeps the largest of them,
+never a combination of two.
 
 A row beat accepted at the west port in cycle 0 passes the channel station at
 cycle 1 and the write command register at cycle 2, and is written at the SRAM

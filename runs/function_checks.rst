@@ -247,3 +247,68 @@ The bench check passed at both levels with the new ``reset_min``
 (``lk_tracker`` 16 of 16 items in 18 s, ``lk_lane`` 15 of 15 in 21 s). The
 run now takes 0.8 s and 58,593 cycles in Verilator. Gate-level runs and
 the four-state check were not rerun, since the RTL did not change.
+
+7. Survivors 1, 106 and the lane's 11
+-------------------------------------
+
+The mutant draws were run again on this RTL with the twelve runs (``signoff
+run --only mutants``, 810 s at the top and 376 s for the lane, four cores).
+The draw is the same as before, since the RTL did not change, and so are the
+figures and the survivors, as the following table shows.
+
+==========  ===============  ===============  ====================================
+Level       All, before      All, after       Control, before and after
+==========  ===============  ===============  ====================================
+lk_tracker  27 of 30 (90%)   27 of 30 (90%)   17 of 20 (85%), 2 set aside
+lk_lane     27 of 30 (90%)   27 of 30 (90%)   17 of 20 (85%)
+==========  ===============  ===============  ====================================
+
+Survivors at the top are 1, 17, 28, 101, 106 and 114, and in the lane's draw
+5, 6, 11, 90, 99 and 112. No new test kills 1, 106 or 11, for the reasons
+below.
+
+Survivor 1 (``'~win_first[j]'`` stuck at 1 in the window latency monitor)
+drops, for lanes 1 to 3, the comparison with the lower lanes in a cycle in
+which several first rows return. The specification, section 7.1, now states
+the rule: the latencies are compared, a tie goes to the lower lane, and
+WIN_LAT_MAX keeps the largest. A tie gives the same value whichever lane
+wins, so the mutant shows only when two unequal latencies return in one
+cycle, the lower lane's being the larger, and the register then takes their
+bitwise OR. An internal probe outside the bench found two lanes' first rows
+returning in one cycle once in ``edges`` (lane 1 at 11 cycles, lane 2 at 6,
+below the maximum already recorded) and once in ``maxdisp`` (the lower lane
+the younger, which the mutant leaves alone), and none in the other runs. A sweep of 31
+dispatch offsets with two lanes busy (``lanes`` case) gave no reading that
+the mutant changes. The ports give no hold on when a lane's first row
+returns, and a contended latency has no bound (31 cycles in the workload
+with its rows stored), so a bench at the ports cannot tell the OR of two
+latencies from a real one. The survivor stays without a killing test.
+
+Survivors 106 (``'!tpl_needed[candidate]'`` stuck at 1, in ``u_lane1``) and
+the lane's 11 (``'tpl_start_slot == candidate'`` inverted) break the rule
+that at most one window buffer waits for its slot's template. Without it
+both window buffers can go to slots without templates, and a stall would
+need both template buffers held by slots that wait for a window. That state
+cannot last. A window buffer comes free only while a turn runs, because its
+reuse count (72/P - 9 cycles) ends before the turn's 64/P tokens, so the
+second grant happens while a fourth slot runs. If that turn is its slot's
+first at the level, the slot frees its template buffer when the turn ends and
+a waiting slot takes it at once; if not, that slot holds no template buffer
+and one is already free. Either way a slot that holds a window gets its
+template and runs. A lane-level simulation outside the bench, with random
+dispatch and response delays of 1 to 140 cycles, gave the following.
+
+==================  =====  ================================  ======
+RTL                 Seeds  Both windows without templates    Stalls
+==================  =====  ================================  ======
+as written          90     never                             0
+survivor 106        414    in 22 seeds, 1 to 6 cycles each   0
+lane survivor 11    90     never                             0
+==================  =====  ================================  ======
+
+The top-level runs never reach the state (all four lanes probed in
+``workload``, ``edges`` and ``wrap`` at ITER_LIMIT 1 to 8). The two mutants
+change only the order and time of window requests in a state that the
+block's own timing does not reach, and no result at the ports. They are
+argued equivalent at the ports, not proved, and no directed case with a
+lane watchdog was added, since no stimulus stalls a lane with them.
