@@ -312,3 +312,14 @@ change only the order and time of window requests in a state that the
 block's own timing does not reach, and no result at the ports. They are
 argued equivalent at the ports, not proved, and no directed case with a
 lane watchdog was added, since no stimulus stalls a lane with them.
+
+The coverage check on the twelve runs (``signoff run --only coverage``)
+passed at both levels, as given in the following table against the whole
+sign-off runs of C4 and L9, which had eleven runs.
+
+==========  =============  ============  ================  ===============
+Level       Lines, before  Lines, after  Branches, before  Branches, after
+==========  =============  ============  ================  ===============
+lk_tracker  98.37%         99.38%        97.06%            98.32%
+lk_lane     98.86%         99.55%        98.31%            99.32%
+==========  =============  ============  ================  ===============
