@@ -103,3 +103,223 @@ lane 112  template request column held          as lane 5; not visible at the to
 
 These readings come from the simulations of each mutant against all eleven
 runs and from the specification, not from a proof.
+
+5. Late-pair rules
+------------------
+
+The scheduler records the last pair only at a dispatch, rejects a head
+outside the image at once, and records nothing at a pair change. The
+scheduler model takes the other value of each of these three rules, and the
+model runs that set one of them to the block's value find a feature of the
+next pair rejected, or a deadlock, with a feature source that keeps no rule
+of its own. The runs were repeated on the model of commit a7630bc, with two
+threads, as given in the following table.
+
+============  ==============  ========  ======  ==========================================
+Run           Rule set false  States    Time    Counterexample
+============  ==============  ========  ======  ==========================================
+pipe_pair     PAIR_ON_LEAVE   308,443   5 s     next pair rejected as late
+pipe_outside  OUTSIDE_WAITS   409,916   7 s     next pair rejected as late
+pipe_change   PAIR_AT_CHANGE  639,313   13 s    deadlock
+============  ==============  ========  ======  ==========================================
+
+Each trace was turned into port stimulus. In pipe_pair, pair 0 streams with
+no feature, pair 1 has one feature outside the image, and a feature of parity
+0 reaches the head while the band holds pair 1. In pipe_outside the outside
+feature of pair 1 arrives while the band still holds pair 0. In pipe_change a
+feature of pair 0 arrives after pair 1 has begun. In the model the record of
+pair 0 came from the rule under test; in the block it comes only from a
+dispatch, so each trace is run twice, once as found and once with a tracked
+feature dispatched in pair 0 first. The bench run ``pair_rules`` holds the six
+cases, each from a reset, and checks every result against the specification,
+section 5.4, with the expected results written by the case generator
+(``tests/cases/pair_rules``). The results are given in the following table.
+
+======================  ======================================  ===============  ======
+Case                    Outcome by the specification            Rules broken     Result
+======================  ======================================  ===============  ======
+pipe_pair               outside rejected, next feature waits    4 (pairs 0, 1)   pass
+                        and is tracked on the rows of pair 2
+pipe_pair recorded      out-of-order and next feature rejected  1, 4 (pair 1)    pass
+pipe_outside            both outside rejected in pair 0, next   4 (pairs 0, 1)   pass
+                        feature tracked on the rows of pair 2
+pipe_outside recorded   late feature and next feature rejected  2, 4 (pair 1)    pass
+pipe_change             late feature of pair 0 tracked on the   3, 4 (pairs 0,   pass
+                        rows of pair 2 (the wrong frames)       1)
+pipe_change recorded    late feature of pair 0 rejected as a    3                pass
+                        late pair
+======================  ======================================  ===============  ======
+
+No feature that the specification tracks was rejected. Every late-pair reject
+that the models found needs a stimulus that breaks one of the feature rules of
+the LK Tracker Interface, section 3, which now state the margin of rule 2
+and the end of a pair exactly.
+
+The bench no longer assumes those rules. A port monitor (``lk_front_monitor``)
+checks the row stream order, the end of each pair and the four feature rules
+in every run, and fails the run at the first breach unless the stimulus named
+that feature or pair as a deliberate breach beforehand. The cases above name
+their breaches, and so do the case runs whose features the specification
+rejects as out of order (``lost``, ``mixed`` and the runs that reuse them).
+The ``backpressure`` run broke rule 2 as first written, with a fixed margin of
+2,048 cycles: feature 257 came 787 cycles before its row could be replaced,
+while the queue ahead of it was empty. The rule now counts the queue's real
+delays, and the run keeps it.
+
+Each check was seen to fail once on a bad stimulus, by hand, in the
+Verilator build of the bench check and in the simulator, with the results in
+the following table. None of these runs is part of CI.
+
+===========================================  ===============================================
+Run                                          First failure
+===========================================  ===============================================
+``pair_rules +strict_front +keep_going``     rule 4 (pair 0 without a good feature), then
+                                             rules 1, 2 and 3 and each case's count; 21
+                                             checks fail
+``backpressure +front_margin=2048``          rule 2, feature accepted 780 cycles before its
+                                             row 311 of level 0 could be replaced
+``latency +skip_line=3``                     stream order, a beat of frame 0 level 1 where
+                                             line 3 (frame 1, level 0, row 1) is due
+``lanes +skip_line=433``                     pair 0 ends before row 30 of frame 1, level 2,
+                                             which its feature needs
+===========================================  ===============================================
+
+The bench check on this RTL (``signoff run signoff/lk_tracker.toml --only
+bench``) passed 16 of 16 items with the twelve runs in 20 s, and the same
+figures as before (``bench_track_cycles=49260``, window latency 7, row write
+latency 4). The new run takes 0.9 s and 48,790 cycles. The simulator runs all
+twelve runs as well (``make bench``). The ``pair_rules`` row is gone from the
+pending list.
+
+The scheduler model itself still takes the three rules as true. A model run
+with the block's values and a source that keeps the feature rules was not
+made, so the claim that the rules suffice rests on the bench cases and on
+reading the scheduler, not on a proof.
+
+6. Resets
+---------
+
+The reset tests of the requirements were mapped onto the bench runs, and the
+result is the table in the LK Tracker Interface, section 2.6. Three were
+missing or only near: no transfer was presented in the first cycle after a
+reset (the agents started a cycle or more later), a CLEAR was never cut by a
+reset, and a counter read was cut by each reset alone but not by both. The
+RTL runs also started from zeros, so only the gate-level runs started from
+a random state.
+
+The run ``reset_min`` now adds the following. A minimum ``rst_n``,
+``lite_rst_n`` and both together are each released just after a
+``lite_clk`` edge, with a feature, a row beat and a register read presented
+in the step of the release, and the bench checks that they are sampled in
+the first cycle after it; each must be taken and give its result. After a
+``lite_rst_n`` a register write is also presented at once and read back. A
+CLEAR is cut by ``rst_n``, by ``lite_rst_n`` and by both, starting 0 to 11
+``clk`` cycles after the request, and a counter read by both resets in the
+same cycles. The run starts from random register and memory values
+(``+verilator+rand+reset+2``, and ``make bench BENCH_START=N`` in the
+simulator). The results are given in the following table.
+
+=====================================  =====================================  ======
+Case                                   Outcome                                Result
+=====================================  =====================================  ======
+first transfers after ``rst_n``        feature tracked, counter read taken    pass
+first transfers after ``lite_rst_n``   ID read, STOP_THR written and read     pass
+first transfers after both             feature tracked, ID read               pass
+CLEAR cut by ``rst_n``, 12 cycles      counters 0                             pass
+CLEAR cut by ``lite_rst_n``, 12        all three cleared or all kept; cut     pass
+cycles                                 writes at 3 to 6 cycles still clear
+CLEAR cut by both, 12 cycles           counters 0                             pass
+counter read cut by both, 12 cycles    old value, reset value or no answer    pass
+random start, Verilator seed 1         as from zeros                          pass
+random start, simulator seeds 7, 11    as from zeros                          pass
+=====================================  =====================================  ======
+
+Each new check was seen to fail on a bad input, by hand, in the simulator: a
+register read started one ``lite_clk`` cycle late fails the first-cycle
+check (3 failures), a feature and row beat started one ``clk`` cycle late
+fail it (2 failures), and an RTL copy whose result counter ignores CLEAR
+fails the CLEAR check (``counters 0/3/0 after a CLEAR with lite_rst_n 3
+cycles into it``). Verilator's random start was confirmed on a one-register
+module, which read ``00000000`` without the option and a different value
+for each seed with it.
+
+The bench check passed at both levels with the new ``reset_min``
+(``lk_tracker`` 16 of 16 items in 18 s, ``lk_lane`` 15 of 15 in 21 s). The
+run now takes 0.8 s and 58,593 cycles in Verilator. Gate-level runs and
+the four-state check were not rerun, since the RTL did not change.
+
+7. Survivors 1, 106 and the lane's 11
+-------------------------------------
+
+The mutant draws were run again on this RTL with the twelve runs (``signoff
+run --only mutants``, 810 s at the top and 376 s for the lane, four cores).
+The draw is the same as before, since the RTL did not change, and so are the
+figures and the survivors, as the following table shows.
+
+==========  ===============  ===============  ====================================
+Level       All, before      All, after       Control, before and after
+==========  ===============  ===============  ====================================
+lk_tracker  27 of 30 (90%)   27 of 30 (90%)   17 of 20 (85%), 2 set aside
+lk_lane     27 of 30 (90%)   27 of 30 (90%)   17 of 20 (85%)
+==========  ===============  ===============  ====================================
+
+Survivors at the top are 1, 17, 28, 101, 106 and 114, and in the lane's draw
+5, 6, 11, 90, 99 and 112. No new test kills 1, 106 or 11, for the reasons
+below.
+
+Survivor 1 (``'~win_first[j]'`` stuck at 1 in the window latency monitor)
+drops, for lanes 1 to 3, the comparison with the lower lanes in a cycle in
+which several first rows return. The specification, section 7.1, now states
+the rule: the latencies are compared, a tie goes to the lower lane, and
+WIN_LAT_MAX keeps the largest. A tie gives the same value whichever lane
+wins, so the mutant shows only when two unequal latencies return in one
+cycle, the lower lane's being the larger, and the register then takes their
+bitwise OR. An internal probe outside the bench found two lanes' first rows
+returning in one cycle once in ``edges`` (lane 1 at 11 cycles, lane 2 at 6,
+below the maximum already recorded) and once in ``maxdisp`` (the lower lane
+the younger, which the mutant leaves alone), and none in the other runs. A sweep of 31
+dispatch offsets with two lanes busy (``lanes`` case) gave no reading that
+the mutant changes. The ports give no hold on when a lane's first row
+returns, and a contended latency has no bound (31 cycles in the workload
+with its rows stored), so a bench at the ports cannot tell the OR of two
+latencies from a real one. The survivor stays without a killing test.
+
+Survivors 106 (``'!tpl_needed[candidate]'`` stuck at 1, in ``u_lane1``) and
+the lane's 11 (``'tpl_start_slot == candidate'`` inverted) break the rule
+that at most one window buffer waits for its slot's template. Without it
+both window buffers can go to slots without templates, and a stall would
+need both template buffers held by slots that wait for a window. That state
+cannot last. A window buffer comes free only while a turn runs, because its
+reuse count (72/P - 9 cycles) ends before the turn's 64/P tokens, so the
+second grant happens while a fourth slot runs. If that turn is its slot's
+first at the level, the slot frees its template buffer when the turn ends and
+a waiting slot takes it at once; if not, that slot holds no template buffer
+and one is already free. Either way a slot that holds a window gets its
+template and runs. A lane-level simulation outside the bench, with random
+dispatch and response delays of 1 to 140 cycles, gave the following.
+
+==================  =====  ================================  ======
+RTL                 Seeds  Both windows without templates    Stalls
+==================  =====  ================================  ======
+as written          90     never                             0
+survivor 106        414    in 22 seeds, 1 to 6 cycles each   0
+lane survivor 11    90     never                             0
+==================  =====  ================================  ======
+
+The top-level runs never reach the state (all four lanes probed in
+``workload``, ``edges`` and ``wrap`` at ITER_LIMIT 1 to 8). The two mutants
+change only the order and time of window requests in a state that the
+block's own timing does not reach, and no result at the ports. They are
+argued equivalent at the ports, not proved, and no directed case with a
+lane watchdog was added, since no stimulus stalls a lane with them.
+
+The coverage check on the twelve runs (``signoff run --only coverage``)
+passed at both levels, as given in the following table against the whole
+sign-off runs of C4 and L9, which had eleven runs.
+
+==========  =============  ============  ================  ===============
+Level       Lines, before  Lines, after  Branches, before  Branches, after
+==========  =============  ============  ================  ===============
+lk_tracker  98.37%         99.38%        97.06%            98.32%
+lk_lane     98.86%         99.55%        98.31%            99.32%
+==========  =============  ============  ================  ===============

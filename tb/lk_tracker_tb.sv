@@ -166,6 +166,7 @@ module lk_tracker_tb;
   logic [43:0] case_setting  [0:15];
   logic [63:0] case_feature  [0:MAX_FEATURES-1];
   logic [63:0] case_expected [0:MAX_FEATURES-1];
+  int          case_intent   [0:MAX_FEATURES-1];
 
   function automatic int stream_line_row(int line);
     return int'(stream_order[line][8:0]);
@@ -296,6 +297,31 @@ module lk_tracker_tb;
     if ($isunknown(case_feature[case_features - 1]) || $isunknown(case_expected[case_results - 1]))
       fail($sformatf("case %s did not load", name));
     case_name = name;
+    mark_case_intents();
+  endtask
+
+  // A feature inside the image that the case expects rejected breaks feature rule 1 (order) or 2 (late)
+  task automatic mark_case_intents();
+    int highest [2];
+    bit seen    [2];
+    seen = '{1'b0, 1'b0};
+    for (int index = 0; index < case_features; index++) begin
+      int x;
+      int y;
+      int parity;
+      x      = feature_x(case_feature[index]);
+      y      = feature_y(case_feature[index]);
+      parity = int'(case_feature[index][32]);
+      case_intent[index] = 0;
+      if (x < 640 && y < 360) begin
+        if (result_status(case_expected[index]) == lk_pkg::STATUS_REJECTED) begin
+          case_intent[index] = (seen[parity] && y < highest[parity]) ? 1 : 2;
+        end else begin
+          seen[parity]    = 1'b1;
+          highest[parity] = y;
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -519,6 +545,40 @@ module lk_tracker_tb;
     .errors     (lite_port_errors)
   );
 
+  // The front end's obligations are checked, not assumed; the feature agent gives the
+  // rule that a feature breaks on purpose
+  int feature_intent = 0;
+  int front_errors;
+  int front_intended [5];
+  int front_margin [3]  = '{4, 2, 1};
+  int empty_pairs_expected = 0;
+
+  always @(posedge clk)
+    for (int level = 0; level < 3; level++)
+      front_margin[level] = row_margin(level);
+
+  lk_front_monitor u_front_monitor (
+    .clk                  (clk),
+    .rst_n                (rst_n | test_mode),
+    .test_mode            (test_mode),
+    .rows_tvalid          (s_rows_tvalid),
+    .rows_tready          (s_rows_tready),
+    .rows_tuser           (s_rows_tuser),
+    .rows_tlast           (s_rows_tlast),
+    .feat_tvalid          (s_feat_tvalid),
+    .feat_tready          (s_feat_tready),
+    .feat_tdata           (s_feat_tdata),
+    .feat_intent          (feature_intent),
+    .res_tvalid           (m_res_tvalid),
+    .res_tready           (m_res_tready),
+    .margin_0             (front_margin[0]),
+    .margin_1             (front_margin[1]),
+    .margin_2             (front_margin[2]),
+    .empty_pairs_expected (empty_pairs_expected),
+    .errors               (front_errors),
+    .intended             (front_intended)
+  );
+
   // ---------------------------------------------------------------------------
   // Waits
   // ---------------------------------------------------------------------------
@@ -578,6 +638,7 @@ module lk_tracker_tb;
   int            lite_requests      = 0;
   int            lite_replies       = 0;
   bit            axil_random_ready  = 1'b0;
+  bit            axil_at_once       = 1'b0;
   bit            axil_aborted       = 1'b0;
   logic [31:0]   axil_data          = '0;
   longint        axil_request_cycle = 0;
@@ -663,13 +724,18 @@ module lk_tracker_tb;
     s_axil_rready  = 1'b0;
   endtask
 
+  // An access at once starts in the caller's step, else after the next lite_clk edge
   task automatic lite_do_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
     bit address_done;
     bit data_done;
     int waited;
     axil_aborted = 1'b0;
-    @(posedge lite_clk);
-    #1;
+    if (axil_at_once) begin
+      axil_at_once = 1'b0;
+    end else begin
+      @(posedge lite_clk);
+      #1;
+    end
     if (lite_rst_n !== 1'b1) begin
       axil_aborted = 1'b1;
       return;
@@ -745,8 +811,12 @@ module lk_tracker_tb;
   task automatic lite_do_read(logic [11:0] address);
     int waited;
     axil_aborted = 1'b0;
-    @(posedge lite_clk);
-    #1;
+    if (axil_at_once) begin
+      axil_at_once = 1'b0;
+    end else begin
+      @(posedge lite_clk);
+      #1;
+    end
     if (lite_rst_n !== 1'b1) begin
       axil_aborted = 1'b1;
       return;
@@ -960,14 +1030,17 @@ module lk_tracker_tb;
       for (int index = feature_first; index <= feature_last && !feature_aborted; index++) begin
         logic [63:0] word;
         logic [63:0] expected;
+        int          intent;
         if (feature_kind == FEATURES_CASE) begin
           word     = case_feature[index];
           expected = case_expected[index];
+          intent   = case_intent[index];
           if (feature_parity >= 0)
             word = with_parity(word, feature_parity[0]);
         end else begin
           word     = feature_word(640 + $urandom_range(383), $urandom_range(511), feature_parity[0], 'hF00 + index);
           expected = reject_result(word);
+          intent   = 0;
         end
         while ((feature_gap_percent > 0 && $urandom_range(99) < feature_gap_percent)
                || (feature_phase >= 0 && (cycle + 1) % 2 != longint'(feature_phase))) begin
@@ -980,6 +1053,7 @@ module lk_tracker_tb;
         end
         s_feat_tdata     = word;
         feature_expected = expected;
+        feature_intent   = intent;
         s_feat_tvalid    = 1'b1;
         forever begin
           @(posedge clk);
@@ -1016,6 +1090,7 @@ module lk_tracker_tb;
   longint beat_cycle            = 0;
   longint line_done_cycle       = 0;
   int     lines_done            = 0;
+  int     skip_line             = -1;
 
   task automatic row_request(int slot, bit parity, int first_line, int first_beat, int last_line, bit single,
                              output bit aborted);
@@ -1060,6 +1135,8 @@ module lk_tracker_tb;
         int words;
         int start;
         bit invalid;
+        if (line == skip_line)
+          continue;
         frame   = stream_line_frame(line);
         level   = stream_line_level(line);
         row     = stream_line_row(line);
@@ -1642,6 +1719,110 @@ module lk_tracker_tb;
     clk_wait(8);
   endtask
 
+  // Minimum resets released just after a lite_clk edge; a feature, a row beat and a register
+  // access are presented in the step of the release, so each is sampled in the first cycle
+  // after its reset ends
+  task automatic first_access_after(bit core, bit lite);
+    bit aborted;
+    @(posedge lite_clk);
+    #1;
+    if (core)
+      rst_n = 1'b0;
+    if (lite)
+      lite_rst_n = 1'b0;
+    lite_wait(core ? CORE_RESET_MIN / 2 : LITE_RESET_MIN);
+    rst_n        = 1'b1;
+    lite_rst_n   = 1'b1;
+    axil_at_once = 1'b1;
+    aborted      = 1'b0;
+    fork
+      begin
+        @(posedge clk);
+        if (core && !(s_feat_tvalid && s_rows_tvalid))
+          fail("the feature and the row beat were not presented in the first clk cycle after rst_n");
+      end
+      begin
+        @(posedge lite_clk);
+        if (!s_axil_arvalid)
+          fail("the register read was not presented in the first lite_clk cycle after the reset");
+      end
+    join_none
+    fork
+      if (core)
+        short_job(aborted);
+      if (lite)
+        expect_register(REG_ID, ID_VALUE, "ID read in the first cycle after lite_rst_n");
+      else
+        expect_counter(REG_FEAT_COUNT, "FEAT_COUNT read in the first cycle after rst_n");
+    join
+    if (aborted)
+      fail("a transfer in the first cycle after the reset was lost");
+    if (lite) begin
+      @(posedge lite_clk);
+      #1;
+      lite_rst_n = 1'b0;
+      lite_wait(LITE_RESET_MIN);
+      lite_rst_n   = 1'b1;
+      axil_at_once = 1'b1;
+      axil_write(REG_STOP_THR, 32'd5);
+      expect_register(REG_STOP_THR, 32'd5, "STOP_THR written in the first cycle after lite_rst_n");
+      axil_write(REG_STOP_THR, 32'd2);
+    end
+    clk_wait(4);
+    expect_counters($sformatf("after the first transfers (core %0d, lite %0d)", core, lite));
+  endtask
+
+  // The three counters, read one after another with no events between
+  task automatic read_counters(output int counts [3]);
+    for (int index = 0; index < 3; index++) begin
+      axil_read(REG_FEAT_COUNT + 12'(4 * index));
+      counts[index] = int'(axil_data);
+    end
+  endtask
+
+  // A CLEAR that a reset cuts takes effect on all three counters or on none
+  task automatic clear_under_reset(int delay, bit core, bit lite);
+    int  counts_before [3];
+    int  counts_after  [3];
+    bit  write_aborted;
+    bit  kept;
+    bit  cleared;
+    send_rejects_counted(3);
+    read_counters(counts_before);
+    fork
+      begin
+        axil_write(REG_CLEAR, 32'h1);
+        write_aborted = axil_aborted;
+      end
+      begin
+        clk_wait(delay);
+        fork
+          if (core)
+            core_reset_pulse(CORE_RESET_MIN);
+          if (lite)
+            lite_reset_pulse(LITE_RESET_MIN);
+        join
+      end
+    join
+    clk_wait(4);
+    read_counters(counts_after);
+    kept    = 1'b1;
+    cleared = 1'b1;
+    for (int index = 0; index < 3; index++) begin
+      kept    = kept && counts_after[index] == counts_before[index];
+      cleared = cleared && counts_after[index] == 0;
+    end
+    if (!cleared && (core || !kept || !write_aborted))
+      fail($sformatf("counters %0d/%0d/%0d after a CLEAR with %s %0d cycles into it (before %0d/%0d/%0d, write %s)",
+                     counts_after[0], counts_after[1], counts_after[2],
+                     core ? (lite ? "both resets" : "rst_n") : "lite_rst_n", delay,
+                     counts_before[0], counts_before[1], counts_before[2], write_aborted ? "cut" : "answered"));
+    if (cleared) begin
+      clear_low  = cycle;
+      clear_high = cycle;
+    end
+  endtask
+
   task automatic test_reset_min();
     bit aborted;
     int offset;
@@ -1673,6 +1854,11 @@ module lk_tracker_tb;
     clk_wait(5);
     expect_reset_registers("after both minimum resets");
     short_job(aborted);
+
+    // The first transfer after each reset
+    first_access_after(1'b1, 1'b0);
+    first_access_after(1'b0, 1'b1);
+    first_access_after(1'b1, 1'b1);
 
     // Core alone in mid-traffic, with a setting written during the job; the next job starts afresh
     core_reset_pulse(CORE_RESET_MIN);
@@ -1802,6 +1988,31 @@ module lk_tracker_tb;
       expect_reset_registers($sformatf("after both resets %0d cycles into a write", delay));
     end
 
+    // Each clk cycle of a CLEAR under each reset, and of a counter read under both
+    for (int delay = 0; delay < 12; delay++) begin
+      clear_under_reset(delay, 1'b1, 1'b0);
+      clear_under_reset(delay, 1'b0, 1'b1);
+      clear_under_reset(delay, 1'b1, 1'b1);
+    end
+    for (int delay = 0; delay < 12; delay++) begin
+      send_rejects_counted(3);
+      fork
+        axil_read(REG_FEAT_COUNT);
+        begin
+          clk_wait(delay);
+          fork
+            core_reset_pulse(CORE_RESET_MIN);
+            lite_reset_pulse(LITE_RESET_MIN);
+          join
+        end
+      join
+      if (!axil_aborted && axil_data !== 32'd3 && axil_data !== 32'd0)
+        fail($sformatf("FEAT_COUNT read %0d with both resets %0d cycles into the read, expected 3 or 0", axil_data,
+                       delay));
+      clk_wait(5);
+      expect_counters($sformatf("after both resets %0d cycles into a read", delay));
+    end
+
     // Shift mode: reset pins pass straight through and every clock gate is open; func mode then
     // needs its own resets again
     scan_en   = 1'b1;
@@ -1835,6 +2046,187 @@ module lk_tracker_tb;
     clk_wait(5);
     short_job(aborted);
     check_final_counters("at the end of the reset run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // pair_rules: the protocol model's late-pair runs at the ports
+  // ---------------------------------------------------------------------------
+  // Features of the case: a pair-0 feature, one out of order behind it, one late, two outside
+  // the image with parity 0 and 1, and two features of parity 0, each once as tracked on the
+  // rows of pair 2 and once as rejected. Pair 2 streams the frames of pair 1.
+  localparam int PAIR_GOOD           = 0;
+  localparam int PAIR_ORDER          = 1;
+  localparam int PAIR_LATE           = 2;
+  localparam int PAIR_OUTSIDE_0      = 3;
+  localparam int PAIR_OUTSIDE_1      = 4;
+  localparam int PAIR_NEXT_TRACKED   = 5;
+  localparam int PAIR_NEXT_REJECTED  = 6;
+  localparam int PAIR_AFTER_TRACKED  = 7;
+  localparam int PAIR_AFTER_REJECTED = 8;
+
+  task automatic send_feature(int index, int intent);
+    bit aborted;
+    case_intent[index] = intent;
+    send_case_features(index, index, -1, aborted);
+  endtask
+
+  task automatic stream_rows(int slot, bit parity, int first_line, int last_line);
+    bit aborted;
+    stream_lines(slot, parity, first_line, 0, last_line, aborted);
+  endtask
+
+  task automatic wait_band_pair(bit pair);
+    longint start;
+    start = cycle;
+    forever begin
+      axil_read(REG_STATUS);
+      if (axil_data[1] === pair)
+        return;
+      if (cycle - start > 2000) begin
+        fail($sformatf("STATUS %h: the band did not reach pair parity %0d", axil_data, pair));
+        return;
+      end
+      clk_wait(8);
+    end
+  endtask
+
+  // Results, and the breaches of the feature rules that the case makes on purpose
+  task automatic pair_case_end(string name, int results, int order, int late, int after, int empty);
+    int expected [5];
+    expected = '{0, order, late, after, empty};
+    wait_results(results, 20000);
+    clk_wait(8);
+    for (int rule = 1; rule < 5; rule++)
+      if (front_intended[rule] != expected[rule])
+        fail($sformatf("%s: the monitor saw feature rule %0d broken %0d times, the case breaks it %0d times",
+                       name, rule, front_intended[rule], expected[rule]));
+    $display("NOTE pair case %s: %0d results as specified", name, handed_out);
+  endtask
+
+  task automatic pair_case(int index);
+    string name;
+    int    next_line;
+    int    after_line;
+    int    good_line;
+    next_line  = last_needed_line(PAIR_NEXT_TRACKED, PAIR_NEXT_TRACKED);
+    after_line = last_needed_line(PAIR_AFTER_TRACKED, PAIR_AFTER_TRACKED);
+    good_line  = last_needed_line(PAIR_GOOD, PAIR_GOOD);
+    reset_both(16);
+    result_ready_mode = READY_ON;
+    case (index)
+
+      // pipe_pair: pair 0 without features, pair 1 with one outside the image, and a feature
+      // of parity 0 at the head while the band holds pair 1. No dispatch has recorded a
+      // pair, so it waits and is tracked on the rows of pair 2.
+      0: begin
+        name                 = "pipe_pair";
+        empty_pairs_expected = 2;
+        stream_rows(0, 1'b0, 0, 3);
+        stream_rows(0, 1'b1, 0, 0);
+        wait_band_pair(1'b1);
+        send_feature(PAIR_OUTSIDE_1, 0);
+        send_feature(PAIR_NEXT_TRACKED, 0);
+        clk_wait(200);
+        if (handed_out != 1)
+          fail($sformatf("%s: %0d results with the next pair's feature waiting, expected 1", name, handed_out));
+        stream_rows(0, 1'b1, 1, 3);
+        stream_rows(1, 1'b0, 0, next_line);
+        pair_case_end(name, 2, 0, 0, 0, 2);
+      end
+
+      // The same after a dispatch in pair 0, which records its parity: the feature of
+      // parity 0 is rejected as a late pair
+      1: begin
+        name                 = "pipe_pair recorded";
+        empty_pairs_expected = 1;
+        send_feature(PAIR_GOOD, 0);
+        send_feature(PAIR_ORDER, 1);
+        stream_rows(0, 1'b0, 0, good_line);
+        wait_results(2, 20000);
+        stream_rows(0, 1'b1, 0, 0);
+        wait_band_pair(1'b1);
+        send_feature(PAIR_OUTSIDE_1, 0);
+        send_feature(PAIR_NEXT_REJECTED, 0);
+        pair_case_end(name, 4, 1, 0, 0, 1);
+      end
+
+      // pipe_outside: a feature of pair 1 outside the image is rejected at once while the
+      // band still holds pair 0, and records nothing
+      2: begin
+        name                 = "pipe_outside";
+        empty_pairs_expected = 2;
+        send_feature(PAIR_OUTSIDE_0, 0);
+        stream_rows(0, 1'b0, 0, 3);
+        send_feature(PAIR_OUTSIDE_1, 0);
+        wait_results(2, 2000);
+        axil_read(REG_STATUS);
+        if (axil_data[1] !== 1'b0)
+          fail($sformatf("%s: STATUS %h, expected the band in pair 0 after both rejects", name, axil_data));
+        stream_rows(0, 1'b1, 0, 0);
+        wait_band_pair(1'b1);
+        send_feature(PAIR_NEXT_TRACKED, 0);
+        stream_rows(0, 1'b1, 1, 3);
+        stream_rows(1, 1'b0, 0, next_line);
+        pair_case_end(name, 3, 0, 0, 0, 2);
+      end
+
+      // The same after a dispatch in pair 0; a late feature of pair 0 comes before
+      3: begin
+        name                 = "pipe_outside recorded";
+        empty_pairs_expected = 1;
+        send_feature(PAIR_GOOD, 0);
+        stream_rows(0, 1'b0, 0, good_line);
+        wait_results(1, 20000);
+        stream_rows(0, 1'b0, good_line + 1, line_of_row[0][0][35]);
+        send_feature(PAIR_LATE, 2);
+        send_feature(PAIR_OUTSIDE_1, 0);
+        wait_results(3, 2000);
+        stream_rows(0, 1'b1, 0, 0);
+        wait_band_pair(1'b1);
+        send_feature(PAIR_NEXT_REJECTED, 0);
+        pair_case_end(name, 4, 0, 1, 0, 1);
+      end
+
+      // pipe_change: a feature of pair 0 arrives after pair 1 has begun. With no pair
+      // recorded it waits as a feature of the next pair and is tracked on pair 2's rows.
+      4: begin
+        name                 = "pipe_change";
+        empty_pairs_expected = 2;
+        stream_rows(0, 1'b0, 0, 3);
+        stream_rows(0, 1'b1, 0, 0);
+        wait_band_pair(1'b1);
+        send_feature(PAIR_AFTER_TRACKED, 3);
+        stream_rows(0, 1'b1, 1, 3);
+        stream_rows(1, 1'b0, 0, after_line);
+        pair_case_end(name, 1, 0, 0, 1, 2);
+      end
+
+      // The same after a dispatch in pair 0: the feature is rejected as a late pair
+      default: begin
+        name                 = "pipe_change recorded";
+        empty_pairs_expected = 0;
+        send_feature(PAIR_GOOD, 0);
+        stream_rows(0, 1'b0, 0, good_line);
+        wait_results(1, 20000);
+        stream_rows(0, 1'b1, 0, 0);
+        wait_band_pair(1'b1);
+        send_feature(PAIR_AFTER_REJECTED, 3);
+        pair_case_end(name, 2, 0, 0, 1, 0);
+      end
+    endcase
+  endtask
+
+  task automatic test_pair_rules();
+    int only;
+    only = -1;
+    void'($value$plusargs("pair_case=%d", only));
+    load_pair(0, "glide");
+    load_pair(1, "regions");
+    load_case("pair_rules");
+    for (int index = 0; index < 6; index++)
+      if (only < 0 || only == index)
+        pair_case(index);
+    empty_pairs_expected = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1882,7 +2274,8 @@ module lk_tracker_tb;
       "mixed",
       "core_reset",
       "lite",
-      "reset_min": ;
+      "reset_min",
+      "pair_rules": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         test_done = 1'b1;
@@ -1978,6 +2371,14 @@ module lk_tracker_tb;
     end
   end
 
+  initial begin
+    wait (test_started);
+    if (test_name == "pair_rules") begin
+      test_pair_rules();
+      test_done = 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Verdict
   // ---------------------------------------------------------------------------
@@ -1988,6 +2389,7 @@ module lk_tracker_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($value$plusargs("skip_line=%d", skip_line));
     void'($urandom(seed));
     $display("NOTE test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     load_stream_order();
@@ -1996,11 +2398,11 @@ module lk_tracker_tb;
     clk_wait(20);
     if (expected_queue.size() != 0)
       fail($sformatf("%0d results missing at the end", expected_queue.size()));
-    if (fail_count + result_stream_errors + lite_port_errors == 0) begin
+    if (fail_count + result_stream_errors + lite_port_errors + front_errors == 0) begin
       $display("NOTE %0d cycles, %0d results", cycle, handed_out);
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d check(s) failed", fail_count + result_stream_errors + lite_port_errors);
+      $display("BENCH FAIL %0d check(s) failed", fail_count + result_stream_errors + lite_port_errors + front_errors);
     end
     $finish;
   end
