@@ -620,11 +620,22 @@ placement and routing are given in the run records.
 10. Clocking
 ============
 
-One tree is built for ``clk`` from its south pin. The lanes' ``clk`` pins are
-balanced for the insertion delay of the lane timing model. The 512 x 64 read
-access leaves little of the period, so each bank's output is captured in a
-register at the macro pins with no logic between, and the bank SRAM clocks may
-lead their output registers by up to 0.5 ns. The ``lite_clk`` tree is
+One tree is built for ``clk`` from its south pin, with a skew bound of
+0.15 ns. The lanes' ``clk`` pins are balanced for the insertion delay of the
+lane timing model. The tree is balanced on placement estimates, which read
+the top's wires about 14% short of extraction while the lane's own insertion
+(about 1.0 ns at the slow corner) does not grow, so each lane's pin is then
+delayed by a sized buffer towards a landing of 14/114 of that insertion
+after the top's mean. The lanes' register means must lie within the tree's
+skew bound of 0.15 ns of the top's register mean at the slow and the fast
+corner, as measured by flat timing on extracted wires.
+
+The 512 x 64 read access leaves little of the period, so each bank's output
+is captured in a register at the macro pins with no logic between, and the
+bank SRAM clocks lead their output registers by a planned 0.25 ns and at
+most 0.5 ns. The lead is set after the tree by hanging each pair's SRAM
+leaf buffer on the higher branch whose arrival comes nearest it. The
+``lite_clk`` tree is
 balanced to ``clk`` at the registers that cross between the two. Clock gates
 sit on the lane slot registers, the window buffer rows and the bank output
 registers, and all are open in ``shift``.

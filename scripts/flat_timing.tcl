@@ -386,8 +386,8 @@ close $channel
 # Clock balance across the levels
 # ---------------------------------------------------------------------------
 # Late rising arrival at every register clock pin, by level, and at the
-# bank SRAMs' clock pins against their output registers, which the plan
-# lets the SRAM lead by up to 0.5 ns. Figures only; slack judges them.
+# bank SRAMs' clock pins against their output registers. The lanes' means
+# are held to their bound and the SRAM leads to 0.5 ns.
 proc arrival_figures {prefix pins} {
     set values {}
     foreach pin $pins {
@@ -412,6 +412,13 @@ proc arrival_figures {prefix pins} {
     return $mean
 }
 
+# The lanes' register means must lie within the tree's skew bound of
+# 0.15 ns of the top's at each corner (LK Tracker Specification, section 10)
+set lane_offset_max 0.15
+if {[info exists ::env(FLAT_LANE_OFFSET_MAX_NS)]} {
+    set lane_offset_max $::env(FLAT_LANE_OFFSET_MAX_NS)
+}
+
 if {$mode eq "func"} {
     foreach clock [lsort [lmap object [all_clocks] { get_full_name $object }]] {
         set pins [all_registers -clock $clock -clock_pins]
@@ -429,8 +436,14 @@ if {$mode eq "func"} {
         set top_mean [arrival_figures ${prefix}_top $top_pins]
         foreach lane [lsort [array names lane_pins_of]] {
             set lane_mean [arrival_figures ${prefix}_${lane} $lane_pins_of($lane)]
-            if {$top_mean ne "" && $lane_mean ne ""} {
-                figure ${prefix}_${lane}_offset_ns [format %.3f [expr {$lane_mean - $top_mean}]]
+            if {$top_mean eq "" || $lane_mean eq ""} {
+                fail "no mean clock arrival for $lane or the top on $clock"
+                continue
+            }
+            set offset [expr {$lane_mean - $top_mean}]
+            figure ${prefix}_${lane}_offset_ns [format %.3f $offset]
+            if {abs($offset) > $lane_offset_max} {
+                fail "$lane's registers land [format %+.3f $offset] ns from the top's mean on $clock (at most $lane_offset_max)"
             }
         }
     }
@@ -451,8 +464,12 @@ if {$mode eq "func"} {
         figure flat_${session}_sram_lead_min_ns [format %.3f [tcl::mathfunc::min {*}$leads]]
         figure flat_${session}_sram_lead_max_ns [format %.3f [tcl::mathfunc::max {*}$leads]]
         figure flat_${session}_sram_leads       [llength $leads]
+        if {[tcl::mathfunc::max {*}$leads] > 0.5} {
+            fail "an SRAM clock leads its output registers by more than 0.5 ns"
+        }
     } else {
         figure flat_${session}_sram_leads       missing
+        fail "no bank SRAM clock pin with its output registers found"
     }
 }
 

@@ -198,3 +198,33 @@ proc read_extracted {} {
     write_spef $flow(results)/$flow(stage).spef
     read_spef $flow(results)/$flow(stage).spef
 }
+
+# Table of a clock tree arc of a block's clk pin, as {slews delays} of its
+# rising edge, read from the block's timing model
+proc clock_tree_arc {liberty kind} {
+    set channel [open $liberty]
+    set text [read $channel]
+    close $channel
+    set templates {}
+    foreach {match name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{[^\}]*?index_1\("([^"]*)"\)} $text] {
+        dict set templates $name [split $index ,]
+    }
+    set start [string first {pin("clk")} $text]
+    set start [string first "timing_type : $kind;" $text $start]
+    if {$start < 0} {
+        error "clock_tree_arc: no $kind arc on clk in $liberty"
+    }
+    regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
+    list [dict get $templates $template] [split $values ,]
+}
+
+proc table_value {table slew} {
+    lassign $table slews delays
+    set last [expr {[llength $slews] - 1}]
+    for {set i 0} {$i < $last - 1 && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $slews $i]
+    set x1 [lindex $slews [expr {$i + 1}]]
+    set y0 [lindex $delays $i]
+    set y1 [lindex $delays [expr {$i + 1}]]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}

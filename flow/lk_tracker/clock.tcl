@@ -24,17 +24,18 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
-# Bank SRAM clock lead
+# Lane clock landing
 # ---------------------------------------------------------------------------
-# A 512 x 64 read spends 6.4 to 6.6 ns of the period in the SRAM, so its
-# clock leads the output registers by a planned 0.25 ns (0.5 ns at most).
-# The tree lands the SRAM pins level with the registers. Each pair's SRAM
-# leaf buffer is therefore hung one or more levels higher on its own branch,
-# the level whose arrival comes nearest the planned lead. The branch above
-# keeps the kit's fanout limit of 8.
-set sram_lead_target 0.25
-set sram_lead_limit  0.45
-set sram_fanout_max  8
+# The builder balances the lanes' clk pins with the placement estimate,
+# which reads the top's tree about 14% short of the extracted wires (run C4:
+# register mean 2.127 ns estimated, 2.420 ns extracted). The lane's own
+# insertion comes from its timing model and does not grow, so the lanes
+# landed 0.10 to 0.17 ns before the top's registers. Each lane's pin is
+# therefore delayed by buffers, each sized and kept only where it brings
+# the lane nearer, by the estimate, to landing that share of its own
+# insertion after the top's mean.
+set lane_growth  0.14
+set lane_buffers_by_strength {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -52,6 +53,90 @@ proc pin_arrival {iterm} {
     get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
 }
 
+proc top_register_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock clk -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || abs($arrival) > 1e6} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+
+set lane_liberty [lsearch -inline -glob $flow(lib,slow) *lk_lane_*.lib]
+set earliest [clock_tree_arc $lane_liberty min_clock_tree_path]
+set latest   [clock_tree_arc $lane_liberty max_clock_tree_path]
+set top_mean [top_register_mean]
+set lane_buffers 0
+foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "lk_lane"} continue
+    set clock_pin [$lane findITerm clk]
+    for {set step 0} {$step < 4} {incr step} {
+        set pin     [get_pins [$lane getName]/clk]
+        set slew    [get_property $pin slew_max_rise]
+        set inside  [expr {([table_value $earliest $slew] + [table_value $latest $slew]) / 2.0}]
+        set target  [expr {$lane_growth / (1.0 + $lane_growth) * $inside}]
+        set landing [expr {[get_property $pin arrival_max_rise] + $inside - $top_mean}]
+        if {$landing >= $target - 0.02} break
+
+        # Each buffer is sized to land the lane nearest its target
+        set net    [$clock_pin getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $lane_buffers_by_strength 0]] "lane_clock_delay_[$lane getId]_$step"]
+        set delayed [odb::dbNet_create $block "lane_clock_delay_net_[$lane getId]_$step"]
+        $delayed setSigType CLOCK
+        $clock_pin disconnect
+        $clock_pin connect $delayed
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $delayed
+        set pin_box [$clock_pin getBBox]
+        $buffer setLocation [expr {[[$lane getBBox] xMax] + round(6 * [$block getDbUnitsPerMicron])}] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        set best_master {}
+        set best_miss [expr {abs($landing - $target)}]
+        foreach master $lane_buffers_by_strength {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set trial [expr {[get_property [get_pins [$lane getName]/clk] arrival_max_rise] + $inside - $top_mean}]
+            if {abs($trial - $target) < $best_miss} {
+                set best_miss [expr {abs($trial - $target)}]
+                set best_master $master
+            }
+        }
+        if {$best_master eq ""} {
+            $clock_pin disconnect
+            $clock_pin connect $net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delayed
+            estimate_parasitics -placement
+            break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best_master]
+        estimate_parasitics -placement
+        incr lane_buffers
+    }
+    set landing [expr {[get_property [get_pins [$lane getName]/clk] arrival_max_rise] + $inside - $top_mean}]
+    figure [$lane getName]_landing_ns [format %.3f $landing]
+}
+global_connect
+figure lane_clock_delay_buffers $lane_buffers
+
+# ---------------------------------------------------------------------------
+# Bank SRAM clock lead
+# ---------------------------------------------------------------------------
+# A 512 x 64 read spends 6.4 to 6.6 ns of the period in the SRAM, so its
+# clock leads the output registers by a planned 0.25 ns (0.5 ns at most).
+# The tree lands the SRAM pins level with the registers. Each pair's SRAM
+# leaf buffer is therefore hung one or more levels higher on its own branch,
+# the level whose arrival comes nearest the planned lead. The branch above
+# keeps the kit's fanout limit of 8.
+set sram_lead_target 0.25
+set sram_lead_limit  0.45
+set sram_fanout_max  8
+
+estimate_parasitics -placement
 set leaf_buffers {}
 foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_512x64*"] {
     set name [get_full_name $sram]

@@ -41,39 +41,73 @@ proc pair_row_of {y channels} {
     return $best
 }
 
-# The SRAM pin that a load is, or that its gate drives directly
-proc sram_pin_box {iterm} {
+# The SRAM pin that a load is, or that its gates reach within three levels
+proc sram_pin_box {iterm {depth 3}} {
     set load [$iterm getInst]
     if {[[$load getMaster] isBlock]} {
         return [$iterm getBBox]
     }
+    if {$depth == 0 || [[$load getMaster] isSequential]} {
+        return NULL
+    }
     foreach output [$load getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         foreach sink [[$output getNet] getITerms] {
-            if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isBlock]} {
-                return [$sink getBBox]
+            if {![$sink isInputSignal]} continue
+            set box [sram_pin_box $sink [expr {$depth - 1}]]
+            if {$box ne "NULL"} {
+                return $box
             }
         }
     }
     return NULL
 }
 
+# The writer's registers and the gates up to three levels after them
+# (inverters and the strobes' enables) each drive the same pins of many
+# pairs
+proc writer_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![regexp {^u_row_writer\.(wr_data_even|wr_data_odd|wr_addr|wr_even|wr_odd|wr_sel)} $name]} continue
+        if {![string match *df* [[$inst getMaster] getName]]} continue
+        set q [$inst findITerm Q]
+        if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+        set level [list [$q getNet]]
+        for {set depth 0} {$depth < 3 && [llength $level]} {incr depth} {
+            set next {}
+            foreach net $level {
+                if {[dict exists $nets $net]} continue
+                dict set nets $net 1
+                foreach iterm [$net getITerms] {
+                    set gate [$iterm getInst]
+                    if {![$iterm isInputSignal] || [[$gate getMaster] isBlock] || [[$gate getMaster] isSequential]} continue
+                    foreach output [$gate getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set level $next
+        }
+    }
+    dict keys $nets
+}
+
 set split_nets 0
 set row_buffers {}
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {^u_row_writer\.(wr_data_even|wr_data_odd|wr_addr|wr_even|wr_odd)} $name]} continue
-    if {![string match *df* [[$inst getMaster] getName]]} continue
-    set q [$inst findITerm Q]
-    if {$q eq "NULL"} continue
-    set net [$q getNet]
-    if {$net eq "NULL"} continue
+foreach net [writer_nets] {
     set groups {}
     foreach iterm [$net getITerms] {
-        # The SRAMs' pins move, and so do the address and enable gates
-        # that drive an SRAM pin, by that pin's pair row. The writer's own
-        # logic and the scan chain's next flop stay on the register's net.
+        # The SRAMs' pins move, and so do the address and enable gates in
+        # the bank columns that reach an SRAM pin, by that pin's pair row.
+        # The writer's own logic and the scan chain's next flop, in the
+        # spine, stay on the net.
         if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![[$load getMaster] isBlock] && [lindex [$load getLocation] 0] < $spine_x1} continue
         set box [sram_pin_box $iterm]
         if {$box eq "NULL"} continue
         set j [pair_row_of [expr {([$box yMin] + [$box yMax]) / 2}] [array get channel_y]]
