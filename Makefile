@@ -289,8 +289,9 @@ top-check: $(TOP_DIR)/3_place.odb
 # Map and region sums of the top's global-route overflow
 .PHONY: top-congestion
 top-congestion: $(TOP_DIR)/3_groute.odb
-	python3 scripts/congestion_map.py $(TOP_DIR)/reports/3_groute_congestion.rpt \
-	  $(TOP_DIR)/3_groute.def $(TOP_DIR)/reports/3_groute_congestion.png 8 $(lk_tracker_MACRO_LEF)
+	python3 scripts/congestion_map.py $(TOP_DIR)/logs/3_groute.log \
+	  $(TOP_DIR)/reports/3_groute_congestion.rpt $(TOP_DIR)/3_groute.def \
+	  $(TOP_DIR)/reports/3_groute_congestion.png 8 $(lk_tracker_MACRO_LEF)
 
 top-utilization: $(TOP_DIR)/2_floorplan.odb
 	UTILIZATION_DEF=$(TOP_DIR)/2_floorplan.def CHECK_SETUP=flow/$(TOP)/setup.tcl \

@@ -2,26 +2,31 @@
 # ---------------------------------------------------------------------------
 # congestion_map.py : map and region sums of a global route's overflow
 # ---------------------------------------------------------------------------
-"""Read the global router's congestion report (one record for each gcell
-edge over capacity: its direction, its overflow and its box) and the
-placed DEF, and write
+"""Read the global router's log and its congestion report (one record for
+each gcell edge over capacity: its direction, its overflow and its box)
+and the placed DEF, and write
 
 - a PNG of the die, one pixel a bin, red for horizontal and green for
   upright overflow (brighter is more), with the macros drawn in grey;
-- FIGURE lines with the overflow summed by direction over the lane
+- FIGURE lines with the router's total overflow from its final congestion
+  table, and the records' overflow summed by direction over the lane
   column, the spine and the two bank columns, and by 100 um of height in
   the spine.
 
-Usage: congestion_map.py REPORT DEF PNG BIN_UM LEF...
+Usage: congestion_map.py LOG REPORT DEF PNG BIN_UM LEF...
 
 The LEF files give the macros' sizes (the SRAMs' and the lane's abstract).
 
 The regions follow the macros in the DEF: the lane column ends at the
 lanes' east edge, the spine at the current-frame banks' west edge, and the
-previous-frame column starts at those banks' east edge. A line of the
-report that is not understood, a report without records or a DEF without
-the macros stops the script with an error.
+previous-frame column starts at those banks' east edge. A route without
+overflow writes no report, so a missing report counts as no records only
+where the log's final table totals 0. A line of the report that is not
+understood, a report without records, a missing report or table, a report
+beside a total of 0 or a DEF without the macros stops the script with an
+error.
 """
+import os
 import re
 import struct
 import sys
@@ -104,6 +109,24 @@ def read_report(path):
     return records
 
 
+def read_router_total(path):
+    """Total overflow in the last final congestion table of the log."""
+    total = None
+    in_table = False
+    for line in open(path):
+        if "Final congestion report" in line:
+            in_table = True
+        elif in_table and line.startswith("Total"):
+            match = re.search(r"/\s*(\d+)\s*$", line)
+            if not match:
+                fail(f"{path}: total not understood: {line.strip()}")
+            total = int(match.group(1))
+            in_table = False
+    if total is None:
+        fail(f"{path}: no final congestion table")
+    return total
+
+
 def write_png(path, width, height, pixels):
     raw = bytearray()
     for row in pixels:
@@ -122,10 +145,12 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    if len(sys.argv) < 5:
-        fail("usage: congestion_map.py REPORT DEF PNG BIN_UM LEF...")
-    report, def_path, png, bin_um = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
-    sizes = read_lef_sizes(sys.argv[5:])
+    if len(sys.argv) < 6:
+        fail("usage: congestion_map.py LOG REPORT DEF PNG BIN_UM LEF...")
+    log, report, def_path, png = sys.argv[1:5]
+    bin_um = float(sys.argv[5])
+    router_total = read_router_total(log)
+    sizes = read_lef_sizes(sys.argv[6:])
     dbu, die, text = read_def(def_path)
     boxes = macro_boxes(text, dbu, sizes)
     lanes = [b for b in boxes if b[1] == "lk_lane"]
@@ -143,7 +168,14 @@ def main():
             return "spine"
         return "cur" if x < cur_x1 else "prev"
 
-    records = read_report(report)
+    if os.path.exists(report):
+        if router_total == 0:
+            fail(f"{report}: records beside a total of 0 in {log}")
+        records = read_report(report)
+    elif router_total == 0:
+        records = []
+    else:
+        fail(f"{report}: missing, and {log} counts {router_total} over capacity")
     width = int(die[2] / bin_um) + 1
     height = int(die[3] / bin_um) + 1
     grid = {"H": [[0] * width for _ in range(height)], "V": [[0] * width for _ in range(height)]}
@@ -177,6 +209,7 @@ def main():
     write_png(png, width, height, pixels)
 
     total = sum(o for _, o, _, _ in records)
+    print(f"FIGURE congestion_router_total     {router_total}")
     print(f"FIGURE congestion_records          {len(records)}")
     print(f"FIGURE congestion_overflow         {total}")
     for name in ("lanes", "spine", "cur", "prev"):
