@@ -29,23 +29,22 @@ set ::flow(place_timing_driven)  0
 set ::flow(min_layer)      Metal2
 set ::flow(max_layer)      TopMetal1
 
-# A global route with overflow still goes on to the detailed route, which
-# judges a crowded placement and keeps a limit of 45 minutes against a
-# route that does not converge. A repair round on the extracted wires
-# follows, as at the lane.
+# The global route still overflows at the mouths of the p1 and p2 pin
+# channels, which the detailed route clears; it keeps a limit of 45 minutes
+# against a route that does not converge. A repair round on the extracted
+# wires follows, as at the lane.
 set ::flow(route_allow_congestion)  1
 set ::flow(route_seconds)           2700
 set ::flow(route_repair)            1
 
-# The top's global route counts every free track on every layer, since the
-# shares that it kept for crowded rows left it short of what the detailed
-# route uses. Macros, supply stripes and their via stacks stay blockages,
-# and no layer above Metal1 holds a cell pin. Run C4's clean detailed
-# route, made with shares of 0.4 to 0.1, put more wires across a gcell edge
-# than the share left at 1,971 edges of Metal2, 3,380 of Metal3 and 653 of
-# Metal5, at any cell density, and filled both TopMetal1 tracks of a 7.2 um
-# gcell, where a share of 10% left one after rounding down (run G3).
-set ::flow(layer_adjustment)  {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+# The spine's upright wires need Metal2 and Metal4 and the pin channels'
+# Metal3, so these keep more of their tracks than the common shares, which
+# aim at a quick detailed route in crowded rows. TopMetal1 keeps all its
+# tracks. A 7.2 um gcell holds two or three of them at the 3.28 um pitch,
+# and the router rounds each gcell's capacity down after the share, so a
+# share of 10% took one track of two. The detailed route of run C4 used
+# both at 4,038 of the 7,117 two-track gcell edges in the spine.
+set ::flow(layer_adjustment)  {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.15 TopMetal1 0.0}
 
 # ---------------------------------------------------------------------------
 # Scan
