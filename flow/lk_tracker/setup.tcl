@@ -39,12 +39,9 @@ set ::flow(route_repair)            1
 
 # The spine's upright wires need Metal2 and Metal4 and the pin channels'
 # Metal3, so these keep more of their tracks than the common shares, which
-# aim at a quick detailed route in crowded rows. TopMetal1 keeps all its
-# tracks. A 7.2 um gcell holds two or three of them at the 3.28 um pitch,
-# and the router rounds each gcell's capacity down after the share, so a
-# share of 10% took one track of two. The detailed route of run C4 used
-# both at 4,038 of the 7,117 two-track gcell edges in the spine.
-set ::flow(layer_adjustment)  {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.15 TopMetal1 0.0}
+# aim at a quick detailed route in crowded rows. TopMetal1's tracks stand
+# at its pitch (floorplan.tcl), so all of them are usable.
+set ::flow(layer_adjustment)  {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.15 TopMetal1 0.1}
 
 # ---------------------------------------------------------------------------
 # Scan
