@@ -50,6 +50,13 @@ C2    top, 1aaa051, 62%  final       +0.310    0.000     +0.109            0    
 C3    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0        677,473    top_closure
 C4    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0        677,473    top_closure
 C4    top, 1aaa051, 62%  sign-off    +0.159              +0.136            0        765,954    top_closure
+G0    top, 1aaa051, 62%  global rt.  -0.914    -7.873    -0.353  6,289                         top_groute
+G1    top, 1aaa051, 62%  global rt.  -0.167    -0.328    -0.353  3,567                         top_groute
+G2    top, 1aaa051, 62%  global rt.  -0.772    -8.663    -0.353  1,837                         top_groute
+G3    top, 1aaa051, 62%  global rt.  -0.418    -2.847    -0.353  0                             top_groute
+G3    top, 1aaa051, 62%  det. route                                        38                  top_groute
+G4    top, 1aaa051, 62%  global rt.  -0.406    -1.832    -0.354  100                           top_groute
+G4    top, 1aaa051, 62%  det. route                                        14                  top_groute
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -70,4 +77,8 @@ lane with the extraction's via resistance corrected, and L9 also with
 estimates from the extraction rules; B1 and B2 are scratch runs of the top,
 and C2 to C4 the main build's tops after those corrections (C1 stopped in
 its route stage). C4's sign-off row is the command's whole run (SIGNOFF
-PASS; DRC column: the DRC deck's faults).
+PASS; DRC column: the DRC deck's faults). G0 to G4 rerun C4's trial
+global route from its placement with other layer shares (G0 with C4's
+own), at four threads, and G3 and G4 also its route stage from C4's clock
+tree; both detailed routes ended with shorts, so no timing was read after
+them.

@@ -181,4 +181,6 @@ ns (one SRAM read path), hold +0.122 ns.
 
 The overflow figures of section 1 no longer decide routability: the router
 clears T6's and T7's. The top's open items are in signoff/pending with the
-sign-off run's figures.
+sign-off run's figures. Runs G0 to G4 measure the global route's capacity
+against the tracks that C4's detailed route fills (the top global-route
+record).
