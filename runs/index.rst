@@ -52,6 +52,13 @@ C4    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0    
 C4    top, 1aaa051, 62%  sign-off    +0.159              +0.136            0        765,954    top_closure
 H1    top, adeae4d       synthesis   +0.19 e                                        553,544    top_sizing
 V1    lane L9, top C4    flat, views -0.181    -0.371    +0.097                                views_and_models
+G0    top, 1aaa051, 62%  global rt.  -0.914    -7.873    -0.353  6,289                         top_groute
+G1    top, 1aaa051, 62%  global rt.  -0.167    -0.328    -0.353  3,567                         top_groute
+G2    top, 1aaa051, 62%  global rt.  -0.772    -8.663    -0.353  1,837                         top_groute
+G3    top, 1aaa051, 62%  global rt.  -0.418    -2.847    -0.353  0                             top_groute
+G3    top, 1aaa051, 62%  det. route                                        38                  top_groute
+G4    top, 1aaa051, 62%  global rt.  -0.406    -1.832    -0.354  100                           top_groute
+G4    top, 1aaa051, 62%  det. route                                        14                  top_groute
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -77,4 +84,8 @@ its module hierarchy kept, to count its cells by unit, and the flow does not
 use its netlist. V1 is flat timing of run L9's
 lanes in run C4's top on the hand-off SPEF of ``make views`` (the flow's
 extraction with the sign-off command's capacitance scale), from ``make
-lane-boundary``. Its hold is the fast corner's.
+lane-boundary``. Its hold is the fast corner's. G0 to G4 rerun C4's trial
+global route from its placement with other layer shares (G0 with C4's
+own), at four threads, and G3 and G4 also its route stage from C4's clock
+tree; both detailed routes ended with shorts, so no timing was read after
+them.
