@@ -97,8 +97,16 @@ proc writer_nets {} {
 }
 
 set split_nets 0
+set moved_gates 0
 set row_buffers {}
 foreach net [writer_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} continue
     set groups {}
     foreach iterm [$net getITerms] {
         # The SRAMs' pins move, and so do the address and enable gates in
@@ -114,6 +122,13 @@ foreach net [writer_nets] {
         dict lappend groups $j $iterm
     }
     if {[dict size $groups] < 2} continue
+
+    # A gate that serves several pair rows stands with the writer at the
+    # spine's edge, midway between pairs 1 and 2
+    if {![[$driver getMaster] isSequential]} {
+        $driver setLocation [expr {$spine_x1 - int(30 * $dbu)}] [expr {int(($channel_y(1) + $channel_y(2)) / 2)}]
+        incr moved_gates
+    }
     dict for {j iterms} $groups {
         set buffer [odb::dbInst_create $block $buffer_master "wrrow${j}_[$net getId]"]
         set row_net [odb::dbNet_create $block "wrrow${j}_net_[$net getId]"]
@@ -136,4 +151,5 @@ if {$split_nets == 0} {
 }
 set_dont_touch [get_cells $row_buffers]
 figure writer_split_nets   $split_nets
+figure writer_moved_gates  $moved_gates
 figure writer_row_buffers  [llength $row_buffers]

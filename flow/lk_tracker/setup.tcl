@@ -70,3 +70,35 @@ set ::flow(setup_margin)      0.25
 # so the abstract must show the supply pins there.
 set ::flow(supply_pin_layer)  TopMetal2
 set ::flow(supply_pin_edges)  {west east}
+
+# Global-route capacity along the bank SRAMs' pin edges, where pin access
+# takes part of the tracks of the given layers
+proc bank_pin_edge_adjustment {share layers depth} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set edges 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set pin [[$inst findITerm A_DOUT[0]] getBBox]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+            set y0 [expr {[$box yMin] - round($depth * $dbu)}]
+            set y1 [$box yMin]
+        } else {
+            set y0 [$box yMax]
+            set y1 [expr {[$box yMax] + round($depth * $dbu)}]
+        }
+        foreach layer $layers {
+            set_global_routing_region_adjustment \
+                [list [expr {[$box xMin] / double($dbu)}] [expr {$y0 / double($dbu)}] \
+                      [expr {[$box xMax] / double($dbu)}] [expr {$y1 / double($dbu)}]] \
+                -layer $layer -adjustment $share
+        }
+        incr edges
+    }
+    if {$edges == 0} {
+        error "bank_pin_edge_adjustment: no bank SRAM found"
+    }
+    figure bank_pin_edges $edges
+}
