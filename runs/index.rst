@@ -51,7 +51,7 @@ C3    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0    
 C4    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0        677,473    top_closure
 C4    top, 1aaa051, 62%  sign-off    +0.159              +0.136            0        765,954    top_closure
 H1    top, adeae4d       synthesis   +0.19 e                                        553,544    top_sizing
-V1    lane L9, top C4    flat, views -0.181    -0.371    +0.097                                views_and_models
+V1    lane L9, top C4    flat views  -0.181    -0.371    +0.097                                views_and_models
 G0    top, 1aaa051, 62%  global rt.  -0.914    -7.873    -0.353  6,289                         top_groute
 G1    top, 1aaa051, 62%  global rt.  -0.167    -0.328    -0.353  3,567                         top_groute
 G2    top, 1aaa051, 62%  global rt.  -0.772    -8.663    -0.353  1,837                         top_groute

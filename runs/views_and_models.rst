@@ -135,13 +135,13 @@ the lane model and nominal wires that run C4 was built with, shows each
 lane's registers landing against the top's register mean as given in the
 following table (ns, late arrival without derates, lanes 0 to 3).
 
-==================================  ==========================  ==========================
-Top database and wires              Slow                        Fast
-==================================  ==========================  ==========================
-4_cts, placement estimate           +0.011 -0.021 -0.019 +0.047  +0.033 +0.027 +0.029 +0.050
-6_final, placement estimate         -0.008 -0.039 -0.036 +0.032  +0.025 +0.020 +0.022 +0.044
-6_final, extracted                  -0.164 -0.148 -0.160 -0.097  -0.059 -0.028 -0.044 -0.024
-==================================  ==========================  ==========================
+==================================  ============================  ============================
+Top database and wires              Slow                          Fast
+==================================  ============================  ============================
+4_cts, placement estimate           +0.011 -0.021 -0.019 +0.047    +0.033 +0.027 +0.029 +0.050
+6_final, placement estimate         -0.008 -0.039 -0.036 +0.032    +0.025 +0.020 +0.022 +0.044
+6_final, extracted                  -0.164 -0.148 -0.160 -0.097    -0.059 -0.028 -0.044 -0.024
+==================================  ============================  ============================
 
 The extracted row matches ``make flat-timing`` on run C4 within 7 ps (the
 lanes' means 101 to 172 ps before the top's mean with derates at slow,
