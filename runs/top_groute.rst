@@ -180,3 +180,36 @@ global-route hooks now remove the old report, and the map takes the
 router's total from the log, reading a missing report as no records only
 where that total is 0. The route stage of the final flow, whose only
 change is that removal, was not run again, and no sign-off was run.
+
+6. Region shares at the bank pin edges
+--------------------------------------
+
+The second untried change was then made on the top placed by design
+(runs/top_row_stream_clocks.rst): every layer at its free tracks, as in G3,
+and a share on Metal3 and Metal5 in a 14.4 um band along each bank SRAM's
+pin edge (``bank_pin_edge_adjustment`` in flow/lk_tracker/setup.tcl, called
+from the global-route hooks in the runs below only). The following table
+gives the results against the same placements with the top's own shares.
+
+=====  =========  ====================  ========  =========  ==============  ==================
+Run    Placement  Shares                Trial     Route      Detailed route  Setup at the route
+                                        overflow  stage's                    stage (ns)
+=====  =========  ====================  ========  =========  ==============  ==================
+D11    D9's       the top's             6,896                0               +0.136
+E1     D9's       0, bands 0.5          565       415        0               +0.197
+D12    D12's      the top's             7,112                0               +0.270
+E2     D12's      0, bands 0.35         308                  0               -0.256
+E3     D12's      0, bands 0.5          500                  4 shorts        not extracted
+=====  =========  ====================  ========  =========  ==============  ==================
+
+All that remains lies in the bands, horizontal, at the mouths of the p1 and
+p2 pin channels, where the writer's pair-row buffers, the return segments
+and the bank reads enter. E1 routed clean with less than a tenth of the
+overflow, but on the final placement the same setting left four shorts
+after the repair round's reroute of 1,513 nets (E3), and a smaller band
+share cost 0.5 ns of setup (E2, u_row_writer.held to
+u_read_sched.tpl_tag[34]): at these capacities the global route sends wires
+through rows that the detailed route then detours. The top therefore keeps
+its own shares, and ``top_groute_overflow`` stays open with E1's 565 as the
+best figure of a clean route. Runs E1 to E3 ran in scratch copies of the
+flow, at eight threads.
