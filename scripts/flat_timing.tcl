@@ -247,19 +247,95 @@ foreach check $checks {
 # ---------------------------------------------------------------------------
 # Lane port budgets
 # ---------------------------------------------------------------------------
-# The lane's constraints give the spine a fixed time outside the lane at
-# every port (FLAT_LANE_OUTSIDE_NS, and FLAT_LANE_SCAN_OUTSIDE_NS for the
-# scan ports in shift), counted from the mean clock arrival of the lane's
-# own registers. Each boundary path is cut at the lane pin, and each side
-# is held to that split: the top side delivers an input by the lane's mean
-# plus the outside time and takes an output that the lane gives by the
-# period less the uncertainty and the outside time, and the lane side meets
-# its registers from those times. For hold the outside time is 0. A side's
-# slack is its margin on the split, worst over the lane's pins, so one set
-# of budgets holds wherever both sides are positive in every placement.
-# The clock pin is left out, and so are the scan ports in functional mode,
-# where they carry no data and keep a budget only to stay timed. A miss
-# fails the session only where FLAT_BUDGET_VERDICT is 1.
+# The lane's own constraints of the mode give each port the time outside the
+# lane, counted from the mean clock arrival of the lane's registers. Each
+# boundary path is cut at the lane pin, and each side is held to that split:
+# the top side delivers an input by the lane's mean plus the outside time and
+# takes an output that the lane gives by the period less the uncertainty and
+# the outside time, and the lane side meets its registers from those times.
+# For hold the split is the -min delay. A side's margin is taken pin by pin,
+# so one set of budgets holds wherever both sides are positive in every
+# placement. The clock pin is left out, and so are the scan ports in
+# functional mode, where they carry no data and keep a budget only to stay
+# timed. A miss fails the session only where FLAT_BUDGET_VERDICT is 1.
+
+# The lane SDC is run in an interpreter of its own, in which the SDC
+# commands only record the clock and the port delays, so that the split
+# uses exactly the budgets that the lane is built to. A command that the
+# reader does not know stops it, and the session fails.
+proc read_lane_constraints {sdc} {
+    set reader [interp create]
+    $reader eval {
+        set period      ""
+        set uncertainty ""
+        set delays      {}
+
+        proc create_clock {args} {
+            set ::period [lindex $args [expr {[lsearch -exact $args -period] + 1}]]
+        }
+        proc set_clock_uncertainty {args} {
+            if {"-setup" in $args} {
+                set ::uncertainty [lindex $args end-1]
+            }
+        }
+        proc record {direction words} {
+            set sides [expr {"-max" in $words ? "max" : ("-min" in $words ? "min" : "max min")}]
+            set object [lindex $words end]
+            if {[lindex $object 0] ne "ports"} {
+                error "port delay on something other than ports: $words"
+            }
+            foreach side $sides {
+                lappend ::delays [list $direction $side [lindex $words end-1] [lrange $object 1 end]]
+            }
+        }
+        proc set_input_delay  {args} { record input  $args }
+        proc set_output_delay {args} { record output $args }
+        proc get_ports  {args} { list ports {*}[lindex $args end] }
+        proc get_clocks {args} { lindex $args end }
+        proc all_inputs  {} { list ports }
+        proc all_outputs {} { list ports }
+        proc at_mean_arrival {clock} { list -clock $clock }
+        foreach command {set_timing_derate set_case_analysis set_driving_cell set_load
+                         set_false_path set_max_delay set_multicycle_path} {
+            proc $command {args} {}
+        }
+
+        # The sign-off helper only brings at_mean_arrival
+        rename source source_file
+        proc source {file} {
+            if {$file ne "/opt/signoff/sdc.tcl"} {
+                uplevel #0 [list source_file $file]
+            }
+        }
+    }
+    set status [catch {$reader eval [list source_file $sdc]} message]
+    if {!$status} {
+        set result [list [$reader eval {set period}] [$reader eval {set uncertainty}] [$reader eval {set delays}]]
+    }
+    interp delete $reader
+    if {$status} {
+        error $message
+    }
+    return $result
+}
+
+# Outside time of a lane port, from the last delay that names it
+proc outside_time {direction side port} {
+    set bus   [regsub {\[[0-9]+\]$} $port ""]
+    set value ""
+    foreach delay $::lane_delays {
+        lassign $delay delay_direction delay_side delay_value patterns
+        if {$delay_direction ne $direction || $delay_side ne $side} continue
+        foreach pattern $patterns {
+            if {$pattern eq $port || $pattern eq $bus || [string match $pattern $port] || [string match $pattern $bus]} {
+                set value $delay_value
+                break
+            }
+        }
+    }
+    return $value
+}
+
 proc pin_time {pin property side} {
     set values {}
     foreach edge {rise fall} {
@@ -287,11 +363,32 @@ proc lane_mean {lane} {
     expr {$count ? $sum / $count : ""}
 }
 
-set period        [get_property [get_clocks clk] period]
-set uncertainty   $::env(FLAT_LANE_UNCERTAINTY_NS)
+set lane_sdc [expr {[info exists ::env(FLAT_LANE_SDC)] ? $::env(FLAT_LANE_SDC) : "constraints/lk_lane_$mode.sdc"}]
+set lane_delays {}
+set lane_period ""
+if {[catch {read_lane_constraints $lane_sdc} constraints]} {
+    fail "lane constraints $lane_sdc not read ($constraints)"
+} else {
+    lassign $constraints lane_period uncertainty lane_delays
+    set period [get_property [get_clocks clk] period]
+    if {$lane_period eq "" || $uncertainty eq "" || ![llength $lane_delays]} {
+        fail "lane constraints $lane_sdc give no clock, setup uncertainty or port delay"
+        set lane_period ""
+    } elseif {abs($lane_period - $period) > 1e-6} {
+        fail "lane constraints $lane_sdc clock $lane_period ns against the top's $period ns"
+        set lane_period ""
+    }
+}
+
 set budget_report $reports/${session}_lane_budgets.txt
-set channel [open $budget_report w]
+set pin_report    $reports/${session}_lane_pins.txt
+set port_report   $reports/${session}_lane_ports.txt
+set channel     [open $budget_report w]
+set pin_channel [open $pin_report w]
 puts $channel [format "%-8s %-6s %-7s %10s %10s %10s %10s  %s" lane check side mean_ns flat_ns top_ns lane_ns "worst pins (flat, top, lane)"]
+puts $pin_channel [format "%-8s %-20s %-6s %-6s %9s %9s %9s %9s %9s %9s" \
+                       lane pin dir check split_ns lane_ns top_ns lane_mgn top_mgn flat_ns]
+array unset port_worst
 foreach lane $lanes {
     set name [get_full_name $lane]
 
@@ -323,40 +420,63 @@ foreach lane $lanes {
                 if {![llength $flat_worst] || $slack < [lindex $flat_worst 0]} {
                     set flat_worst [list $slack $port]
                 }
-                if {$mean eq ""} continue
+                if {$mean eq "" || $lane_period eq ""} continue
 
-                set outside $::env(FLAT_LANE_OUTSIDE_NS)
-                if {$mode eq "shift" && [string match scan_* $port]} {
-                    set outside $::env(FLAT_LANE_SCAN_OUTSIDE_NS)
+                set outside [outside_time $direction $side $port]
+                if {$outside eq ""} {
+                    fail "$name/$port has no $side $direction delay in $lane_sdc"
+                    continue
                 }
-                if {$check eq "hold"} {
-                    set outside 0.0
-                }
+
+                # Time each side takes at this pin, and its margin on the split
                 if {$check eq "setup"} {
                     set required [expr {$arrival + $slack}]
+                    set split    [expr {$period - $uncertainty - $outside}]
                     if {$direction eq "input"} {
-                        set top_margin  [expr {$mean + $outside - $arrival}]
-                        set lane_margin [expr {$required - $mean - $outside}]
+                        set top_time  [expr {$arrival - $mean}]
+                        set lane_time [expr {$mean + $period - $uncertainty - $required}]
                     } else {
-                        set handed      [expr {$mean + $period - $uncertainty - $outside}]
-                        set top_margin  [expr {$required - $handed}]
-                        set lane_margin [expr {$handed - $arrival}]
+                        set top_time  [expr {$mean + $period - $uncertainty - $required}]
+                        set lane_time [expr {$arrival - $mean}]
                     }
+                    set top_margin  [expr {$outside - $top_time}]
+                    set lane_margin [expr {$split - $lane_time}]
                 } else {
                     set required [expr {$arrival - $slack}]
+                    set split    $outside
                     if {$direction eq "input"} {
-                        set top_margin  [expr {$arrival - $mean}]
-                        set lane_margin [expr {$mean - $required}]
+                        set top_time  [expr {$arrival - $mean}]
+                        set lane_time [expr {$required - $mean}]
+                        set top_margin  [expr {$top_time - $outside}]
+                        set lane_margin [expr {$outside - $lane_time}]
                     } else {
-                        set top_margin  [expr {$mean - $required}]
-                        set lane_margin [expr {$arrival - $mean}]
+                        set top_time  [expr {$required - $mean}]
+                        set lane_time [expr {$arrival - $mean}]
+                        set top_margin  [expr {-$outside - $top_time}]
+                        set lane_margin [expr {$lane_time + $outside}]
                     }
                 }
+                puts $pin_channel [format "%-8s %-20s %-6s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" \
+                                       $name $port $direction $check $split $lane_time $top_time \
+                                       $lane_margin $top_margin $slack]
                 if {![llength $top_worst] || $top_margin < [lindex $top_worst 0]} {
                     set top_worst [list $top_margin $port]
                 }
                 if {![llength $lane_worst] || $lane_margin < [lindex $lane_worst 0]} {
                     set lane_worst [list $lane_margin $port]
+                }
+
+                # Worst of each port over its bits and the placements
+                set key [list [regsub {\[[0-9]+\]$} $port ""] $direction $check]
+                set entry [list $split $lane_margin $name $top_margin $name $slack $name]
+                if {![info exists port_worst($key)]} {
+                    set port_worst($key) $entry
+                } else {
+                    lassign $port_worst($key) - lane_least lane_at top_least top_at flat_least flat_at
+                    if {$lane_margin < $lane_least} { set lane_least $lane_margin; set lane_at $name }
+                    if {$top_margin  < $top_least}  { set top_least  $top_margin;  set top_at  $name }
+                    if {$slack       < $flat_least} { set flat_least $slack;       set flat_at $name }
+                    set port_worst($key) [list $split $lane_least $lane_at $top_least $top_at $flat_least $flat_at]
                 }
             }
             if {![llength $flat_worst]} {
@@ -364,7 +484,7 @@ foreach lane $lanes {
                 continue
             }
             figure flat_${session}_${check}_${name}_${direction}_data_wns_ns [format %.3f [lindex $flat_worst 0]]
-            if {$mean eq ""} {
+            if {$mean eq "" || ![llength $top_worst]} {
                 puts $channel [format "%-8s %-6s %-7s %10s %10.3f %10s %10s  %s" $name $check $direction - \
                                    [lindex $flat_worst 0] - - [lindex $flat_worst 1]]
                 continue
@@ -379,6 +499,19 @@ foreach lane $lanes {
             }
         }
     }
+}
+close $channel
+close $pin_channel
+
+# Each port's split and its least margins over the four placements
+set channel [open $port_report w]
+puts $channel [format "%-16s %-6s %-6s %9s %9s %-8s %9s %-8s %9s %-8s" \
+                   port dir check split_ns lane_mgn at top_mgn at flat_ns at]
+foreach key [lsort [array names port_worst]] {
+    lassign $key port direction check
+    lassign $port_worst($key) split lane_least lane_at top_least top_at flat_least flat_at
+    puts $channel [format "%-16s %-6s %-6s %9.3f %9.3f %-8s %9.3f %-8s %9.3f %-8s" \
+                       $port $direction $check $split $lane_least $lane_at $top_least $top_at $flat_least $flat_at]
 }
 close $channel
 
