@@ -15,13 +15,10 @@ FLAT_LANE_SPEF    ?= $(LANE_DIR)/6_final.spef
 # Drivers with loads and without parasitics that a session accepts
 FLAT_UNANNOTATED_MAX ?= 10
 
-# Time outside the lane at each lane port, from the lane's constraints:
-# 7.936 - 0.24 - 2.4 ns at every port in both modes, and 10 ns at the scan
-# ports in shift. A budget miss fails only the lane-boundary target.
-FLAT_LANE_OUTSIDE_NS      := 5.296
-FLAT_LANE_SCAN_OUTSIDE_NS := 10.0
-FLAT_LANE_UNCERTAINTY_NS  := 0.24
-FLAT_BUDGET_VERDICT       ?= 0
+# The lane port split is read from the lane's constraints of each mode in
+# this folder. A budget miss fails only the lane-boundary target.
+FLAT_LANE_CONSTRAINTS ?= constraints
+FLAT_BUDGET_VERDICT   ?= 0
 
 # Cells and SRAMs of a corner
 flat_liberty = $(CELL_LIB_$(1)) $(foreach m,$(TOP_MACROS),$(call sram_lib,$(m),$(SRAM_CORNER_$(1))))
@@ -48,8 +45,7 @@ define flat_run
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBERTY="$$liberty" FLAT_SDC=constraints/$(TOP)_$$mode.sdc \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef \
 	  FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$$lane_spef FLAT_LANE_VIEW=$(or $(5),netlist) \
-	  FLAT_LANE_OUTSIDE_NS=$(FLAT_LANE_OUTSIDE_NS) FLAT_LANE_SCAN_OUTSIDE_NS=$(FLAT_LANE_SCAN_OUTSIDE_NS) \
-	  FLAT_LANE_UNCERTAINTY_NS=$(FLAT_LANE_UNCERTAINTY_NS) FLAT_BUDGET_VERDICT=$(FLAT_BUDGET_VERDICT) \
+	  FLAT_LANE_SDC=$(FLAT_LANE_CONSTRAINTS)/$(LANE)_$$mode.sdc FLAT_BUDGET_VERDICT=$(FLAT_BUDGET_VERDICT) \
 	  FLAT_LANE_PATHS="$(FLAT_LANES)" FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
 	  FLAT_TOP_PARASITICS=$(or $(FLAT_TOP_PARASITICS),extracted) FLAT_REPORTS=$(1) FLAT_THEN=$(3) \
 	  flock -s $(TOP_DIR)/.lock flock -s $(LANE_DIR)/.lock \
