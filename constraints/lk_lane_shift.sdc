@@ -26,27 +26,37 @@ set_case_analysis 1 [get_ports scan_en]
 # Port environment
 # ---------------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+# The top's wires from the lane pins to the spine stations carry up to
+# 0.23 pF in the routed top, so the lane sizes every output for 0.25 pF.
+set_load 0.250 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk]
 
 # ---------------------------------------------------------------------------
-# Scan ports at the tester
+# Scan ports against the top's scan ports
 # ---------------------------------------------------------------------------
-set scan_budget 10.0
+# The tester takes 10 ns at the top's scan ports, and the rest of the shift
+# period is shared between the top's wiring to the lane pins and the lane.
+# The lane keeps 10 ns, so the top has 19.76 ns beyond the tester's time.
+set scan_budget  10.0
+set scan_outside [expr {$period - $setup_uncertainty - $scan_budget}]
 
-set_input_delay  {*}$reference -max $scan_budget [get_ports scan_in*]
-set_input_delay  {*}$reference -min 0.0          [get_ports scan_in*]
-set_output_delay {*}$reference -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$reference -min 0.0          [get_ports scan_out*]
+set_input_delay  {*}$reference -max $scan_outside [get_ports scan_in*]
+set_input_delay  {*}$reference -min 0.0           [get_ports scan_in*]
+set_output_delay {*}$reference -max $scan_outside [get_ports scan_out*]
+set_output_delay {*}$reference -min 0.0           [get_ports scan_out*]
 
 # ---------------------------------------------------------------------------
 # Functional ports during shift
 # ---------------------------------------------------------------------------
 # The spine stations are scan flops that shift with the lane, so the
-# functional ports keep their functional outside delay against the shift clock.
-set outside [expr {7.936 - $setup_uncertainty - 2.4}]
+# functional ports keep their functional outside delays against the shift
+# clock, group by group as in functional mode.
+set port_outside    [expr {7.936 - $setup_uncertainty - 2.4}]
+set reset_outside   [expr {7.936 - $setup_uncertainty - 3.0}]
+set valid_outside   [expr {7.936 - $setup_uncertainty - 1.7}]
+set address_outside [expr {7.936 - $setup_uncertainty - 1.0}]
 
 set lane_inputs [get_ports {
   rst_n test_mode
@@ -59,7 +69,11 @@ set lane_outputs [get_ports {
   win_req_* tpl_req_*
 }]
 
-set_input_delay  {*}$reference -max $outside $lane_inputs
-set_input_delay  {*}$reference -min 0.0      $lane_inputs
-set_output_delay {*}$reference -max $outside $lane_outputs
-set_output_delay {*}$reference -min 0.0      $lane_outputs
+set_input_delay  {*}$reference -min 0.0 $lane_inputs
+set_output_delay {*}$reference -min 0.0 $lane_outputs
+
+set_input_delay  {*}$reference -max $reset_outside   [get_ports rst_n]
+set_input_delay  {*}$reference -max $port_outside    [get_ports {test_mode disp_* res_gnt win_rsp_* tpl_rsp_* cfg_*}]
+set_output_delay {*}$reference -max $port_outside    [get_ports {res_req res_data* win_req_slot* win_req_word* tpl_req_slot*}]
+set_output_delay {*}$reference -max $valid_outside   [get_ports {res_valid win_req_valid tpl_req_valid}]
+set_output_delay {*}$reference -max $address_outside [get_ports {win_req_level* win_req_row* tpl_req_level* tpl_req_row* tpl_req_col*}]

@@ -23,23 +23,94 @@ sdc  = ["constraints/lk_lane_shift.sdc"]
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
-# One set for all four placements: 2.4 ns inside the lane each way. The
-# spine stations shift with the lane, so shift keeps the same budgets.
+# One set for all four placements, the time outside the lane as the lane's
+# constraints give it: 2.4 ns inside the lane at most ports, 3.0 ns on the
+# reset, 1.7 ns on the request and result valids and 1.0 ns on the request
+# level, row and column. The spine stations shift with the lane, so shift
+# keeps the same budgets, and the scan ports keep 10 ns in the lane.
 [[timing.port]]
 name      = "*"
 modes     = ["func", "shift"]
-input_ns  = [0.0, 5.296]
+input_ns  = [0.0, 4.696]
 output_ns = [0.0, 5.296]
 driver    = "sg13g2_buf_4"
-load_ff   = 20
+load_ff   = 250
+
+[[timing.port]]
+name      = "test_mode"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 5.296]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 5.296]
+
+[[timing.port]]
+name      = "disp_*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 5.296]
+
+[[timing.port]]
+name      = "res_gnt"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 5.296]
+
+[[timing.port]]
+name      = "win_rsp_*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 5.296]
+
+[[timing.port]]
+name      = "tpl_rsp_*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 5.296]
+
+[[timing.port]]
+name      = "res_valid"
+modes     = ["func", "shift"]
+output_ns = [0.0, 5.996]
+
+[[timing.port]]
+name      = "win_req_valid"
+modes     = ["func", "shift"]
+output_ns = [0.0, 5.996]
+
+[[timing.port]]
+name      = "tpl_req_valid"
+modes     = ["func", "shift"]
+output_ns = [0.0, 5.996]
+
+[[timing.port]]
+name      = "win_req_level*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 6.796]
+
+[[timing.port]]
+name      = "win_req_row*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 6.796]
+
+[[timing.port]]
+name      = "tpl_req_level*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 6.796]
+
+[[timing.port]]
+name      = "tpl_req_row*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 6.796]
+
+[[timing.port]]
+name      = "tpl_req_col*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 6.796]
 
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
+input_ns  = [0.0, 29.76]
+output_ns = [0.0, 29.76]
 
 # ---------------------------------------------------------------------------
 # Committed views
