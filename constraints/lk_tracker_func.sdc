@@ -111,6 +111,21 @@ set_output_delay {*}$lite_reference -max $lite_budget $lite_outputs
 set_output_delay {*}$lite_reference -min 0.0          $lite_outputs
 
 # ---------------------------------------------------------------------------
+# Lane requests at the spine stations (clk)
+# ---------------------------------------------------------------------------
+set request_bound [expr {$period - 0.35}]
+
+# The lanes' constraints leave the spine 6.696 ns after each lane's mean
+# clock for the request level, row and column, which the request station
+# decodes before its register. The lanes drive them 0.75 to 0.85 ns after
+# that mean, so these paths are bounded 0.35 ns inside the period to keep
+# the station within its share.
+set_max_delay $request_bound -through [get_pins {
+  u_lane*/win_req_level* u_lane*/win_req_row*
+  u_lane*/tpl_req_level* u_lane*/tpl_req_row* u_lane*/tpl_req_col*
+}]
+
+# ---------------------------------------------------------------------------
 # Scan ports, south edge
 # ---------------------------------------------------------------------------
 # The scan ports carry no data in functional mode. They keep the east
