@@ -252,39 +252,29 @@ South   ``scan_en``, ``test_mode``                      none        held at 0   
 9.2 Lane Ports
 --------------
 
-Every lane port is registered inside the lane, and every top station that
-meets it lies within 100 um of its pin, so one set of budgets holds in all
-four placements. The lane's budgets, counted from the lane's own mean clock
-arrival, are given in the following table.
-
-===========================================================  =====  ==========  ===========  ==========
-Ports                                                        Dir    Outside     Inside       Shift
-                                                                                             outside
-===========================================================  =====  ==========  ===========  ==========
-``rst_n``, ``test_mode``, ``disp_*``, ``res_gnt``,           in     5.296 ns    2.40 ns      5.296 ns
-``win_rsp_*``, ``tpl_rsp_*``, ``cfg_*``
-``res_req``, ``res_valid``, ``res_data``, ``win_req_*``,     out    5.296 ns    2.40 ns      5.296 ns
-``tpl_req_*``
-``scan_in``                                                  in     5.296 ns    2.40 ns      10.0 ns
-``scan_out``                                                 out    5.296 ns    2.40 ns      10.0 ns
-===========================================================  =====  ==========  ===========  ==========
-
-The flat timing of both levels with extracted wires checks these budgets in
-each placement. The slack of each placement is given in the following table,
-as recorded for run C4's ``make flat-timing``.
+Every lane port is registered inside the lane, and one set of budgets holds
+in all four placements. The budgets, counted from the lane's own mean clock
+arrival, are given in the LK Tracker Interface, section 7.1. The flat timing
+of both levels on the hand-off SPEF checks each side of every lane pin
+against them in each placement (``make lane-boundary``). The flat slack on
+each placement's data ports, of lane run LB3 in top run CB3, is given in the
+following table. The output slack of the request level, row and column is
+taken against the top's bound 0.35 ns inside the period.
 
 =========  ========================  ===================  ===================  ===================
-Lane       Lower left corner (um)    Input setup slack    Output setup slack   Hold slack
+Lane       Lower left corner (um)    Input setup slack    Output setup slack   Hold slack, fast
 =========  ========================  ===================  ===================  ===================
-u_lane0    17.28, 1,629.18           not yet measured     not yet measured     not yet measured
-u_lane1    17.28, 1,122.66           not yet measured     not yet measured     not yet measured
-u_lane2    17.28, 576.14             not yet measured     not yet measured     not yet measured
-u_lane3    17.28, 69.62              not yet measured     not yet measured     not yet measured
+u_lane0    17.28, 1,629.18           +2.998 ns            +0.289 ns            +0.279 ns
+u_lane1    17.28, 1,122.66           +3.115 ns            +0.275 ns            +0.292 ns
+u_lane2    17.28, 576.14             +2.174 ns            +0.318 ns            +0.212 ns
+u_lane3    17.28, 69.62              +2.012 ns            +0.278 ns            +0.264 ns
 =========  ========================  ===================  ===================  ===================
 
-For the whole block, run C4's flat timing gives +0.135 ns of setup at the
-slow corner and +0.109 ns of hold at the fast corner in functional mode, and
-passes in shift mode.
+For the whole block, the same pair's flat timing on the nominal extraction
+(``make flat-timing``) gives +0.236 ns of setup at the slow corner and
++0.109 ns of hold at the fast corner in functional mode, and passes in shift
+mode. On the hand-off SPEF the slow setup is -0.150 ns, on paths inside the
+top (run record "Lane port budgets", section 5).
 
 9.3 Clock Insertion and Skew
 ----------------------------

@@ -331,12 +331,7 @@ section 2.2, describes, and neither reset alone clears the counters.
 =============
 
 All lane ports lie on the lane's east edge and are registered inside the
-lane. Every top station that meets a lane port lies within 100 um of the
-lane's pins, so one set of budgets holds for all four placements: 2.4 ns
-inside the lane on every input and output, after the 0.24 ns of setup
-uncertainty and counted from the lane's mean clock arrival, which leaves the
-top 5.30 ns from its station register to the lane pin. The ports are listed
-in the following table.
+lane. The ports are listed in the following table.
 
 ===================  ====  =====  ===========================================================
 Port                 Dir   Width  Function
@@ -391,3 +386,39 @@ template, reaches a lane in a cycle. The ``cfg_*`` inputs are static while any
 feature is in the lane. The lane frees a slot in the cycle in which its
 ``res_valid`` is at the port, and a dispatch can reach the lane in that same
 cycle at the earliest.
+
+7.1 Lane Port Budgets
+---------------------
+
+One set of budgets holds for all four placements. A budget is the time
+inside the lane after the 0.24 ns of setup uncertainty, counted from the
+mean clock arrival of the lane's registers. The top has the rest of the
+period between the lane pin and its station register. Hold is split at the
+lane's mean clock arrival on every port, so each side must hold on its own.
+The budgets are given in the following table.
+
+=================================================  =====  ========  ==========  ==============================
+Ports                                              Dir    In lane   Outside     Reason
+=================================================  =====  ========  ==========  ==============================
+``disp_*``, ``res_gnt``, ``win_rsp_*``,            in     2.4 ns    5.296 ns    registered at the pins on
+``tpl_rsp_*``, ``cfg_*``, ``test_mode``                                         both sides
+``res_req``, ``res_data``, ``win_req_slot``,       out    2.4 ns    5.296 ns    registered at the pins on
+``win_req_word``, ``tpl_req_slot``                                              both sides
+``rst_n``                                          in     3.0 ns    4.696 ns    the lane's reset tree reaches
+                                                                                every register
+``res_valid``, ``win_req_valid``,                  out    1.7 ns    5.996 ns    each gates or loads a whole
+``tpl_req_valid``                                                               station register
+``win_req_level``, ``win_req_row``,                out    1.0 ns    6.696 ns    the request station decodes
+``tpl_req_level``, ``tpl_req_row``,                                             the bank address before its
+``tpl_req_col``                                                                 register
+``scan_in``, ``scan_out`` in ``shift``             both   10.0 ns   29.76 ns    the tester takes 10 ns of the
+                                                                                outside time at the top's pins
+=================================================  =====  ========  ==========  ==============================
+
+In ``shift`` every functional port keeps its outside time from ``func``
+against the 40 ns clock. In ``func`` the scan ports keep 2.4 ns, since they
+carry no data there. The lane's outputs are sized for a load of 0.25 pF,
+because the top's wires from the lane pins to its stations carry up to
+0.23 pF, and its inputs are sized for a drive of sg13g2_buf_4. The top
+bounds its paths from the request level, row and column 0.35 ns inside the
+period, so that its station logic stays within its share.
