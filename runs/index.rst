@@ -51,7 +51,18 @@ C3    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0    
 C4    top, 1aaa051, 62%  final       +0.135    0.000     +0.109            0        677,473    top_closure
 C4    top, 1aaa051, 62%  sign-off    +0.159              +0.136            0        765,954    top_closure
 H1    top, adeae4d       synthesis   +0.19 e                                        553,544    top_sizing
-V1    lane L9, top C4    flat, views -0.181    -0.371    +0.097                                views_and_models
+V1    lane L9, top C4    flat        -0.181    -0.371    +0.097                                views_and_models
+LB1   lane adeae4d, 78%  final       +0.037    0.000     +0.315                     473,783    lane_port_budgets
+LB1   lane adeae4d, 78%  sign-off    +0.118              +0.128                                lane_port_budgets
+CB1   top, adeae4d       final       +0.362    0.000     +0.355                     679,772    lane_port_budgets
+LB2   lane adeae4d, 78%  final       +0.063    0.000     +0.332                     474,774    lane_port_budgets
+LB2   lane adeae4d, 78%  sign-off    +0.151              +0.120                                lane_port_budgets
+CB2   top, adeae4d       final       +0.132    0.000     +0.330                     680,538    lane_port_budgets
+LB3   lane adeae4d, 78%  final       +0.177    0.000     +0.319            0        473,909    lane_port_budgets
+LB3   lane adeae4d, 78%  sign-off    +0.255              +0.123                                lane_port_budgets
+CB3   top, adeae4d       final       +0.220    0.000     +0.324            0        681,630    lane_port_budgets
+CB3   top, adeae4d       sign-off    +0.128              +0.109                                lane_port_budgets
+VB1   lane LB3, top CB3  flat        -0.150    -0.354    +0.106                                lane_port_budgets
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -77,4 +88,9 @@ its module hierarchy kept, to count its cells by unit, and the flow does not
 use its netlist. V1 is flat timing of run L9's
 lanes in run C4's top on the hand-off SPEF of ``make views`` (the flow's
 extraction with the sign-off command's capacitance scale), from ``make
-lane-boundary``. Its hold is the fast corner's.
+lane-boundary``. Its hold is the fast corner's. LB1 to LB3 are the lane
+rebuilt with the new port budgets at eight threads, each followed by a top
+(CB1 to CB3) rebuilt with that lane's views and the flow of commit 42725bd.
+Their sign-off rows are the command's ``slack`` check alone (CB3's by the
+lane models), and VB1 is ``make lane-boundary`` on LB3 and CB3. The DRC
+column of LB1, LB2, CB1 and CB2 was not read.

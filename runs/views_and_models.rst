@@ -230,6 +230,12 @@ shift the scan ports' 10 ns is claimed both at the top's scan ports and at
 the lanes' pins (top side -0.64 to -2.95 ns), which the 40 ns shift period
 absorbs (flat slack 25.9 ns least).
 
+The lane's constraints now give the budgets by port group, the request
+level, row and column 1.0 ns in the lane, and the split holds on both sides
+in all four placements on lane run LB3 in top run CB3, as the run record
+"Lane port budgets" (sections 2 and 3) gives with the figures before and
+after.
+
 5. Misses and what was not run
 ------------------------------
 

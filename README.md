@@ -84,10 +84,8 @@ and no script sets, since the read paths pass with the output registers at
 the pins; the scheduler's reset copy serving 1,065 pins against the
 planned 800; the read sequencers' deep logic, which meets timing; the
 scheduler's late-pair rules, which no bench run covers; some surviving
-mutants without a killing test; the lanes' output port budget, which the
-spine stations' request logic does not hold although every flat boundary
-path passes; and flat setup at the slow corner on the hand-off SPEF
-(`runs/views_and_models.rst`). A probe with a stricter copy of the kit's
+mutants without a killing test; and flat setup at the slow corner on the
+hand-off SPEF (`runs/views_and_models.rst`, `runs/lane_port_budgets.rst`). A probe with a stricter copy of the kit's
 antenna deck, which also counts a driver joined only on a higher metal,
 found no marker in run C4's GDS; it is not a project check and was not
 seen failing on a bad input.
