@@ -546,10 +546,15 @@ proc arrival_figures {prefix pins} {
 }
 
 # The lanes' register means must lie within the tree's skew bound of
-# 0.15 ns of the top's at each corner (LK Tracker Specification, section 10)
+# 0.15 ns of the top's at each corner (LK Tracker Specification, section
+# 10). A lane timed by its model shows only its clock pin, so it is not held.
 set lane_offset_max 0.15
 if {[info exists ::env(FLAT_LANE_OFFSET_MAX_NS)]} {
     set lane_offset_max $::env(FLAT_LANE_OFFSET_MAX_NS)
+}
+set sram_lead_max 0.5
+if {[info exists ::env(FLAT_SRAM_LEAD_MAX_NS)]} {
+    set sram_lead_max $::env(FLAT_SRAM_LEAD_MAX_NS)
 }
 
 if {$mode eq "func"} {
@@ -575,7 +580,7 @@ if {$mode eq "func"} {
             }
             set offset [expr {$lane_mean - $top_mean}]
             figure ${prefix}_${lane}_offset_ns [format %.3f $offset]
-            if {abs($offset) > $lane_offset_max} {
+            if {$lane_view ne "model" && abs($offset) > $lane_offset_max} {
                 fail "$lane's registers land [format %+.3f $offset] ns from the top's mean on $clock (at most $lane_offset_max)"
             }
         }
@@ -597,8 +602,8 @@ if {$mode eq "func"} {
         figure flat_${session}_sram_lead_min_ns [format %.3f [tcl::mathfunc::min {*}$leads]]
         figure flat_${session}_sram_lead_max_ns [format %.3f [tcl::mathfunc::max {*}$leads]]
         figure flat_${session}_sram_leads       [llength $leads]
-        if {[tcl::mathfunc::max {*}$leads] > 0.5} {
-            fail "an SRAM clock leads its output registers by more than 0.5 ns"
+        if {[tcl::mathfunc::max {*}$leads] > $sram_lead_max} {
+            fail "an SRAM clock leads its output registers by more than $sram_lead_max ns"
         }
     } else {
         figure flat_${session}_sram_leads       missing
