@@ -13,15 +13,33 @@ returns the results in order through a reorder buffer. Settings live behind
 an AXI4-Lite port on a divided clock. The specification is in
 `doc/specification.rst`, the ports and registers in `doc/interface.rst`.
 
-![Placed top](doc/placed_top.png)
+![Routed top](doc/routed_top.png)
 
-The picture is the routed top of run C4 (`runs/top_closure.rst`), drawn
-from its placement: four lanes in the west column with the row-stream
-channel between `u_lane1` and `u_lane2`, the spine, the current-frame and
-previous-frame bank columns with their pin channels, and the south strip
-with the feature queue and reorder buffer. `doc/top_congestion.png` maps
-run C4's trial global-route overflow (red horizontal, green upright, grey
-the macros), written by `make top-congestion`.
+The picture is the routed top of run F1, with its cells, wiring and macros:
+four lanes in the west column with the row-stream channel between `u_lane1`
+and `u_lane2`, the spine, the current-frame and previous-frame bank columns
+with their pin channels, and the south strip with the feature queue and
+reorder buffer. `doc/routed_lane.png` is the routed lane, and
+`doc/top_congestion.png` maps run F1's trial global-route overflow.
+
+## Status of run F1
+
+Run F1 (the current flow, RTL of commit adeae4d) rebuilt the lane with the
+lane port budgets by group and the top with the row station and writer
+placed by design, the bank SRAM clock lead and the lanes' clock landing
+(`runs/top_row_stream_clocks.rst`, `runs/lane_port_budgets.rst`). Its
+project checks pass: routed-level exit checks at both levels, flat timing
+in both modes (func setup +0.179 ns, fast hold +0.108 ns; lanes land +0.000
+to +0.050 ns from the top's mean, SRAM leads 0.107 to 0.251 ns), `make
+lane-boundary` on the hand-off SPEF (every lane port budget held on both
+sides in all four placements), `make model-check` (24 of 24) and the bus
+figures (row stream +0.179 ns, longest net 2,837.8 um against C4's
+3,634.8). The sign-off command's partial runs on F1 passed design, bench,
+size, slack (lane setup +0.255 / hold +0.123 ns, top +0.214 / +0.109 ns),
+power, routing, placement and exceptions at both levels. No whole sign-off
+run was made on F1, so F1 is not signed off; the last signed-off layouts
+are runs L9 and C4, described below. `runs/signoff.csv` still holds the
+figures of L9 and C4.
 
 ## Targets and results
 
