@@ -25,6 +25,17 @@ def read_words(path):
         return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
 
 
+def case_pairs(name):
+    """Frame pair index of each feature tag, from the case's definition."""
+    pairs = []
+    for point in make_cases.CASES[name]["points"]():
+        if isinstance(point, dict):
+            pairs.append(point.get("pair", 0))
+        else:
+            pairs.append(point[2] if len(point) > 2 else 0)
+    return pairs
+
+
 def load_case(name):
     directory = os.path.join(CASES, name)
     manifest = model.read_manifest(os.path.join(directory, "case.txt"))
@@ -151,11 +162,15 @@ class CaseTest(unittest.TestCase):
         for name in make_cases.CASES:
             manifest, registers, pairs, features, expected = load_case(name)
             settings = model.working_set(registers)
+            # The frame pair of each feature comes from the case's definition: the
+            # feature word carries the buffer parity only, and a late-pair case loads
+            # its second pair into the buffer of the first.
+            pair_of = case_pairs(name)
             for feature, word in zip(features, expected):
                 result = model.decode_result(word)
                 if result["status"] == model.STATUS_REJECTED:
                     continue
-                prev_pyramid, cur_pyramid = pairs[feature["parity"]]
+                prev_pyramid, cur_pyramid = pairs[pair_of[feature["tag"]]]
                 trace = []
                 model.track_feature(prev_pyramid, cur_pyramid, feature["x"], feature["y"],
                                     settings, trace)
