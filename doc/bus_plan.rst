@@ -5,13 +5,13 @@
 Bus plan of lk_tracker
 ======================
 
-Revision 3. The wire figures come from the routed top of run C4 (lane of
-run L9, 1,308.00 x 506.52 um, spine 321.8 um, the SRAM output registers at
-their pins), and the slack from the flat timing of both levels on extracted
-wires (the top's SPEF with each lane's by its instance path; make
-bus-figures), whose vias now carry the technology LEF's resistance.
-Revision 2 gave the figures of run T7, and revision 1 estimates from run
-T3's global route.
+Revision 4. The wire figures come from the routed top of run F1, the
+release build (lane of the same run, 1,308.00 x 506.52 um, spine 321.8 um,
+the SRAM output registers at their pins, the row station and the writer
+placed by design), and the slack from the flat timing of both levels on
+extracted wires (the top's SPEF with each lane's by its instance path; make
+bus-figures). Revision 3 gave the figures of run C4, revision 2 those of
+run T7, and revision 1 estimates from run T3's global route.
 The plan's limits are taken from the specification (section 9 for the
 spine and channels) and the port budgets from the interface (section 4.1).
 
@@ -48,7 +48,7 @@ Settings            77     ``lk_regs`` working set            none (static durin
 
 The figures are printed by ``make bus-figures`` on the routed top. The
 figures of each bus are given in the following table. Lengths and layers
-are read from the routed wires of run C4 (stage 6_final), repeaters are the
+are read from the routed wires of run F1 (stage 6_final), repeaters are the
 buffers on the bus's nets, and the slack is the worst of the
 bus's paths in the flat timing of both levels (slow corner for setup, fast
 for hold). A net counts as feedthrough where its wires cross a lane's
@@ -58,49 +58,51 @@ outline.
 Bus                 Bits   Longest   Mean     Repeaters  Over a lane  Setup    Hold     Layers (share of length)
                            (um)      (um)                (nets)       (ns)     (ns)
 ==================  =====  ========  =======  =========  ===========  =======  =======  =========================================
-Window requests     22     1,390.5   50.7     334        0            +0.351   +0.153   M2 23%, M3 25%, M4 26%, M5 23%, TM1 3%
-Template requests   26     1,337.7   55.9     394        0            +0.343   +0.161   M2 13%, M3 25%, M4 6%, M5 49%, TM1 7%
-Bank reads          236    1,861.7   164.8    231        0            +1.829   +0.148   M2 9%, M3 24%, M4 14%, M5 27%, TM1 26%
-Window returns      135    1,607.5   201.1    1,615      0            +0.456   +0.151   M2 15%, M3 18%, M4 34%, M5 28%, TM1 5%
-Template returns    70     2,901.2   175.2    1,716      0            +0.456   +0.150   M2 12%, M3 13%, M4 27%, M5 41%, TM1 6%
-Row stream          72     3,634.8   344.0    2,717      0            +0.193   +0.139   M2 7%, M3 28%, M4 15%, M5 42%, TM1 7%
-Dispatch            40     2,196.4   168.2    253        0            +2.345   +0.158   M2 30%, M3 18%, M4 32%, M5 14%, TM1 6%
-Results             63     1,490.0   225.5    126        0            +1.592   +0.135   M2 20%, M3 16%, M4 48%, M5 13%, TM1 3%
-Settings            77     2,153.3   831.8    122        0            +2.903   +0.149   M2 27%, M3 10%, M4 39%, M5 16%, TM1 8%
+Window requests     22     1,287.3   45.8     328        0            +0.392   +0.149   M2 22%, M3 29%, M4 26%, M5 20%, TM1 4%
+Template requests   26     1,488.5   65.6     426        0            +0.497   +0.176   M2 11%, M3 20%, M4 9%, M5 53%, TM1 7%
+Bank reads          236    1,309.5   128.2    171        0            +3.196   +0.148   M2 9%, M3 29%, M4 10%, M5 24%, TM1 28%
+Window returns      135    2,190.7   199.8    1,623      0            +0.573   +0.160   M2 15%, M3 19%, M4 33%, M5 28%, TM1 5%
+Template returns    70     2,306.0   177.1    1,698      0            +0.573   +0.145   M2 12%, M3 13%, M4 26%, M5 42%, TM1 6%
+Row stream          72     2,837.8   347.4    2,505      0            +0.179   +0.151   M2 9%, M3 26%, M4 16%, M5 43%, TM1 6%
+Dispatch            40     2,350.5   184.7    252        0            +2.352   +0.150   M2 26%, M3 18%, M4 30%, M5 21%, TM1 6%
+Results             63     1,912.2   260.0    43         0            +3.718   +0.136   M2 20%, M3 16%, M4 50%, M5 12%, TM1 2%
+Settings            77     2,632.6   870.1    116        0            +2.917   +0.149   M2 23%, M3 10%, M4 43%, M5 17%, TM1 8%
 ==================  =====  ========  =======  =========  ===========  =======  =======  =========================================
 
-No bus crosses a lane, and every bus has positive slack. The row stream's
-longest net still runs 3,634.8 um, because the placer puts the row
-station and the writer near the scheduler in the south strip (see
-runs/top_congestion.rst). The return buses carry most of the repeaters,
-because each segment runs a tier's full height with up to eight loads, and
-with the output registers at the SRAM pins their wires now start in the
-pin channels.
+No bus crosses a lane, and every bus has positive slack. The row stream
+keeps the least (+0.179 ns). Its longest net fell from 3,634.8 um in run
+C4 to 2,837.8 um, and its repeaters from 2,717 to 2,505, once the row
+station was placed in the spine rows level with the row-stream channel and
+the writer's registers at the bank columns' edge between pairs 1 and 2
+(runs/top_row_stream_clocks.rst). The return buses carry most of the other
+repeaters, because each segment runs a tier's full height with up to eight
+loads.
 
 3. Spine cut at mid height
 --------------------------
 
 The vertical wires that cross the spine and the bank columns at mid height
 (y = 1,102.7 um, between ``u_lane1`` and ``u_lane2``) are counted from the
-routed wires of run C4 in the following table, against the tracks left
+routed wires of run F1 in the following table, against the tracks left
 after the supply stripes, a track counting where a wire of the layer's
 width and spacing fits beside the last one.
 
 =============  ========================  =====  ======
 Layer          Region                    Wires  Tracks
 =============  ========================  =====  ======
-Metal2         spine                     326    672
-Metal4         spine                     549    672
-TopMetal1      spine                     73     86
-TopMetal1      over the bank columns     203    421
+Metal2         spine                     378    672
+Metal4         spine                     643    672
+TopMetal1      spine                     72     86
+TopMetal1      over the bank columns     190    421
 Metal2, 4      bank column edge          0      0
-Total                                    1,151  1,851
+Total                                    1,283  1,851
 =============  ========================  =====  ======
 
 The plan counted about 530 bus wires at this cut against about 840
-tracks; the routed top puts 1,151 wires there against 1,851 tracks, with
-the spine widened from the planned 120 um to 321.8 um. Design review item
-R10 is met in the routed top.
+tracks. The routed top puts 1,283 wires there against 1,851 tracks (1,151 in
+run C4), with the spine widened from the planned 120 um to 321.8 um.
+Metal4 in the spine is the fullest layer at 643 of 672 tracks (549 in run
+C4). Design review item R10 is met in the routed top.
 
 4. Bank pin channels
 --------------------
@@ -114,21 +116,21 @@ channel's horizontal layers.
 Pair   Metal3 at the spine   Metal5 at the spine   Metal3 between the    Metal5 between the
                                                    columns               columns
 =====  ====================  ====================  ====================  ====================
-p0     118 / 191             123 / 191             104 / 191             111 / 191
-p1     147 / 190             151 / 190             117 / 190             127 / 190
-p2     161 / 191             149 / 191             100 / 191             127 / 191
-p3     127 / 190             118 / 190             72 / 190              98 / 190
+p0     127 / 191             140 / 191             103 / 191             108 / 191
+p1     145 / 190             149 / 190             114 / 190             118 / 190
+p2     142 / 191             144 / 191             95 / 191              115 / 191
+p3     126 / 190             121 / 190             62 / 190              107 / 190
 =====  ====================  ====================  ====================  ====================
 
 Every channel is under its tracks in the routed top, so design review item
-R12 is met there; the global route still counts overflow at the mouths of
-p1 and p2, which the detailed route clears.
+R12 is met there. The trial global route still counts overflow at the
+channels' mouths, which the detailed route clears (runs/top_groute.rst).
 
 5. Open items
 -------------
 
 The read sequencers' logic depth and the loads of the reset copies are
 stated as design figures in the LK Tracker Specification, sections 7.1 and
-2.2, and meet timing in run C4. The figures rest on the
+2.2, and meet timing in run F1. The figures rest on the
 flow's own extraction; the sign-off command's reading of the same top is
 in runs/top_closure.rst.
