@@ -70,6 +70,13 @@ LB3   lane adeae4d, 78%  sign-off    +0.255              +0.123                 
 CB3   top, adeae4d       final       +0.220    0.000     +0.324            0        681,630    lane_port_budgets
 CB3   top, adeae4d       sign-off    +0.128              +0.109                                lane_port_budgets
 VB1   lane LB3, top CB3  flat        -0.150    -0.354    +0.106                                lane_port_budgets
+F1    lane adeae4d, 78%  final       +0.18     0.000                       0                   release_signoff
+F1    lane adeae4d, 78%  sign-off    +0.255              +0.123            0        503,603    release_signoff
+F1    top, adeae4d, 62%  global rt.  -0.21     -0.55             10,301                        top_groute
+F1    top, adeae4d, 62%  final       +0.21     0.000                       0                   release_signoff
+F1    top, adeae4d, 62%  sign-off    +0.214              +0.109            0        771,931    release_signoff
+VF1   lane F1, top F1    flat        +0.179    0.000     +0.108                                release_signoff
+VF1b  lane F1, top F1    flat        +0.051    0.000     +0.106                                release_signoff
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -105,3 +112,13 @@ rebuilt with the new port budgets at eight threads, each followed by a top
 Their sign-off rows are the command's ``slack`` check alone (CB3's by the
 lane models), and VB1 is ``make lane-boundary`` on LB3 and CB3. The DRC
 column of LB1, LB2, CB1 and CB2 was not read.
+
+Run F1 is the release build, made at eight threads with the row station and
+writer placed by design, the SRAM clock lead and the lanes' clock landing.
+The scratch runs that led to it, D0 to D12 and E1 to E3, are given in
+runs/top_row_stream_clocks.rst and runs/top_groute.rst. F1's final rows
+give the flow's own slack to two decimals, as its final report prints it.
+Its sign-off rows are the command's whole runs (SIGNOFF PASS at both
+levels; DRC column: the DRC deck's faults). VF1 is ``make flat-timing`` on
+F1 with the flow's nominal extraction, and VF1b ``make lane-boundary`` on
+the hand-off SPEF; their hold is the fast corner's.
