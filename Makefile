@@ -4,7 +4,10 @@
 
 SHELL  := /bin/bash
 BUILD  := build
-THREADS := 4
+
+# The release was built at eight threads. Placement and routing repeat
+# exactly only at one thread count, so the default is the release's.
+THREADS := 8
 
 include tools/tools.mk
 
