@@ -16,34 +16,42 @@ resets, three AXI4-Stream ports on ``clk``, an AXI4-Lite slave on
 the 16 band SRAMs, the three queue and reorder SRAMs and the spine logic,
 and the lane ``lk_lane`` is a hardened partition placed four times in the
 west column. Its function, ports and registers are given in the LK Tracker
-Specification and the LK Tracker Interface. Every figure below names the run
-that made it: C4 for the top and L9 for the lane, both signed off with
-SIGNOFF PASS on the RTL frozen at commit adeae4d.
+Specification and the LK Tracker Interface. The figures below come from
+run F1, which built both levels from the RTL frozen at commit adeae4d, and
+from the whole sign-off runs of that build, which gave SIGNOFF PASS with 30
+checks for the lane and 31 for the top. Every figure names its run, where
+"F1" alone stands for the build and the project's own checks on it, and
+"F1, lane sign-off" and "F1, top sign-off" for the two sign-off runs.
 
 The main figures of the block are given in the following table.
 
-====================================  ====================================  ====
+====================================  ====================================  ==================
 Figure                                Value                                 Run
-====================================  ====================================  ====
-Outline                               3,233.76 x 2,156.00 um (6.97 mm2)     C4
-Core inset from the outline           17.28 um west and east, 15.12 south,  C4
+====================================  ====================================  ==================
+Outline                               3,233.76 x 2,156.00 um (6.97 mm2)     F1
+Core inset from the outline           17.28 um west and east, 15.12 south,  F1
                                       20.30 north
-Lane outline, four placements         1,308.00 x 506.52 um, orientation R0  L9
-Synthesized cells, top                33,789                                C4
-Synthesized cells, one lane           21,670                                L9
-SRAMs                                 16 of 512 x 64 and 3 of 256 x 32 at   C4
+Lane outline, four placements         1,308.00 x 506.52 um, orientation R0  F1
+Synthesized cells, top                33,808                                F1, top sign-off
+Synthesized cells, one lane           21,693                                F1, lane sign-off
+SRAMs                                 16 of 512 x 64 and 3 of 256 x 32 at   F1
                                       the top, one 256 x 32 in each lane
-Setup slack, slow corner, sign-off    +0.159 ns                             C4
-Hold slack, fast corner, sign-off     +0.136 ns                             C4
-Power, workload, typical corner       110.2 mW                              C4
-====================================  ====================================  ====
+Setup slack, slow corner, sign-off    +0.214 ns                             F1, top sign-off
+Hold slack, fast corner, sign-off     +0.109 ns                             F1, top sign-off
+Power, workload, typical corner       110.2 mW                              F1, top sign-off
+====================================  ====================================  ==================
 
 2. Views
 ========
 
-The views are built into ``build/`` by ``make views``, which is being
-written, and the LEF and Liberty are committed under ``views/``. The views
-and the targets that build them now are given in the following table.
+The views are built into ``build/views`` by ``make views``, and the LEF and
+Liberty of both levels are committed under ``views/``. The committed views
+are those of run F1, and the sign-off command compares each committed file
+with the one that ``make views`` builds from the routed databases.
+``make model-check`` times every timing model against the routed netlist of
+its level on the same SPEF, and it passed at both levels, in both modes and
+at all three corners in run F1. The views and the targets that build them
+are given in the following table.
 
 ==================  ===================================  ========================  =======================
 View                Contents                             Corners or modes          Targets
@@ -64,7 +72,7 @@ Lane abstract       lane LEF and Liberty                 slow, typical, fast    
 and model                                                                          ``make lane-abstract``
 ==================  ===================================  ========================  =======================
 
-The SDC files of ``constraints/`` source the sign-off command's helper
+The SDC files of ``constraints/`` source the sign-off command's SDC library
 (``/opt/signoff/sdc.tcl``), which places every port budget at the mean clock
 arrival of the block's registers (section 9.1).
 
@@ -73,7 +81,7 @@ arrival of the block's registers (section 9.1).
 
 Every signal pin lies on the die edge next to the logic that it serves. The
 pins of each edge are given in the following table, with the span that they
-take in run C4. Their budgets are given in section 9.1.
+take in run F1. Their budgets are given in section 9.1.
 
 ======  =======================================  =====  ==========  ====================  =============
 Edge    Pins                                     Bits   Layer       Span (um)             Clock
@@ -114,9 +122,9 @@ synchronizer between them. The skew between the two pins may be at most
 pins lie on opposite edges, about 2,156 um apart, so the chip's divider and
 its two clock wires must be balanced to that bound. The constraints add the
 150 ps to the uncertainty of every path between the clocks, 0.39 ns for
-setup and 0.20 ns for hold. In the flat timing of run C4 the worst
+setup and 0.20 ns for hold. In the flat timing of run F1 the worst
 fast-corner hold path of the block runs from ``lite_clk`` to ``clk`` in
-``lk_regs`` and keeps +0.109 ns with the 150 ps included, so a larger pin
+``lk_regs`` and keeps +0.108 ns with the 150 ps included, so a larger pin
 skew needs a new timing run. In
 shift mode the tester drives both pins at 40 ns and in phase.
 
@@ -146,7 +154,7 @@ deasserted in shift mode.
 =======
 
 The block has 20 scan chains, each with its own ``scan_in`` and
-``scan_out`` pin on the south edge. The chains of run C4's routed netlist,
+``scan_out`` pin on the south edge. The chains of run F1's routed netlist,
 as ``make top-scan-flush`` traced them, are given in the following table.
 
 ==================  ===========  ============  ====================
@@ -160,7 +168,7 @@ Chains              Level        Clock         Length (flops)
 
 Every chain holds an even number of inverting stages, so a bit leaves its
 chain as it entered. The longest chain takes 1,955 shift cycles, 78.2 us at
-25 MHz, and the flush of run C4 passes on all 20 chains. In shift mode the
+25 MHz, and the flush of run F1 passes on all 20 chains. In shift mode the
 tester sets ``scan_en`` and ``test_mode`` to 1 and holds both resets
 deasserted. ``test_mode`` then opens every clock gate and makes every reset
 synchronizer and reset copy pass its pin, and the 22 flops of these are not
@@ -182,8 +190,9 @@ join the SRAMs' supply pins to TopMetal1.
 
 The static drop is shared between the levels as given in section 9.4. The
 testbench's workload run (739 us, with 128 features tracked through three
-levels) takes 110.2 mW at the typical corner in run C4, each lane counted at
-the 15.74 mW of run L9. Leakage is 0.016 mW.
+levels) takes 110.2 mW at the typical corner in the top's sign-off run of
+F1, each lane counted at the 15.72 mW of the lane's sign-off run of F1.
+Leakage is 0.016 mW.
 
 8. Keep-outs and Layers
 =======================
@@ -210,9 +219,9 @@ TopMetal2       supply stripes only                               supply only, i
 ==============  ================================================  ==========================
 
 No signal layer is left for the chip over the block, and its timing and
-drop figures assume no chip wire above it. In run C4 the top's signal wires
-run 0.87 m on Metal2, 1.41 m on Metal3, 1.17 m on Metal4, 1.95 m on Metal5
-and 0.39 m on TopMetal1.
+drop figures assume no chip wire above it. In run F1 the top's signal wires
+run 0.87 m on Metal2, 1.38 m on Metal3, 1.15 m on Metal4, 1.98 m on Metal5
+and 0.39 m on TopMetal1, 5.76 m in all.
 
 9. Budgets
 ==========
@@ -257,50 +266,61 @@ in all four placements. The budgets, counted from the lane's own mean clock
 arrival, are given in the LK Tracker Interface, section 7.1. The flat timing
 of both levels on the hand-off SPEF checks each side of every lane pin
 against them in each placement (``make lane-boundary``). The flat slack on
-each placement's data ports, of lane run LB3 in top run CB3, is given in the
-following table. The output slack of the request level, row and column is
-taken against the top's bound 0.35 ns inside the period.
+each placement's data ports in run F1 is given in the following table. The
+output slack of the request level, row and column is taken against the
+top's bound 0.35 ns inside the period.
 
 =========  ========================  ===================  ===================  ===================
 Lane       Lower left corner (um)    Input setup slack    Output setup slack   Hold slack, fast
 =========  ========================  ===================  ===================  ===================
-u_lane0    17.28, 1,629.18           +2.998 ns            +0.289 ns            +0.279 ns
-u_lane1    17.28, 1,122.66           +3.115 ns            +0.275 ns            +0.292 ns
-u_lane2    17.28, 576.14             +2.174 ns            +0.318 ns            +0.212 ns
-u_lane3    17.28, 69.62              +2.012 ns            +0.278 ns            +0.264 ns
+u_lane0    17.28, 1,629.18           +3.244 ns            +0.423 ns            +0.181 ns
+u_lane1    17.28, 1,122.66           +3.081 ns            +0.332 ns            +0.208 ns
+u_lane2    17.28, 576.14             +2.574 ns            +0.367 ns            +0.213 ns
+u_lane3    17.28, 69.62              +2.542 ns            +0.236 ns            +0.228 ns
 =========  ========================  ===================  ===================  ===================
 
-For the whole block, the same pair's flat timing on the nominal extraction
-(``make flat-timing``) gives +0.236 ns of setup at the slow corner and
-+0.109 ns of hold at the fast corner in functional mode, and passes in shift
-mode. On the hand-off SPEF the slow setup is -0.150 ns, on paths inside the
-top (run record "Lane port budgets", section 5).
+Each side of every lane pin meets its share of the budget in all four
+placements, in both modes and at both corners. The least setup margin is
++0.041 ns at the slow corner, on the lane side of ``rst_n`` in ``u_lane0``
+and on the top side of ``win_req_level`` in ``u_lane3``. The least hold
+margin is +0.019 ns at the fast corner, on the top side of ``res_gnt`` in
+``u_lane0``.
+
+For the whole block, flat timing of run F1 on the nominal extraction
+(``make flat-timing``) gives +0.179 ns of setup at the slow corner and
++0.108 ns of hold at the fast corner in functional mode, and passes in shift
+mode. On the hand-off SPEF the slow setup is +0.051 ns, on a path inside the
+top from the row writer to the read sequencer, and the fast hold is
++0.106 ns.
 
 9.3 Clock Insertion and Skew
 ----------------------------
 
 The clock arrivals that the top and the lanes meet are given in the
-following table. The flat figures come from run C4's ``make flat-timing``
+following table. The flat figures come from run F1's ``make flat-timing``
 with the extracted wires of both levels, and the sign-off figures count
 only the registers of their own level.
 
-======================================================  ====================  ====================  ====
+======================================================  ====================  ====================  ==================
 Figure                                                  Slow corner           Fast corner           Run
-======================================================  ====================  ====================  ====
-``clk`` at the top's registers, flat                    2.413 to 2.714 ns,    1.055 to 1.212 ns,    C4
-                                                        mean 2.541 ns         mean 1.133 ns
-Lane register means against the top's mean, flat        101 to 172 ps before  22 to 63 ps before    C4
-``lite_clk`` at its registers, flat                     2.308 to 2.318 ns     1.010 to 1.018 ns     C4
-SRAM clock lead over its output registers, flat         -0.278 to +0.098 ns   -0.084 to +0.058 ns   C4
-Top clock latency and skew, sign-off                    2.401 ns, 0.296 ns    0.983 ns latency      C4
-Top port registers, spread about their mean             within 87 ps                                C4
-Lane clock latency and skew, sign-off                   1.185 ns, 0.119 ns    0.487 ns latency      L9
-Lane port registers, spread about their mean            within 65 ps                                L9
-======================================================  ====================  ====================  ====
+======================================================  ====================  ====================  ==================
+``clk`` at the top's registers, flat                    2.338 to 2.735 ns,    1.036 to 1.242 ns,    F1
+                                                        mean 2.578 ns         mean 1.154 ns
+Lane register means against the top's mean, flat        0 to 50 ps after      7 to 22 ps after      F1
+``lite_clk`` at its registers, flat                     2.198 to 2.209 ns     0.971 to 0.981 ns     F1
+SRAM clock lead over its output registers, flat         0.107 to 0.251 ns     0.018 to 0.121 ns     F1
+Top clock latency and skew, sign-off                    2.447 ns, 0.359 ns    1.009 ns latency      F1, top sign-off
+Top port registers, spread about their mean             within 154 ps                               F1, top sign-off
+Lane clock latency and skew, sign-off                   1.178 ns, 0.112 ns    0.481 ns latency      F1, lane sign-off
+Lane port registers, spread about their mean            within 56 ps                                F1, lane sign-off
+======================================================  ====================  ====================  ==================
 
-The SRAM clocks may lead their output registers by up to 0.5 ns by plan,
-and no lead is set after the tree. The read paths pass without one because
-the output registers stand at the SRAM pins.
+The lanes' register means lie within the bound of 0.15 ns of the top's
+mean that the LK Tracker Specification, section 10, sets at both corners.
+The bank SRAM clocks lead their output registers by a planned 0.25 ns and
+at most 0.5 ns. The lead is set by a step of the top's clock tree script,
+which hangs each pair's SRAM leaf buffer on the higher branch whose arrival
+comes nearest the planned lead.
 
 9.4 Static IR Drop
 ------------------
@@ -309,38 +329,40 @@ The 3% static drop allowed on each rail is shared between the levels, since
 their drops add. The shares and the measured drops are given in the
 following table.
 
-=====  =======  ==============================  ====  ===================================
-Level  Share    Measured drop                   Run   Supplies in the check
-=====  =======  ==============================  ====  ===================================
-Lane   1.0%     0.035% (0.42 mV), worst rail    L9    ideal, at the lane's TopMetal1
-                                                      pins
-Top    2.0%     VDD 0.54% (6.45 mV),            C4    ideal, at both ends of each
-                VSS 0.19% (2.28 mV)                   TopMetal2 stripe
-=====  =======  ==============================  ====  ===================================
+=====  =======  ==============================  ==================  ===================================
+Level  Share    Measured drop                   Run                 Supplies in the check
+=====  =======  ==============================  ==================  ===================================
+Lane   1.0%     VDD 0.026% (0.31 mV),           F1, lane sign-off   ideal, at the lane's TopMetal1
+                VSS 0.022% (0.26 mV)                                pins
+Top    2.0%     VDD 0.50% (6.04 mV),            F1, top sign-off    ideal, at both ends of each
+                VSS 0.21% (2.55 mV)                                 TopMetal2 stripe
+=====  =======  ==============================  ==================  ===================================
 
 10. Not Run and Estimates
 =========================
 
 The following were not run, or rest on estimates.
 
-* ``make views`` is being written, so the top LEF, the top Liberty and the
-  SPEF of each corner do not yet exist, and no Liberty view of either level
-  is compared against its layout by the sign-off command.
 * The flow writes one SPEF a level from the kit's extraction rules, which
   are nominal only. The sign-off command takes the slow and fast corners as
-  that capacitance times 1.12 and 0.88.
-* The slack of each lane placement is not yet recorded (section 9.2).
-* No clock lead is set on the SRAMs, and the trial global route of run C4
-  still counts overflow that the detailed route clears. Both stand in the
-  pending list.
+  that capacitance times 1.12 and 0.88, and the hand-off SPEF of each
+  corner carries the same scale.
+* The top's sign-off times the lanes by their timing models. Flat timing
+  of both levels is the project's own check (section 9.2).
+* The timing models cannot carry the bound on ``rst_n`` and
+  ``lite_rst_n``, because it leaves out the clock latency, so the hand-off
+  SDC restates it (section 5).
+* The trial global route of run F1 counts 10,301 tracks over capacity,
+  which the detailed route clears with no violation. The overflow stands in
+  the pending list.
 * The IR drop is static, with ideal supplies at the feed points. Current
   density and electromigration were not judged, and the chip's own grid
   resistance is not included.
 * The power comes from the workload run without cell delays, so glitch
   power is left out.
 * The DRC did not check density, and no metal fill was added. The SRAMs are the
-  kit's black boxes in DRC and LVS, and the lanes were checked in their own
-  run (L9).
+  kit's black boxes in DRC and LVS, and the lanes were checked in the lane's
+  own sign-off run of F1.
 * Crosstalk was not analyzed, and the top's router did not buffer against
   it.
 * Only the shift mode of scan is constrained. Capture at speed and pattern
