@@ -620,15 +620,19 @@ placement and routing are given in the run records.
 10. Clocking
 ============
 
-One tree is built for ``clk`` from its south pin, with a skew bound of
-0.15 ns. The lanes' ``clk`` pins are balanced for the insertion delay of the
-lane timing model. The tree is balanced on placement estimates, which read
+One tree is built for ``clk`` from its south pin, and the tree builder is
+given a skew target of 0.15 ns. The target is not met across the whole top.
+On extracted wires the top's registers receive ``clk`` between 2.338 and
+2.735 ns at the slow corner in run F1, and the sign-off command reads the
+port registers within 0.154 ns of their mean, against its bound of 0.5 ns.
+Setup and hold are signed off with these arrivals. The lanes' ``clk`` pins
+are balanced for the insertion delay of the lane timing model. The tree is balanced on placement estimates, which read
 the top's wires about 14% short of extraction while the lane's own insertion
 (about 1.0 ns at the slow corner) does not grow, so each lane's pin is then
 delayed by a sized buffer towards a landing of 14/114 of that insertion
-after the top's mean. The lanes' register means must lie within the tree's
-skew bound of 0.15 ns of the top's register mean at the slow and the fast
-corner, as measured by flat timing on extracted wires.
+after the top's mean. The lanes' register means must lie within 0.15 ns of
+the top's register mean at the slow and the fast corner, as measured by
+flat timing on extracted wires.
 
 The 512 x 64 read access leaves little of the period, so each bank's output
 is captured in a register at the macro pins with no logic between, and the

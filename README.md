@@ -22,91 +22,74 @@ with their pin channels, and the south strip with the feature queue and
 reorder buffer. `doc/routed_lane.png` is the routed lane, and
 `doc/top_congestion.png` maps run F1's trial global-route overflow.
 
-## Status of run F1
+## Release 1.0
 
-Run F1 (the current flow, RTL of commit adeae4d) rebuilt the lane with the
-lane port budgets by group and the top with the row station and writer
-placed by design, the bank SRAM clock lead and the lanes' clock landing
-(`runs/top_row_stream_clocks.rst`, `runs/lane_port_budgets.rst`). Its
-project checks pass: routed-level exit checks at both levels, flat timing
-in both modes (func setup +0.179 ns, fast hold +0.108 ns; lanes land +0.000
-to +0.050 ns from the top's mean, SRAM leads 0.107 to 0.251 ns), `make
-lane-boundary` on the hand-off SPEF (every lane port budget held on both
-sides in all four placements), `make model-check` (24 of 24) and the bus
-figures (row stream +0.179 ns, longest net 2,837.8 um against C4's
-3,634.8). The sign-off command's partial runs on F1 passed design, bench,
-size, slack (lane setup +0.255 / hold +0.123 ns, top +0.214 / +0.109 ns),
-power, routing, placement and exceptions at both levels. No whole sign-off
-run was made on F1, so F1 is not signed off; the last signed-off layouts
-are runs L9 and C4, described below. `runs/signoff.csv` still holds the
-figures of L9 and C4.
+Release 1.0 is run F1: the RTL of commit adeae4d, frozen, through the flow,
+constraints and scripts of commit e503f56, built at eight threads. Both
+levels give SIGNOFF PASS in a whole run of the sign-off command on it (lane
+30 checks, top 31, `runs/release_signoff.rst`), and the figures below come
+from those runs and from the project's own checks on the same build at
+commit RELEASE_COMMIT. `doc/release.rst` lists what the release holds.
+RELEASE_CLEAN
 
 ## Targets and results
 
-The figures come from the runs named in the table, with records in
-`runs/`. Runs L9 (lane) and C4 (top) ran the flow of commits 12a45b4 and
-ed5688b, whose files they share with the current commit, on the RTL of
-commit adeae4d (top RTL unchanged since commit 1aaa051); the earlier runs
-are on the commits that their records name. Figures marked "est." rest on wires estimated from the
-placement or on the global route. The table gives each target with its
-measured value.
+The table gives each target with its value in run F1. Figures marked
+"est." rest on wires estimated from the placement or on the global route.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Pixels per cycle (sizing parameter) | 1 to 4 | 1 | `runs/lane_trial_synthesis.rst` |
 | Throughput, 128 features, 3 levels, 8 iterations | 16,000 cycles at 4 pixels | 49,260 at 1 pixel = 12,315 | bench run `workload` |
 | Lane iteration interval | 16 cycles at 4 pixels | 64 at 1 pixel = 16 | bench run `workload` |
-| Window request to first row | 8 cycles | 7, each lane alone 7 | bench runs `latency`, `lanes` |
+| Window request to first row | 8 cycles | 7 | bench runs `latency`, `lanes` |
 | Row beat to bank write | 4 cycles | 4 | bench run `latency` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (record written) | run L9, `runs/lane_signoff.rst` |
-| Lane routed WNS / hold (sign-off) | 0 ns | +0.488 / +0.122 ns, 0 DRC, LVS clean, 1,308.00 x 506.52 um at 78% | run L9 |
-| Lane cells (planned about 24,000) | 48,000 | 21,670 | run L9 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (record written) | run C4, `runs/top_closure.rst` |
-| Top routed WNS / hold (sign-off) | 0 ns | +0.159 / +0.136 ns, 0 DRC, LVS clean | run C4 |
-| Top cells (planned about 19,000) | 38,000 | 33,789 by the sign-off command's count | run C4 |
-| Die | 3:2, at most 7 mm2 | 3,233.76 x 2,156.00 um, 6.97 mm2 | runs T3 to C4 |
-| Starting utilization | 62% | 62.2% | run C4, `make top-utilization` |
-| IR drop, top | 2% | VDD 0.54%, VSS 0.19% | run C4 |
-| Power, workload at the typical corner | | 110.2 mW (lane alone 15.7 mW) | runs C4, L9 |
-| Top global route | no overflow | 6,289 over capacity at the trial route, mostly upright in the spine; routed mid cut 1,151 wires on 1,851 tracks, every pin channel under its tracks | run C4, `make top-congestion`, `doc/bus_plan.rst` |
-| Top detailed route | 0 violations | 0 violations | runs C2 to C4 |
-| Flat timing, both modes | 0 ns | func setup +0.135, fast hold +0.109; shift passes; extracted | run C4, `make flat-timing` |
-| Bus slack (bus plan) | 0 ns | every bus positive, row stream +0.193 ns the least | run C4, `doc/bus_plan.rst` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run F1, `runs/release_signoff.rst` |
+| Lane routed setup / hold (sign-off) | 0 ns | +0.255 / +0.123 ns, 0 DRC, LVS clean, 1,308.00 x 506.52 um at 78% | run F1 |
+| Lane cells (planned about 24,000) | 48,000 | 21,693 | run F1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | run F1, `runs/release_signoff.rst` |
+| Top routed setup / hold (sign-off) | 0 ns | +0.214 / +0.109 ns, 0 DRC, LVS clean | run F1 |
+| Top cells (planned about 34,000) | 38,000 | 33,808 by the sign-off command's count | run F1 |
+| Die | 3:2, at most 7 mm2 | 3,233.76 x 2,156.00 um, 6.97 mm2 | run F1 |
+| Starting utilization | 62% | 62.3% | run F1, `make top-utilization` |
+| IR drop, top | 2% | VDD 0.50%, VSS 0.21% | run F1 |
+| IR drop, lane | 1% | VDD 0.026%, VSS 0.022% | run F1 |
+| Power, workload at the typical corner | | 110.2 mW (lane alone 15.72 mW) | run F1 |
+| Top global route | no overflow | 10,301 over capacity at the trial route (est.), mostly upright in the spine; the detailed route clears it, mid cut 1,283 wires on 1,851 tracks | run F1, `make top-congestion`, `doc/bus_plan.rst` |
+| Top detailed route | 0 violations | 0 violations | run F1 |
+| Flat timing, both modes | 0 ns | func setup +0.179, fast hold +0.108; shift passes; hand-off SPEF +0.051 | run F1, `make flat-timing`, `make lane-boundary` |
+| Lane clock landing against the top's mean | 0.15 ns | +0.000 to +0.050 ns slow, +0.007 to +0.022 ns fast | run F1, `make flat-timing` |
+| SRAM clock lead over the output registers | 0.5 ns | 0.107 to 0.251 ns slow | run F1, `make flat-timing` |
+| Bus slack (bus plan) | 0 ns | every bus positive, row stream +0.179 ns the least | run F1, `doc/bus_plan.rst` |
+| Lane port budgets, four placements | 0 ns | least +0.041 ns | run F1, `make lane-boundary` |
+| Timing models against their layouts | integration margin | 24 of 24 | run F1, `make model-check` |
 | Scan flush, four-state reset | pass | pass (both levels routed) | `make lane-scan-flush`, `top-scan-flush`, `four-state` |
-| Mutants | 85% / 70% | top 90% / 85%, lane 90% / 85% | `runs/function_checks.rst` |
+| Mutants | 85% / 70% | top 90% / 85%, lane 90% / 85% | run F1, `runs/function_checks.rst` |
 
 ## What is closed and what is open
 
-Both levels are signed off: the lane passes a whole sign-off run from its
-GDS (run L9) and the top, with the four lanes and 19 SRAMs merged, passes
-its whole run with 30 checks (run C4), and the project's own checks pass on
-those builds (routed-level exit rules at both levels, flat timing on
-extracted wires, bus figures, scan flush at both levels, four-state reset,
-utilization). One call of `make signoff` on a clean checkout of commit
-cd4871a, at the default four threads, rebuilt both levels to GDS in 9
-minutes with the same figures, passed every project check, and gave
-SIGNOFF PASS at both levels in 55 minutes in all, its record check within
-2% of runs/signoff.csv; its lock check had nothing to compare in that
-folder, which runs L9 and C4 passed.
+Both levels are signed off on run F1: the lane passes a whole sign-off run
+from its GDS, and the top, with the four lanes and 19 SRAMs merged, passes
+its whole run, which reads the lane's own report for its power and levels
+checks. The project's own checks pass on the same build: routed-level exit
+rules at both levels, flat timing on extracted wires in both modes, the
+lane landing and SRAM lead bounds, lane-boundary slack on the hand-off SPEF
+in all four placements, the timing models against their layouts, bus
+figures, scan flush at both levels, four-state reset and utilization.
+MAKE_SIGNOFF
 
-The RTL is frozen at commit adeae4d. The synthesized netlists have 21,670
-cells (lane) and 33,789 (top) by the sign-off command's count, the routed
-standard-cell areas are 503,835 um2 (lane) and 765,954 um2 (top), and the
-outlines are 1,308.00 x 506.52 um (lane) and 3,233.76 x 2,156.00 um (top).
-A change from here on is an ECO on the routed database.
+The RTL is frozen at commit adeae4d. A change from here on is an ECO on
+the routed database.
 
-Open, each listed in `signoff/pending`: the trial global route's overflow,
-which the detailed route clears; about 78% more top cells than planned,
-within the limit; the SRAM clock lead, which the plan allows up to 0.5 ns
-and no script sets, since the read paths pass with the output registers at
-the pins; the scheduler's reset copy serving 1,065 pins against the
-planned 800; the read sequencers' deep logic, which meets timing; and some
-surviving mutants without a killing test. A probe with a stricter copy of the kit's
-antenna deck, which also counts a driver joined only on a higher metal,
-found no marker in run C4's GDS; it is not a project check and was not
-seen failing on a bad input.
-`runs/top_congestion.rst` gives the runs that made the top routable and
-`runs/top_closure.rst` those that closed it.
+Open, each listed in `signoff/pending` with its figures: the trial global
+route's overflow, which the detailed route clears and three attempts did
+not remove (`runs/top_groute.rst`), and the surviving mutants, of which one
+at the top has no killing test and the others are argued equivalent at the
+ports, not proved (`runs/function_checks.rst`). A probe with a stricter
+copy of the kit's antenna deck, which also counts a driver joined only on a
+higher metal, found no marker in run C4's GDS; it was not run on F1, is not
+a project check and was not seen failing on a bad input. The records of the
+runs that led here are listed in `runs/index.rst`.
 
 ## Building and testing
 
@@ -136,6 +119,8 @@ sign-off command whole on the lane and then the top, and runs the
 project's own checks; it runs outside CI. Single stages are `make
 lane-final`, `make top-cts`, `make top-groute` and so on; every stage
 reruns only when the content of its inputs or the thread count changes.
+The default is eight threads (`THREADS`), the release build's count, since
+placement and routing repeat exactly only at one thread count.
 Build results go to `build/`, which is never committed.
 
 The project needs the installed `signoff` command (the sign-off), the
@@ -157,5 +142,5 @@ KLayout, Verilator, Python 3 and the IHP SG13G2 kit.
 | `tools/` | tool layer |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `views/` | LEF and Liberty views of both levels, written by `make views` |
-| `doc/` | specification, interface, design review, bus plan |
+| `doc/` | specification, interface, design review, bus plan, integration notes, release note |
 | `runs/` | run table and records |
