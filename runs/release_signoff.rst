@@ -87,5 +87,34 @@ LEF58_ENCLOSURE rules of the technology LEF.
 ---------------
 
 The same layouts were then given to the command with ``--release``, which
-applies the release bars and fails on an open item. The results are given
-in section 4.1 below.
+applies the release bars and fails on an open item, in runs of their own
+(``--out build/signoff/release_lane`` and ``release_top``). Both passed, and
+the record check, which a recording run leaves out, compared every main
+figure with runs/signoff.csv within its 2%. The runs are given in the
+following table.
+
+==========  ===============  ========  ==========================================
+Level       Verdict          Time      Checks
+==========  ===============  ========  ==========================================
+lk_lane     SIGNOFF PASS     30 min    31 passed, record among them (-j 3)
+lk_tracker  SIGNOFF PASS     30 min    32 passed, record among them (-j 8)
+==========  ===============  ========  ==========================================
+
+The verdict lines read as follows.
+
+::
+
+    SIGNOFF PASS lk_lane: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lk_tracker: 32 passed; not applicable: frozen, faults
+
+Both release runs noted that the kit's extra rules were not run, giving as
+the reason that the release has over 10,000 cells, so those rules stand
+unchecked. The two rows of the pending list
+(the trial global route's overflow and the mutant survivors) name no check
+of the command that fails, so the release bars pass with them open. They
+stay open items of the release.
+
+5. make signoff
+---------------
+
+MAKE_SIGNOFF_SECTION

@@ -28,9 +28,11 @@ Release 1.0 is run F1: the RTL of commit adeae4d, frozen, through the flow,
 constraints and scripts of commit e503f56, built at eight threads. Both
 levels give SIGNOFF PASS in a whole run of the sign-off command on it (lane
 30 checks, top 31, `runs/release_signoff.rst`), and the figures below come
-from those runs and from the project's own checks on the same build at
-commit RELEASE_COMMIT. `doc/release.rst` lists what the release holds.
-RELEASE_CLEAN
+from those runs and from the project's own checks on the same build, made
+at commit f0d8fd9, whose flow files equal commit e503f56's. The same
+layouts also pass the command's release bars (`signoff run --release`,
+lane 31 checks, top 32 with the record check). `doc/release.rst` lists
+what the release holds.
 
 ## Targets and results
 
@@ -61,7 +63,7 @@ The table gives each target with its value in run F1. Figures marked
 | Lane clock landing against the top's mean | 0.15 ns | +0.000 to +0.050 ns slow, +0.007 to +0.022 ns fast | run F1, `make flat-timing` |
 | SRAM clock lead over the output registers | 0.5 ns | 0.107 to 0.251 ns slow | run F1, `make flat-timing` |
 | Bus slack (bus plan) | 0 ns | every bus positive, row stream +0.179 ns the least | run F1, `doc/bus_plan.rst` |
-| Lane port budgets, four placements | 0 ns | least +0.041 ns | run F1, `make lane-boundary` |
+| Lane port budgets, four placements | 0 ns | every side positive, least +0.041 ns setup and +0.019 ns hold (top side of `res_gnt`, `u_lane0`) | run F1, `make lane-boundary` |
 | Timing models against their layouts | integration margin | 24 of 24 | run F1, `make model-check` |
 | Scan flush, four-state reset | pass | pass (both levels routed) | `make lane-scan-flush`, `top-scan-flush`, `four-state` |
 | Mutants | 85% / 70% | top 90% / 85%, lane 90% / 85% | run F1, `runs/function_checks.rst` |
@@ -76,7 +78,8 @@ rules at both levels, flat timing on extracted wires in both modes, the
 lane landing and SRAM lead bounds, lane-boundary slack on the hand-off SPEF
 in all four placements, the timing models against their layouts, bus
 figures, scan flush at both levels, four-state reset and utilization.
-MAKE_SIGNOFF
+A call of `make signoff` on a clean checkout is recorded in
+`runs/release_signoff.rst`, section 5.
 
 The RTL is frozen at commit adeae4d. A change from here on is an ECO on
 the routed database.
