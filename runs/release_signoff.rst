@@ -107,9 +107,10 @@ The verdict lines read as follows.
     SIGNOFF PASS lk_lane: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS lk_tracker: 32 passed; not applicable: frozen, faults
 
-Both release runs noted that the kit's extra rules were not run, giving as
-the reason that the release has over 10,000 cells, so those rules stand
-unchecked. The two rows of the pending list
+Both release runs left out the kit's extra DRC rules, as the command does
+at a release of over 10,000 cells, and ran 590 rules. The whole runs of
+section 1 ran all 862 with no marker, so the extra rules are checked on the
+same GDS files. The two rows of the pending list
 (the trial global route's overflow and the mutant survivors) name no check
 of the command that fails, so the release bars pass with them open. They
 stay open items of the release.
