@@ -266,6 +266,20 @@ def margins_features():
     return [(250, 96)]
 
 
+# Features on one row, each with the cycles to wait before it. At this timing
+# lane 1 grants a window buffer to a slot that waits for its template while the
+# other buffer is held the same way, unless the buffer-order rule stops it.
+BUFFER_ORDER_FEATURES = (
+    (101, 2), (586, 1), (443, 1), (111, 3), (395, 249), (89, 0), (485, 3), (298, 45),
+    (122, 0), (286, 292), (307, 3), (413, 2), (126, 3), (203, 1), (560, 0), (131, 3),
+    (124, 0), (428, 0),
+)
+
+
+def buffer_order_features():
+    return [{"x": x, "y": 64, "pair": 0, "gap": gap} for x, gap in BUFFER_ORDER_FEATURES]
+
+
 # The protocol model's late-pair runs at the ports. Pair 0 is glide; pairs 1 and
 # 2 are regions, pair 2 with parity 0, so a feature that the block tracks on the
 # rows of pair 2 gets a result of those frames. Each entry gives the frame pair
@@ -307,6 +321,8 @@ CASES = {
                  "points": lanes_features},
     "margins":  {"pairs": ["regions"], "writes": {"LIM_V2": 4, "LIM_V": 1023},
                  "points": margins_features},
+    "buffer_order": {"pairs": ["regions"], "writes": {"ITER_LIMIT": 2},
+                     "points": buffer_order_features},
     "pair_rules": {"pairs": ["glide", "regions"], "writes": {},
                    "points": pair_rules_features},
 }
@@ -360,10 +376,16 @@ def write_case(directory, name, case, pyramids):
         points = [(f["x"], f["y"]) for f, word in zip(features, results)
                   if f["pair"] == index and model.decode_result(word)["status"] != 3]
         manifest.append("last_needed%d %d" % (index, last_needed_row(points, settings)))
+    gaps = [f.get("gap", 0) for f in features]
     manifest += ["writes %d" % len(case["writes"]), "features %d" % len(features),
                  "results %d" % len(results),
                  "stop_thr_zero %d" % (case["writes"].get("STOP_THR", 1) == 0)]
+    if any(gaps):
+        manifest.append("gaps %d" % len(gaps))
     write_lines(os.path.join(directory, "case.txt"), text_header(), manifest)
+    if any(gaps):
+        write_lines(os.path.join(directory, "gaps.hex"), hex_header(),
+                    ["%04x" % gap for gap in gaps])
 
     writes = ["%03x%08x" % (model.REGISTERS[register][0], value)
               for register, value in case["writes"].items()]
