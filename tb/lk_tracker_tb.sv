@@ -163,10 +163,12 @@ module lk_tracker_tb;
   int          case_features      = 0;
   int          case_results       = 0;
   int          case_stop_zero     = 0;
+  int          case_gaps          = 0;
   logic [43:0] case_setting  [0:15];
   logic [63:0] case_feature  [0:MAX_FEATURES-1];
   logic [63:0] case_expected [0:MAX_FEATURES-1];
   int          case_intent   [0:MAX_FEATURES-1];
+  int          case_gap      [0:MAX_FEATURES-1];
 
   function automatic int stream_line_row(int line);
     return int'(stream_order[line][8:0]);
@@ -266,6 +268,7 @@ module lk_tracker_tb;
     case_features  = 0;
     case_results   = 0;
     case_stop_zero = 0;
+    case_gaps      = 0;
     while ($fscanf(file, "%s %s", key, value) == 2) begin
       case (key)
         "pairs":         case_pairs          = value.atoi();
@@ -277,6 +280,7 @@ module lk_tracker_tb;
         "features":      case_features       = value.atoi();
         "results":       case_results        = value.atoi();
         "stop_thr_zero": case_stop_zero      = value.atoi();
+        "gaps":          case_gaps           = value.atoi();
         default:         note($sformatf("case %s: key %s not used", name, key));
       endcase
     end
@@ -289,11 +293,14 @@ module lk_tracker_tb;
     for (int index = 0; index < MAX_FEATURES; index++) begin
       case_feature[index]  = 'x;
       case_expected[index] = 'x;
+      case_gap[index]      = 0;
     end
     if (case_writes > 0)
       $readmemh({folder, "/settings.hex"}, case_setting, 0, case_writes - 1);
     $readmemh({folder, "/features.hex"}, case_feature, 0, case_features - 1);
     $readmemh({folder, "/expected.hex"}, case_expected, 0, case_results - 1);
+    if (case_gaps > 0)
+      $readmemh({folder, "/gaps.hex"}, case_gap, 0, case_gaps - 1);
     if ($isunknown(case_feature[case_features - 1]) || $isunknown(case_expected[case_results - 1]))
       fail($sformatf("case %s did not load", name));
     case_name = name;
@@ -1037,6 +1044,8 @@ module lk_tracker_tb;
           intent   = case_intent[index];
           if (feature_parity >= 0)
             word = with_parity(word, feature_parity[0]);
+          if (case_gaps > 0)
+            clk_wait(case_gap[index]);
         end else begin
           word     = feature_word(640 + $urandom_range(383), $urandom_range(511), feature_parity[0], 'hF00 + index);
           expected = reject_result(word);
@@ -1192,6 +1201,41 @@ module lk_tracker_tb;
       if (!row_single)
         rows_idle();
       row_replies++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane watchdog
+  // ---------------------------------------------------------------------------
+  // With every row stored, the oldest outstanding feature runs in a lane that retires an
+  // iteration every 16 x 4/P cycles and serves its four slots in rotation. Its three levels
+  // of ITER_LIMIT iterations therefore end within 12 x ITER_LIMIT such intervals, and four
+  // more cover its dispatch, its first rows, its last solve and the reorder buffer. A lane
+  // that stops with work outstanding holds that result back.
+  bit     lane_watch        = 1'b0;
+  longint lane_wait_longest = 0;
+
+  function automatic longint lane_watch_cycles();
+    int limit;
+    limit = int'(setting_value[0] & 32'hF);
+    if (limit < 1)
+      limit = 1;
+    if (limit > 8)
+      limit = 8;
+    return longint'(12 * limit + 4) * 64 / lk_pkg::PIXELS_PER_CYCLE;
+  endfunction
+
+  always @(posedge clk) begin
+    if (lane_watch && !core_in_reset && accepted > handed_out && feature_events.size() > handed_out) begin
+      longint since;
+      since = feature_events[handed_out];
+      if (result_events.size() > 0 && result_events[result_events.size() - 1] > since)
+        since = result_events[result_events.size() - 1];
+      if (cycle - since > lane_wait_longest)
+        lane_wait_longest = cycle - since;
+      if (cycle - since == lane_watch_cycles() + 1)
+        fail($sformatf("lane watchdog: no result for %0d cycles with %0d features outstanding and every row stored",
+                       cycle - since, accepted - handed_out));
     end
   end
 
@@ -1357,7 +1401,7 @@ module lk_tracker_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // lanes: each lane's window latency, then a held feature's settings, rows and pair
+  // lanes: each lane's window latency, a held feature's settings, rows and pair, buffer order
   // ---------------------------------------------------------------------------
   // A feature goes to lane k only while the lanes below it are full, so each round
   // sends 4k features of the flat patch, lost at their first solve, ahead of it.
@@ -1434,6 +1478,38 @@ module lk_tracker_tb;
     if (axil_data[1:0] !== 2'b10)
       fail($sformatf("STATUS %h after the pair change, expected idle in pair 1", axil_data));
     check_final_counters("after the lanes run");
+    test_buffer_order();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Buffer order: both window buffers of a lane near slots without templates
+  // ---------------------------------------------------------------------------
+  // The case's gaps were chosen so that, from this reset and with every row stored, lane 1
+  // holds a window buffer for a slot still waiting for its template while the other buffer
+  // comes free with more such slots ready. The results and the lane watchdog judge the run.
+  task automatic test_buffer_order();
+    bit aborted;
+    int last_line;
+    load_case("buffer_order");
+    if (image_name[0] != case_pair_name[0])
+      load_pair(0, case_pair_name[0]);
+    reset_both(16);
+    apply_case_settings();
+    result_ready_mode = READY_ON;
+    axil_random_ready = 1'b0;
+    last_line         = last_needed_line(0, case_features - 1);
+    if (last_line != case_last_needed[0])
+      fail($sformatf("buffer_order: bench gives last needed line %0d, manifest %0d", last_line,
+                     case_last_needed[0]));
+    stream_lines(0, 1'b0, 0, 0, last_line, aborted);
+    clk_wait(50);
+    lane_watch = 1'b1;
+    send_case_features(0, case_features - 1, -1, aborted);
+    wait_results(case_features, 20000);
+    lane_watch = 1'b0;
+    $display("NOTE buffer order: longest wait for the oldest result %0d cycles, limit %0d", lane_wait_longest,
+             lane_watch_cycles());
+    check_final_counters("after the buffer-order case");
   endtask
 
   // ---------------------------------------------------------------------------
