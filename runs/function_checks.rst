@@ -323,3 +323,130 @@ Level       Lines, before  Lines, after  Branches, before  Branches, after
 lk_tracker  98.37%         99.38%        97.06%            98.32%
 lk_lane     98.86%         99.55%        98.31%            99.32%
 ==========  =============  ============  ================  ===============
+
+8. Directed cases for survivors 1, 106 and the lane's 11
+--------------------------------------------------------
+
+A stimulus search looked for the states that these survivors need. A copy
+of the bench with probes on the lane controls and on the latency monitor,
+kept outside the repository, ran short jobs from a reset with every row
+stored, each of 6 to 20 features on base row 64 of the ``regions`` pair at
+random gaps, with ITER_LIMIT 1 to 8 in 4,200 jobs and 2 in the other 3,100,
+and some features on the flat patch and so lost at their first solve. The probes flagged every cycle in which a mutant would
+grant a window buffer other than the RTL does, and every cycle in which two
+lanes' first rows return with the lower lane's latency the larger and their
+bitwise OR above it. The counts over 7,300 jobs are given in the following
+table.
+
+=====================================  ====  =========================================
+Event                                  Jobs  Where
+=====================================  ====  =========================================
+survivor 106 grants another slot       65    every lane, at least 17 jobs in lane 1
+lane survivor 11 grants another slot   0     none
+unequal first rows in one cycle        9     8 and 6 cycles in 6 jobs, 8 and 7, 9 and
+                                             6, 19 and 6 in one each
+=====================================  ====  =========================================
+
+Section 7 found that the block's own timing never reaches the state of
+survivor 106. The search shows that stimulus at the ports reaches it when
+features arrive at irregular times, so that reading no longer holds. The
+state stays harmless, for the reason given in section 7.
+
+8.1 Survivor 106 and the lane's 11
+..................................
+
+One job that reaches survivor 106 in lane 1 became the case ``buffer_order``
+(18 features on base row 64, ITER_LIMIT 2, each feature sent after its own
+gap of 0 to 292 cycles, which the case generator writes into the case). The
+run ``lanes`` ends with it, from a reset, after its rows are stored. In
+cycle 61,032 of that run one window buffer of lane 1 is held by a slot that
+waits for its template, the other comes free, and the first ready slot in
+rotation also waits for its template, so the RTL passes it over and grants
+the buffer to the next slot, which needs no new template. Survivor 106 grants
+it to the waiting slot, and both window buffers of lane 1 are held by slots
+without templates until, one cycle later, the template buffer freed by the
+turn that ends in that cycle goes to one of them. The two runs are compared
+in the following table.
+
+==============================================  ==============  ==============
+Figure of the case                              RTL             Survivor 106
+==============================================  ==============  ==============
+result values and order                         as the model    as the model
+cycles with both window buffers of lane 1       0               1
+held by slots without templates
+time of the last result                         cycle 62,195    cycle 62,222
+largest change in the time of one result        -               101 earlier
+longest interval between two turns of lane 1    90 cycles       91 cycles
+longest wait for the oldest result              1,135 cycles    1,135 cycles
+==============================================  ==============  ==============
+
+The survivor changes only the order in which lane 1 serves its slots, which
+moves results in time by up to 101 cycles, within every bound of the
+specification. No check at the ports can fail on it, and it stays a survivor.
+
+A lane watchdog now runs during the case. With every row stored, the oldest
+outstanding feature is running in some lane, which retires an iteration every
+64 cycles at P = 1 (LK Tracker Specification, section 7.2) and serves its
+four slots in rotation. Its three levels then end within 12 x ITER_LIMIT
+iteration intervals, and four more cover its dispatch, first rows, last
+solve and the reorder buffer. The bench fails when no result comes for
+(12 x ITER_LIMIT + 4) x 64 cycles, 1,792 at ITER_LIMIT 2, while features are
+outstanding, counted from the later of the last result and the acceptance of
+the oldest outstanding feature. The RTL and survivor 106 wait at most 1,135. The check was seen
+to fail on a copy of the RTL in which lane 1 never frees a template buffer,
+with ``lane watchdog: no result for 1793 cycles with 12 features outstanding
+and every row stored``.
+
+Lane survivor 11 decides differently only in a cycle in which a template
+request starts while a window buffer is free and the other is held by a slot
+without its template. A window buffer comes free in the last cycle of a turn
+and the template buffer that the turn frees can be granted one cycle later,
+so the free window buffer must stay unclaimed for that cycle with only
+template-less slots ready. No job of the search reached it, and no case was
+made for it. The reading of section 7 stands for both survivors, argued
+equivalent at the ports and not proved.
+
+8.2 Survivor 1
+..............
+
+One job of the search was rerun with a CLEAR 18 cycles before lanes 1 and 3
+returned first rows in one cycle at 8 and 6 cycles, and WIN_LAT_MAX was read
+10 cycles after them. The RTL read 8 and survivor 1 read 14. The bench cannot
+tell these apart. The latency runs from the lane's request register to its
+input register, and neither is seen at a port, so the bench has no
+measurement of its own. The specification bounds only the uncontended
+latency (6 cycles, bound 8), while two unequal latencies in one cycle need
+contention, for which it gives no bound. A check against the figure that
+the RTL gave would not come from the specification, so no case was added.
+In the Verilator runs of the bench the first rows of two lanes meet 12
+times in ``maxdisp``, 6 times in ``backpressure`` and once in ``lanes``, each
+time at equal latencies or with the higher lane the larger (6 and 7 cycles
+in ``lanes``), which survivor 1 leaves alone. They never meet in ``edges``.
+
+8.3 Runs
+........
+
+The sign-off checks were rerun with the new case (``signoff run --only
+bench,coverage`` and ``--only mutants``, four cores), as given in the
+following table.
+
+==========  ========  ==============================================  ======
+Level       Check     Result                                          Time
+==========  ========  ==============================================  ======
+lk_tracker  bench     16 of 16 items pass                             50 s
+lk_lane     bench     15 of 15 items pass                             48 s
+lk_tracker  coverage  lines 99.38%, branches 98.32%                   53 s
+lk_lane     coverage  lines 99.55%, branches 99.32%                   53 s
+lk_tracker  mutants   27 of 30 (90%), control 17 of 20 (85%), 2 set   908 s
+                      aside
+lk_lane     mutants   27 of 30 (90%), control 17 of 20 (85%)          406 s
+==========  ========  ==============================================  ======
+
+The draws and their survivors are those of section 7, since the RTL did not
+change, and the coverage is as before. The bench figures are unchanged
+(``bench_track_cycles=49260``, window latency 7, row write latency 4). The
+run ``lanes`` now takes 0.9 s and 62,257 cycles, and the twelve runs take
+19 s together in Verilator. The simulator passes the run ``lanes`` too
+(``make bench BENCH_RUNS=lanes``, 2 s), with a longest wait of 1,134 cycles
+for the oldest result. The probes ran in Verilator only, so whether the simulator's run
+reaches the state of survivor 106 was not checked.
