@@ -421,7 +421,9 @@ the RTL gave would not come from the specification, so no case was added.
 In the Verilator runs of the bench the first rows of two lanes meet 12
 times in ``maxdisp``, 6 times in ``backpressure`` and once in ``lanes``, each
 time at equal latencies or with the higher lane the larger (6 and 7 cycles
-in ``lanes``), which survivor 1 leaves alone. They never meet in ``edges``.
+in ``lanes``), which survivor 1 leaves alone. They never meet in ``edges``,
+against the probe of section 7, which was not kept and could not be
+repeated, so its reading of ``edges`` is withdrawn.
 
 8.3 Runs
 ........
