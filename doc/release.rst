@@ -57,7 +57,7 @@ Lane, whole sign-off run                SIGNOFF PASS, 30 checks, setup       run
                                         +0.255 ns, hold +0.123 ns
 Top, whole sign-off run                 SIGNOFF PASS, 31 checks, setup       runs/release_signoff
                                         +0.214 ns, hold +0.109 ns
-Lane and top, release bars              SIGNOFF PASS at both levels         runs/release_signoff
+Lane and top, release bars              SIGNOFF PASS at both levels          runs/release_signoff
 ``make flat-timing``                    func setup +0.179 ns, fast hold      runs/index
                                         +0.108 ns, shift passes
 ``make lane-boundary``                  setup +0.051 ns on the hand-off      runs/index
@@ -65,7 +65,7 @@ Lane and top, release bars              SIGNOFF PASS at both levels         runs
 ``make model-check``                    24 of 24 models within margin        runs/views_and_models
 ``make bus-figures``                    every bus positive, row stream       doc/bus_plan
                                         +0.179 ns
-``make signoff``, clean checkout        MAKE_SIGNOFF_RESULT                  runs/release_signoff
+``make signoff``, clean checkout        SIGNOFF PASS at both levels, 49 min  runs/release_signoff
 ======================================  ===================================  ===================
 
 4. Open Items

@@ -118,4 +118,25 @@ stay open items of the release.
 5. make signoff
 ---------------
 
-MAKE_SIGNOFF_SECTION
+The bench gained the ``buffer_order`` case with a lane watchdog after the
+runs of sections 1 and 4 (the function checks record, section 8). One call
+of ``make signoff`` was then made on a clean checkout of commit 6fd901b, in
+a folder of its own with an empty home folder, at the default eight
+threads. It rebuilt both levels from their RTL to GDS, ran the project's
+own checks (routed-level exit checks, views, model check, scan flush, four-
+state reset, flat timing, bus figures and utilization) and the sign-off
+command whole on the lane and then the top. It ended with exit status 0 in
+2,944 s (49 minutes), with the following verdict lines.
+
+::
+
+    SIGNOFF PASS lk_lane: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS lk_tracker: 31 passed; not applicable: lock, frozen, faults
+    make signoff rc 0 after 2944 s
+
+The rebuilt layouts equal run F1's. Every main figure came out as in the
+table of section 2, the record check passed with all 22 of the top's
+figures and the lane's, and flat timing gave the same +0.179 ns of setup
+and +0.108 ns of hold, the row stream's longest net 2,837.8 um and a
+starting utilization of 62.3%. The lock check had no locked limits to
+compare in that folder, and the runs of sections 1 and 4 passed it.

@@ -78,8 +78,12 @@ rules at both levels, flat timing on extracted wires in both modes, the
 lane landing and SRAM lead bounds, lane-boundary slack on the hand-off SPEF
 in all four placements, the timing models against their layouts, bus
 figures, scan flush at both levels, four-state reset and utilization.
-A call of `make signoff` on a clean checkout is recorded in
-`runs/release_signoff.rst`, section 5.
+One call of `make signoff` on a clean checkout of commit 6fd901b, at the
+default eight threads, rebuilt both levels to GDS with the same layouts and
+figures, passed every project check, and gave SIGNOFF PASS at both levels
+in 49 minutes, its record check within 2% of `runs/signoff.csv`
+(`runs/release_signoff.rst`, section 5). Its lock check had no locked
+limits to compare in that folder, and the runs on the main build passed it.
 
 The RTL is frozen at commit adeae4d. A change from here on is an ECO on
 the routed database.
