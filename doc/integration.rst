@@ -286,6 +286,22 @@ and on the top side of ``win_req_level`` in ``u_lane3``. The least hold
 margin is +0.019 ns at the fast corner, on the top side of ``res_gnt`` in
 ``u_lane0``.
 
+The worst lane-boundary path of each placement over all of its pins,
+scan and reset included, is given in the following table for both modes,
+with setup at the slow corner and hold at the fast corner, from the same
+run of ``make lane-boundary``. In shift mode the setup slack is that of
+the 40 ns shift clock.
+
+=========  ============  ============  ============  ============  ============  ============
+Lane       Func setup,   Func setup,   Func hold,    Shift setup,  Shift setup,  Shift hold,
+           inputs        outputs       all pins      inputs        outputs       all pins
+=========  ============  ============  ============  ============  ============  ============
+u_lane0    +0.098 ns     +0.402 ns     +0.181 ns     +26.162 ns    +26.466 ns    +0.181 ns
+u_lane1    +1.106 ns     +0.332 ns     +0.208 ns     +27.170 ns    +26.541 ns    +0.208 ns
+u_lane2    +1.158 ns     +0.367 ns     +0.213 ns     +27.222 ns    +27.293 ns    +0.213 ns
+u_lane3    +2.018 ns     +0.236 ns     +0.187 ns     +28.082 ns    +27.750 ns    +0.187 ns
+=========  ============  ============  ============  ============  ============  ============
+
 For the whole block, flat timing of run F1 on the nominal extraction
 (``make flat-timing``) gives +0.179 ns of setup at the slow corner and
 +0.108 ns of hold at the fast corner in functional mode, and passes in shift
