@@ -452,3 +452,61 @@ run ``lanes`` now takes 0.9 s and 62,257 cycles, and the twelve runs take
 (``make bench BENCH_RUNS=lanes``, 2 s), with a longest wait of 1,134 cycles
 for the oldest result. The probes ran in Verilator only, so whether the simulator's run
 reaches the state of survivor 106 was not checked.
+
+8.4 Survivor 1 at the lane ports
+................................
+
+A monitor at the lane ports was tried as a check on WIN_LAT_MAX. It opens a
+request in the cycle in which a lane's ``win_req_valid`` is 1 and closes it in
+the cycle in which row 0 of that request is at the lane's ``win_rsp_*``
+inputs, taking a lane's requests in order and comparing their slots. The
+latency is the difference plus one, which counts from the lane's request
+register to its input register as the LK Tracker Specification, section 7.1,
+does. The monitor keeps the largest latency by the rule of that section,
+restarts at a clear from the latencies closed in its cycle, and drops every
+open request while the core reset is asserted. A copy of the bench with the
+monitor, kept outside the repository, compared it with the register in every
+cycle. The copy took the cycle of each clear and of the reset from the
+design's own signals, because the ports give only a window of cycles for a
+clear. The results are given in the following table.
+
+==========================================================  ===========  ===========
+Figure                                                      Twelve runs  Search
+==========================================================  ===========  ===========
+first rows closed                                           9,536        219,776
+cycles in which monitor and register differ                 0            0
+rows of a request that came before its row 0                0            not counted
+cycles with two unequal first rows, lower lane the larger   0            6, in 5 jobs
+==========================================================  ===========  ===========
+
+The search ran 4,800 jobs of the 18 features of ``buffer_order`` in
+Verilator, each from a reset with every row stored and the first 6 to 18 of
+them at random gaps. One of its jobs reproduces the state of survivor 1 from a reset. With the first 15
+features at gaps of 1, 59, 18, 1, 270, 32, 3, 47, 10, 2, 3, 3, 0, 3 and 23
+cycles and a CLEAR 700 cycles after the first gap starts, the clear lands 303
+cycles before lanes 0 and 2 return first rows in one cycle at 8 and 6
+cycles, with no latency above 7 in between. WIN_LAT_MAX then reads 8 on the
+RTL and 14 on a copy of the RTL with survivor 1, and the monitor flags the
+copy in the cycle of the two rows.
+
+The monitor is not part of the bench, for two reasons. The sign-off
+command's design check fails a bench that refers to anything inside
+``dut``, and a copy of the repository with the monitor in the bench failed
+its ``bench/inside`` item at all 25 of the monitor's references. The mutant
+check simulates each mutant on a flattened copy of the design in which the
+lanes are not instances and the nets carry generated names, so no lane port
+can be named there, from the design's bench or from an extra bench. Built by
+the mutant check's own command, the bench with the monitor stopped with 25
+errors such as ``Can't find definition of 'u_lane0' in dotted
+scope/variable: 'lk_tracker_tb.dut.u_lane0'``. A lane kept whole in the
+mutant check would keep its ports, but it would also take the lane's logic
+out of the top's draw, so the draw was left as it is. Without the monitor the
+bench has no measurement of its own to compare the register with, as
+section 8.2 found, so the case was not added and survivor 1 stays without a
+killing test.
+
+The mutant draw on this RTL (``signoff run --only mutants``, four cores)
+gave the figures of section 8.3 again in 972 s, 27 of 30 (90%) and in
+control 17 of 20 (85%) with 2 set aside, with survivors 1, 17, 28, 101, 106
+and 114. No file of the design or the bench changed, so the bench, coverage
+and gate-level checks were not rerun.
