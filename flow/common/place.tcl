@@ -33,6 +33,11 @@ repair_timing -setup -setup_margin $flow(setup_margin)
 detailed_placement
 check_placement -verbose
 
+# Spare clusters among the placed logic, ahead of the clock tree
+source $flow(common)/spares.tcl
+detailed_placement
+check_placement -verbose
+
 source_hook place_post
 
 estimate_parasitics -placement

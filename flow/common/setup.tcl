@@ -36,6 +36,7 @@ set flow(route_allow_congestion) 0
 set flow(route_seconds)          0
 set flow(route_repair)           1
 set flow(setup_margin)           0.0
+set flow(spare_pitch)            {400 400}
 set flow(fill_cells)             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set flow(layer_adjustment)       {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 

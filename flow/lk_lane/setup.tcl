@@ -23,6 +23,10 @@ set flow(scan_exclude)     {}
 # Placement
 set flow(place_density)    0.78
 
+# Spares
+# Ten columns of two clusters, 1.7% of the cell area
+set flow(spare_pitch)      {130 250}
+
 # Routing
 set flow(min_layer)        Metal2
 set flow(max_layer)        Metal5

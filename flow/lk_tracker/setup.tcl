@@ -29,6 +29,10 @@ set ::flow(place_timing_driven)  0
 set ::flow(min_layer)      Metal2
 set ::flow(max_layer)      TopMetal1
 
+# A cluster in each 400 um square tile that holds registers, 1.6% of the
+# cell area
+set ::flow(spare_pitch)    {400 400}
+
 # The global route still overflows at the mouths of the p1 and p2 pin
 # channels, which the detailed route clears; it keeps a limit of 45 minutes
 # against a route that does not converge. A repair round on the extracted
