@@ -91,23 +91,23 @@ macro_views = $($(1)_MACRO_LEF) $($(1)_MACRO_LIB_slow) $($(1)_MACRO_LIB_typ) $($
 # Synthesis
 # ---------------------------------------------------------------------------
 # $(1) level, $(2) RTL, $(3) slow Liberty of macros and partitions,
-# $(4) main SDC, $(5) black boxes
+# $(4) main SDC, $(5) black boxes, $(6) folder (the level's by default)
 define synthesis_rules
-$(BUILD)/$(1)/1_synth.stamp: $(3) FORCE
+$(or $(6),$(BUILD)/$(1))/1_synth.stamp: $(3) FORCE
 	$$(call write_stamp,$(2) $(3) $(4) tools/synth.tcl $(TECH_LEF) $(CELL_LIB_slow),$(THREADS) $(SYNTHESIS_EFFORT) $(SYNTHESIS_DONT_USE) $(5) $$(shell $(SYNTHESIS_VERSION)))
 
-$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
-	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	rm -rf $(BUILD)/$(1)/1_synth_stages
-	SYNTH_TOP=$(1) SYNTH_OUTPUT=$$@ SYNTH_REPORT=$(BUILD)/$(1)/reports/1_synth.txt \
-	SYNTH_STAGES=$(BUILD)/$(1)/1_synth_stages \
+$(or $(6),$(BUILD)/$(1))/1_synth.v: $(or $(6),$(BUILD)/$(1))/1_synth.stamp
+	@mkdir -p $(or $(6),$(BUILD)/$(1))/logs $(or $(6),$(BUILD)/$(1))/reports
+	rm -rf $(or $(6),$(BUILD)/$(1))/1_synth_stages
+	SYNTH_TOP=$(1) SYNTH_OUTPUT=$$@ SYNTH_REPORT=$(or $(6),$(BUILD)/$(1))/reports/1_synth.txt \
+	SYNTH_STAGES=$(or $(6),$(BUILD)/$(1))/1_synth_stages \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTHESIS_EFFORT) \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LIBS="$(CELL_LIB_slow) $(3)" \
 	SYNTH_DONT_USE="$(SYNTHESIS_DONT_USE)" SYNTH_BLACKBOXES="$(5)" \
 	SYNTH_RTL="$(2)" SYNTH_SDC=$(4) SYNTH_SDC_DIR=/opt/signoff \
-	flock $(BUILD)/$(1)/.lock $(SYNTHESIS) > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
-	@tail -12 $(BUILD)/$(1)/logs/1_synth.log
+	flock $(or $(6),$(BUILD)/$(1))/.lock $(SYNTHESIS) > $(or $(6),$(BUILD)/$(1))/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(or $(6),$(BUILD)/$(1))/logs/1_synth.log; exit 1; }
+	@tail -12 $(or $(6),$(BUILD)/$(1))/logs/1_synth.log
 endef
 
 # ---------------------------------------------------------------------------
@@ -147,7 +147,7 @@ $(foreach c,slow typ fast,$(eval lk_tracker_MACRO_LIB_$(c) := $(foreach m,$(TOP_
 # Inputs of each stage beyond its upstream result and its shared script
 FLOORPLAN_INPUTS = flow/common/tracks.tcl flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl \
                    flow/$(1)/pdn.tcl $($(1)_SDC)
-PLACE_INPUTS     = flow/common/scan_stitch.tcl $($(1)_SDC) $($(1)_PLACE_SETTINGS)
+PLACE_INPUTS     = flow/common/scan_stitch.tcl flow/common/spares.tcl $($(1)_SDC) $($(1)_PLACE_SETTINGS)
 GROUTE_INPUTS    = flow/common/route_layers.tcl $($(1)_SDC)
 CTS_INPUTS       = flow/$(1)/clock.tcl $($(1)_SDC)
 ROUTE_INPUTS     = flow/common/route_layers.tcl flow/common/repair_routed.tcl \
@@ -212,7 +212,8 @@ VIEW_MODES   := func shift
 VIEW_CORNERS := slow typ fast
 
 lk_lane_VIEW_SOURCE    := $(LANE_DIR)/$(LANE_ABSTRACT_SOURCE).odb
-lk_tracker_VIEW_SOURCE := $(TOP_DIR)/6_final.odb
+# The top's hand-off views are release 1.1's, from the ECO on the frozen top
+lk_tracker_VIEW_SOURCE := $(TOP_DIR)/7_eco.odb
 
 # $(1) level
 view_files = $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1).v \
@@ -262,7 +263,7 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds \
 
 $(TOP_DIR)/6_final.gds: $(LANE_DIR)/6_final.gds
 
-$(VIEWS_DIR)/$(TOP).gds: $(TOP_DIR)/6_final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(TOP_DIR)/7_eco.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -370,45 +371,108 @@ top-clock-balance: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/6_final.odb $(filter %.spef,$
 .PHONY: top-clock-balance
 
 # ---------------------------------------------------------------------------
-# Lane ECO
+# Release 1.1: the patched copy, its synthesis and the metal-only ECO
 # ---------------------------------------------------------------------------
-$(LANE_DIR)/7_eco.stamp: $(LANE_DIR)/6_final.odb FORCE
-	$(call write_stamp,$(LANE_DIR)/6_final.odb flow/$(LANE)/eco.tcl flow/common/setup.tcl flow/common/route_layers.tcl flow/common/repair_routed.tcl $(LANE_SDC),$(THREADS) $(shell $(ROUTER_VERSION)))
+# The frozen bases keep the release 1.0 RTL. The change of release 1.1
+# stands in a patch, applied to a copy of the RTL, bench and model, which
+# the ECO's sign-off reads through a design file of its own.
+ECO_DIR     := $(BUILD)/eco
+ECO_SOURCE  := $(ECO_DIR)/src
+ECO_PATCH   := eco/release_1_1.patch
+ECO_CHANGES := eco/lk_tracker.changes
+ECO_COPIED  := design.json $(sort $(wildcard rtl/*.sv tb/* model/*.py))
 
-$(LANE_DIR)/7_eco.odb: $(LANE_DIR)/7_eco.stamp
-	FLOW_DESIGN=$(LANE) FLOW_BLOCK_DIR=flow/$(LANE) FLOW_RESULTS=$(LANE_DIR) \
-	FLOW_INPUT=$(LANE_DIR)/6_final.odb FLOW_STAGE=7_eco FLOW_THREADS=$(THREADS) \
-	FLOW_SDC=$(firstword $(LANE_SDC)) \
-	FLOW_MACRO_LEF="$(lk_lane_MACRO_LEF)" FLOW_MACRO_LIB_SLOW="$(lk_lane_MACRO_LIB_slow)" \
-	FLOW_MACRO_LIB_TYP="$(lk_lane_MACRO_LIB_typ)" FLOW_MACRO_LIB_FAST="$(lk_lane_MACRO_LIB_fast)" \
-	flock $(LANE_DIR)/.lock $(ROUTER) $(ROUTER_LOG) $(LANE_DIR)/logs/7_eco.log flow/$(LANE)/eco.tcl > /dev/null \
-	  || { tail -30 $(LANE_DIR)/logs/7_eco.log; exit 1; }
+$(ECO_SOURCE)/.stamp: $(ECO_PATCH) $(ECO_COPIED) scripts/eco_design.py
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_COPIED) $(ECO_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SOURCE) $(ECO_DIR)/design.json
+	touch $@
 
-lane-eco: $(LANE_DIR)/7_eco.odb
+eco-source: $(ECO_SOURCE)/.stamp
 
-.PHONY: lane-eco
+ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_RTL))
+$(eval $(call synthesis_rules,$(TOP),$(ECO_TOP_RTL),$(lk_tracker_MACRO_LIB_slow),$(firstword $(TOP_SDC)),,$(ECO_DIR)/$(TOP)))
+$(ECO_DIR)/$(TOP)/1_synth.stamp: $(ECO_SOURCE)/.stamp
+
+eco-synth: $(ECO_DIR)/$(TOP)/1_synth.v
+
+# The change list is written from the frozen top's netlist and placement,
+# and committed; eco-changes writes it again for a new base.
+eco-changes: $(TOP_DIR)/6_final.odb
+	python3 scripts/eco_changes.py $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def $(CELL_LIB_slow) $(ECO_CHANGES)
+
+# $(1) level, $(2) base result, $(3) change list, $(4) result folder
+define eco_rules
+$(4)/7_eco.stamp: $(2) $(3) FORCE
+	$$(call write_stamp,$(2) $(3) flow/$(1)/eco.tcl flow/common/eco.tcl flow/common/setup.tcl flow/$(1)/setup.tcl flow/common/route_layers.tcl $(wildcard flow/$(1)/route_pre.tcl) $($(1)_SDC) $(call macro_views,$(1)),$(THREADS) $$(shell $(ROUTER_VERSION)))
+
+$(4)/7_eco.odb: $(4)/7_eco.stamp
+	@mkdir -p $(4)/logs $(4)/reports
+	FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_RESULTS=$(4) \
+	FLOW_INPUT=$(2) FLOW_STAGE=7_eco FLOW_THREADS=$(THREADS) FLOW_CHANGES=$(3) \
+	FLOW_SDC="$(firstword $($(1)_SDC))" FLOW_MODE_SDC="$($(1)_SDC)" \
+	FLOW_MACRO_LEF="$($(1)_MACRO_LEF)" FLOW_MACRO_LIB_SLOW="$($(1)_MACRO_LIB_slow)" \
+	FLOW_MACRO_LIB_TYP="$($(1)_MACRO_LIB_typ)" FLOW_MACRO_LIB_FAST="$($(1)_MACRO_LIB_fast)" \
+	flock $(4)/.lock $(ROUTER) $(ROUTER_LOG) $(4)/logs/7_eco.log flow/$(1)/eco.tcl > /dev/null \
+	  || { tail -30 $(4)/logs/7_eco.log; exit 1; }
+	@grep -h -E "^FIGURE" $(4)/logs/7_eco.log || true
+
+$(4)/7_eco.gds: $(4)/7_eco.odb flow/common/merge_gds.py $(if $(filter $(TOP),$(1)),$(LANE_DIR)/6_final.gds)
+	$(KLAYOUT) -zz -r flow/common/merge_gds.py \
+	  -rd def_file=$(4)/7_eco.def -rd output=$$@ \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd mapping=$(PLATFORM)/sg13g2.map \
+	  -rd lef="$(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF)" \
+	  -rd gds="$(GDS_VIEWS) $(if $(filter $(TOP),$(1)),$(LANE_DIR)/6_final.gds)"
+	test -s $$@
+endef
+
+$(eval $(call eco_rules,$(TOP),$(TOP_DIR)/6_final.odb,$(ECO_CHANGES),$(TOP_DIR)))
+
+eco: $(TOP_DIR)/7_eco.gds
+
+# The lane's ECO file is tried on a copy of the lane base with a one-gate
+# change list; the released lane carries no change.
+LANE_TRIAL_DIR := $(BUILD)/lane_eco_trial
+$(eval $(call eco_rules,$(LANE),$(LANE_DIR)/6_final.odb,eco/lk_lane_trial.changes,$(LANE_TRIAL_DIR)))
+
+lane-eco-trial: $(LANE_TRIAL_DIR)/7_eco.gds
+
+.PHONY: eco eco-source eco-synth eco-changes lane-eco-trial
 
 # ---------------------------------------------------------------------------
 # Exit rules of the routed levels
 # ---------------------------------------------------------------------------
 # Unrouted nets, router violations, supplies, macros, constraints and slack
 # in both modes at both corners; a miss fails unless signoff/pending lists it.
+# $(1) level, $(2) target prefix, $(3) routed stage, $(4) its DRC report
 define route_check_rules
-$(2)-route-check: $(BUILD)/$(1)/6_final.odb
+$(2)-route-check: $(BUILD)/$(1)/$(3).odb
 	FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_RESULTS=$(BUILD)/$(1) \
-	FLOW_INPUT=$(BUILD)/$(1)/6_final.odb FLOW_STAGE=check FLOW_THREADS=$(THREADS) \
+	FLOW_INPUT=$(BUILD)/$(1)/$(3).odb FLOW_STAGE=check FLOW_THREADS=$(THREADS) \
 	FLOW_SDC="$(firstword $($(1)_SDC))" \
 	FLOW_MACRO_LEF="$($(1)_MACRO_LEF)" FLOW_MACRO_LIB_SLOW="$($(1)_MACRO_LIB_slow)" \
 	FLOW_MACRO_LIB_TYP="$($(1)_MACRO_LIB_typ)" FLOW_MACRO_LIB_FAST="$($(1)_MACRO_LIB_fast)" \
-	CHECK_SPEF=$(BUILD)/$(1)/6_final.spef CHECK_DRC_REPORT=$(BUILD)/$(1)/reports/5_route_repair_drc.rpt \
+	CHECK_SPEF=$(BUILD)/$(1)/$(3).spef CHECK_DRC_REPORT=$(BUILD)/$(1)/reports/$(4) \
 	CHECK_ROUTER="$(ROUTER)" CHECK_ROUTER_LOG="$(ROUTER_LOG)" \
 	scripts/check_routed
 
 .PHONY: $(2)-route-check
 endef
 
-$(eval $(call route_check_rules,$(LANE),lane))
-$(eval $(call route_check_rules,$(TOP),top))
+$(eval $(call route_check_rules,$(LANE),lane,6_final,5_route_repair_drc.rpt))
+$(eval $(call route_check_rules,$(TOP),top,6_final,5_route_repair_drc.rpt))
+$(eval $(call route_check_rules,$(TOP),top-eco,7_eco,7_eco_drc.rpt))
+
+# The scan flush and flat timing of the ECO'd top
+top-eco-scan-flush: $(TOP_DIR)/7_eco.odb
+	$(MAKE) --no-print-directory top-scan-flush TOP_FLUSH_NETLIST=$(TOP_DIR)/7_eco.v
+
+top-eco-flat-timing: $(TOP_DIR)/7_eco.odb
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(TOP_DIR)/7_eco.v FLAT_TOP_SPEF=$(TOP_DIR)/7_eco.spef
+
+.PHONY: top-eco-scan-flush top-eco-flat-timing
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets of the placed lane
@@ -474,20 +538,22 @@ include tools/equivalence.mk
 # ---------------------------------------------------------------------------
 # Sign-off of both levels
 # ---------------------------------------------------------------------------
-# Every level from its RTL to GDS, the hand-off views, the command's whole
-# run on the lane and then on the top, and the project's own checks. Every
-# step runs, so that one failure still leaves the other reports, and the
-# target fails at the end if any did.
-SIGNOFF_STEPS := lane-gds lane-abstract lane-route-check top-gds top-route-check views model-check \
-                 lane-scan-flush top-scan-flush four-state flat-timing bus-figures \
-                 top-utilization
+# Every level from its RTL to GDS, the ECO of release 1.1 on the frozen top,
+# the hand-off views, the command's whole run on the lane, the top and the
+# ECO'd top, and the project's own checks. Every step runs, so that one
+# failure still leaves the other reports, and the target fails at the end
+# if any did.
+SIGNOFF_STEPS := lane-gds lane-abstract lane-route-check top-gds top-route-check eco-synth eco \
+                 top-eco-route-check views model-check lane-scan-flush top-scan-flush \
+                 top-eco-scan-flush four-state flat-timing top-eco-flat-timing bus-figures \
+                 top-utilization lane-eco-trial
 
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for level in $(LANE) $(TOP); do \
+	for level in $(LANE) $(TOP) $(TOP)_eco; do \
 	  $(SIGNOFF) run signoff/$$level.toml || failed="$$failed signoff-$$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -1,0 +1,160 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : change list, incremental route and checks of a metal-only ECO
+# ---------------------------------------------------------------------------
+
+set flow(eco_route_seconds) 1200
+
+# Every connection of the change list. A pin leaves its present net first,
+# and every net that gains or loses a pin is returned as touched.
+proc apply_change_list {file} {
+    set block [ord::get_db_block]
+    set touched {}
+    set changes 0
+    set channel [open $file]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set words [regexp -inline -all {\S+} $line]
+        switch -- [lindex $words 0] {
+            net {
+                if {[llength $words] != 2 || [$block findNet [lindex $words 1]] ne "NULL"} {
+                    error "apply_change_list: line $number: '$line' names no new net"
+                }
+                odb::dbNet_create $block [lindex $words 1]
+            }
+            connect {
+                if {[llength $words] != 4} {
+                    error "apply_change_list: line $number: '$line' is no connection"
+                }
+                lassign $words - instance pin name
+                set inst [$block findInst $instance]
+                if {$inst eq "NULL"} {
+                    error "apply_change_list: line $number: no instance $instance"
+                }
+                set iterm [$inst findITerm $pin]
+                set net [$block findNet $name]
+                if {$iterm eq "NULL" || $net eq "NULL"} {
+                    error "apply_change_list: line $number: no pin $instance/$pin or net $name"
+                }
+                # Spares and their tie nets are held from the repairs of the
+                # flow, and the change list frees those it uses.
+                $inst setDoNotTouch 0
+                $net setDoNotTouch 0
+                set old [$iterm getNet]
+                if {$old ne "NULL"} {
+                    $old setDoNotTouch 0
+                    $iterm disconnect
+                    lappend touched [$old getName]
+                }
+                $iterm connect $net
+                lappend touched $name
+                incr changes
+            }
+            default {
+                error "apply_change_list: line $number: '$line' is not understood"
+            }
+        }
+    }
+    close $channel
+    if {$changes == 0} {
+        error "apply_change_list: $file holds no connection"
+    }
+    figure eco_connections $changes
+    return [lsort -unique $touched]
+}
+
+# Only the touched nets lose their wires. The global route then gives them
+# guides, and the detailed route joins them to the wires that stay.
+proc route_change {touched} {
+    global flow
+    set block [ord::get_db_block]
+    set congestion [expr {$flow(route_allow_congestion) ? "-allow_congestion" : ""}]
+    global_route -start_incremental {*}$congestion
+    foreach name $touched {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental {*}$congestion
+    figure eco_nets_touched [llength $touched]
+
+    # The deadline fits the route into CI and stops one that does not end
+    set start [clock seconds]
+    set_deadline $flow(eco_route_seconds)
+    detailed_route -output_drc $flow(reports)/$flow(stage)_drc.rpt -verbose 1
+    set_deadline none
+    figure eco_route_seconds [expr {[clock seconds] - $start}]
+}
+
+# The ECO keeps no marker: a router violation, an antenna violation or an
+# unrouted net ends the stage, and the change list mends it.
+proc check_change {} {
+    global flow
+    set report $flow(reports)/$flow(stage)_drc.rpt
+    set markers 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            }
+        }
+        close $channel
+    }
+    figure eco_route_markers $markers
+
+    set antennas [check_antennas -report_file $flow(reports)/$flow(stage)_antenna.rpt]
+    figure eco_antenna_nets $antennas
+
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+            puts "unrouted: [$net getName]"
+        }
+    }
+    figure eco_unrouted_nets $unrouted
+
+    if {$markers || $antennas || $unrouted} {
+        error "check_change: $markers router markers, $antennas antenna nets and $unrouted unrouted nets"
+    }
+}
+
+# Setup and hold through the new nets at each corner of the session
+proc report_change_timing {nets} {
+    global flow
+    set report $flow(reports)/$flow(stage)_change_timing.txt
+    set pins {}
+    foreach name $nets {
+        lappend pins {*}[get_pins -quiet -of_objects [get_nets $name]]
+    }
+    if {![llength $pins]} {
+        error "report_change_timing: the new nets reach no pin"
+    }
+    report_checks -path_delay max -through $pins -group_path_count 8 -fields {slew cap fanout} > $report
+    report_checks -path_delay min -through $pins -group_path_count 8 >> $report
+    set worst_setup [worst_slack_through $pins max]
+    set worst_hold  [worst_slack_through $pins min]
+    figure eco_new_setup_ns [format %.3f $worst_setup]
+    figure eco_new_hold_ns  [format %.3f $worst_hold]
+}
+
+proc worst_slack_through {pins delay} {
+    set worst ""
+    foreach path [find_timing_paths -through $pins -path_delay $delay -group_path_count 100] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "worst_slack_through: no $delay path through the new nets"
+    }
+    return $worst
+}

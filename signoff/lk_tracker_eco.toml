@@ -1,0 +1,63 @@
+# ---------------------------------------------------------------------------
+# lk_tracker_eco.toml : sign-off configuration of the top's release 1.1 ECO
+# ---------------------------------------------------------------------------
+include = ["signoff/lk_tracker.limits.toml", "signoff/lk_tracker_common.toml"]
+name    = "lk_tracker_eco"
+design  = "build/eco/design.json"
+
+# The patched RTL's synthesis is the reference of equivalence, and the
+# layout is the ECO's, routed on the frozen top.
+[files]
+synth = "build/eco/lk_tracker/1_synth.v"
+def   = "build/lk_tracker/7_eco.def"
+gds   = "build/lk_tracker/7_eco.gds"
+
+# ---------------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------------
+# The hand-off views are the ECO's. make views builds them and make
+# views-update copies them into views/.
+[[rebuilt]]
+committed = "views/lk_tracker.lef"
+built     = "build/views/lk_tracker.lef"
+
+[[rebuilt]]
+committed = "views/lk_tracker_*.lib"
+built     = "build/views/lk_tracker_*.lib"
+
+# ---------------------------------------------------------------------------
+# Frozen base
+# ---------------------------------------------------------------------------
+# A metal-only change: the final top with fill keeps its pins, outline,
+# cells and places (base_layers), and the wires and vias of the layers
+# listed, TopVia2 and TopMetal2, stay as they were. Only the wires and vias
+# from Metal1 to TopMetal1 may differ.
+[frozen]
+start  = "build/lk_tracker/6_final.def"
+keep   = ["pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["TopVia2", "TopMetal2"]
+
+# ---------------------------------------------------------------------------
+# Goals of the ECO
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The change list touches 34 nets (runs/release_1_1_eco.rst, section 3);
+# the rest of the bound is left for nets that the router detours.
+[[goal]]
+figure = "nets_rerouted"
+max    = 60
