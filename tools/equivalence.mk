@@ -7,8 +7,9 @@ EQCHECK_REF := gatesyn ref
 EQCHECK_JOB := tclsh tools/eqcheck_job.tcl
 
 # The check takes the netlist that the flow wrote last. A database without
-# a netlist beside it is written out by the router first.
-EQCHECK_STAGES := 1_synth.v 3_place.odb 4_cts.odb 5_route.odb 6_final.v 7_eco.odb
+# a netlist beside it is written out by the router first. The ECO's netlist
+# is compared with the patched RTL by eco-equivalence.
+EQCHECK_STAGES := 1_synth.v 3_place.odb 4_cts.odb 5_route.odb 6_final.v
 
 # Scan is held off and the chain outputs are left out on both sides,
 # because the chains are stitched after synthesis and the RTL ties them to 0.
@@ -95,3 +96,12 @@ endef
 
 $(eval $(call eqcheck_rules,$(LANE),lane))
 $(eval $(call eqcheck_rules,$(TOP),top))
+
+# The ECO'd top against the patched copy of the RTL, guided by the stages
+# of its own synthesis
+eco-equivalence: $(TOP_DIR)/7_eco.odb $(ECO_DIR)/$(TOP)/1_synth.v
+	$(MAKE) --no-print-directory top-equivalence lk_tracker_EQCHECK_NETLIST=$(TOP_DIR)/7_eco.v \
+	  lk_tracker_EQCHECK_RTL="$(ECO_TOP_RTL) $(ECO_SOURCE)/rtl/$(LANE).sv" \
+	  lk_tracker_EQCHECK_HINTS=$(ECO_DIR)/$(TOP)/1_synth_stages
+
+.PHONY: eco-equivalence
