@@ -27,6 +27,14 @@ set flow(place_density)    0.78
 # Ten columns of two clusters, 1.7% of the cell area
 set flow(spare_pitch)      {130 250}
 
+# Repair
+# The lane's timing view, written at the slow corner with 12% more wire
+# capacitance than the flow's extraction, gives the top the lane's
+# minimum period. With the spares in place the repairs left the worst
+# internal path 0.002 ns clear there, and the top then read a period
+# 0.0014 ns short, so they aim 0.1 ns past zero.
+set flow(setup_margin)     0.1
+
 # Routing
 set flow(min_layer)        Metal2
 set flow(max_layer)        Metal5
