@@ -262,11 +262,18 @@ def find(design, start, reference_of, label, rounds=3):
     return candidates
 
 
-def first_positive(candidates, label):
+def first_positive(design, candidates, label):
     for net, inverted in candidates:
-        if not inverted:
+        if not inverted and design.driver.get(net) and design.fanout(net) < MAX_FANOUT:
             return net
-    sys.exit(f"eco_changes: {label} is found only inverted")
+    sys.exit(f"eco_changes: {label} is found only inverted or at its fanout limit")
+
+
+def with_room(design, candidates, label):
+    for net, inverted in candidates:
+        if design.driver.get(net) and design.fanout(net) < MAX_FANOUT:
+            return net, inverted
+    sys.exit(f"eco_changes: every net that computes {label} is at its fanout limit")
 
 
 def flop(design, register):
@@ -442,8 +449,9 @@ def main():
 
     # Release 1.0 reads ID bit 0 and STATUS bit 0, so both decodes stand in
     # bit 0's cone.
-    decode_id = first_positive(find(design, rdata[0], word_decode(0x000), "the ID decode"), "the ID decode")
-    decode_status = first_positive(find(design, rdata[0], word_decode(0x001), "the STATUS decode"),
+    decode_id = first_positive(design, find(design, rdata[0], word_decode(0x000), "the ID decode"),
+                               "the ID decode")
+    decode_status = first_positive(design, find(design, rdata[0], word_decode(0x001), "the STATUS decode"),
                                    "the STATUS decode")
     value_1, value_1_inverted = find(design, rdata[1], read_bit(1), "read_value[1]")[0]
     value_3, value_3_inverted = find(design, rdata[3], read_bit(3), "read_value[3]")[0]
@@ -452,14 +460,17 @@ def main():
         return values.setdefault("u_reorder.m_res_tvalid", random.getrandbits(SAMPLES)) & \
                values.setdefault("port:m_res_tready", random.getrandbits(SAMPLES))
     lost_d = d_net(design, "u_reorder.lost_event")
-    fire_net, fire_inverted = find(design, lost_d, fire, "the result handshake")[0]
+    fire_net, fire_inverted = with_room(design, find(design, lost_d, fire, "the result handshake"),
+                                        "the result handshake")
 
     def status_bit(bit):
         def reference(values):
             return values.setdefault(f"u_reorder.out_data[{bit}]", random.getrandbits(SAMPLES))
         return reference
-    status_34, status_34_inverted = find(design, lost_d, status_bit(34), "out_data[34]")[0]
-    status_35, status_35_inverted = find(design, lost_d, status_bit(35), "out_data[35]")[0]
+    status_34, status_34_inverted = with_room(design, find(design, lost_d, status_bit(34), "out_data[34]"),
+                                              "out_data[34]")
+    status_35, status_35_inverted = with_room(design, find(design, lost_d, status_bit(35), "out_data[35]"),
+                                              "out_data[35]")
 
     def clear_event(values):
         primed = values.setdefault("u_regs.events_primed", random.getrandbits(SAMPLES))
@@ -467,8 +478,11 @@ def main():
         toggle = values.setdefault("u_regs.clear_toggle", random.getrandbits(SAMPLES))
         seen = values.setdefault("u_regs.clear_seen", random.getrandbits(SAMPLES))
         return primed & running & (toggle ^ seen)
+    # The clear is taken nearest to lat_clear's input, behind the hold
+    # buffers of that lite_clk path, on the first copy with room for a load.
     clear_d = d_net(design, "u_regs.lat_clear")
-    clear_net = first_positive(find(design, clear_d, clear_event, "the clear event"), "the clear event")
+    clear_net, clear_inverted = with_room(design, find(design, clear_d, clear_event, "the clear event"),
+                                          "the clear event")
 
     # -----------------------------------------------------------------------
     # Places
@@ -549,8 +563,9 @@ def main():
     changes.connect(hold_gate, "A", "eco_flag_q")
     changes.connect(hold_gate, "B", "eco_reject_q")
     changes.connect(hold_gate, "X", "eco_flag_hold")
-    changes.connect(select_gate, "A0", "eco_flag_hold")
-    changes.connect(select_gate, "A1", "eco_reject_q")
+    hold_pin, clear_pin = ("A1", "A0") if clear_inverted else ("A0", "A1")
+    changes.connect(select_gate, hold_pin, "eco_flag_hold")
+    changes.connect(select_gate, clear_pin, "eco_reject_q")
     changes.connect(select_gate, "S", clear_net)
     changes.connect(select_gate, "X", "eco_flag_d")
     flag_leaf = choose_net(design, [design.cells[name][1]["CLK"] for name in counters],
@@ -642,6 +657,8 @@ def main():
         changes.comment(f"{new_flop} joins the chain through its leaf {leaf}")
         after = scan_neighbour(design, leaf, design.positions[new_flop], changes.added)
         after_pins = design.cells[after][1]
+        # The new flop takes the scan input that its neighbour gives up
+        changes.added[after_pins["SCD"]] = changes.added.get(after_pins["SCD"], 0) - 1
         changes.connect(new_flop, "SCD", after_pins["SCD"])
         changes.connect(new_flop, "SCE", after_pins["SCE"])
         changes.connect(after, "SCD", q_net)

@@ -56,8 +56,8 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The change list touches 34 nets (runs/release_1_1_eco.rst, section 3);
-# the rest of the bound is left for nets that the router detours.
+# The change list touches 37 nets, and the detailed route detoured four
+# neighbours of their new wires at eight threads (ECO record, section 3).
 [[goal]]
 figure = "nets_rerouted"
-max    = 60
+max    = 41
