@@ -530,6 +530,15 @@ $(2)-picture-routed: $(BUILD)/$(1)/6_final.odb
 .PHONY: $(2)-picture $(2)-picture-routed
 endef
 
+# The ECO's wires alone over the cells and macros of the routed top
+eco-picture: $(TOP_DIR)/7_eco.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/7_eco.def PICTURE_CHANGES=$(ECO_CHANGES) \
+	PICTURE_LEF="$(TECH_LEF) $(CELL_LEF) $(lk_tracker_MACRO_LEF)" \
+	PICTURE_RESOLUTION=4.0 PICTURE_OUTPUT=$(TOP_DIR)/eco.png \
+	$(VIEWER) flow/common/eco_picture.tcl
+
+.PHONY: eco-picture
+
 $(eval $(call picture_rules,$(LANE),lane,1.5))
 $(eval $(call picture_rules,$(TOP),top,4.0))
 

@@ -158,3 +158,24 @@ proc worst_slack_through {pins delay} {
     }
     return $worst
 }
+
+# Worst setup and hold at the endpoints named by a pattern of pins
+proc report_endpoint_slack {label pattern} {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+        error "report_endpoint_slack: no pin matches $pattern"
+    }
+    set setup ""
+    set hold ""
+    foreach path [find_timing_paths -to $pins -path_delay max -group_path_count 1] {
+        set setup [sta::time_sta_ui [$path slack]]
+    }
+    foreach path [find_timing_paths -to $pins -path_delay min -group_path_count 1] {
+        set hold [sta::time_sta_ui [$path slack]]
+    }
+    if {$setup eq "" || $hold eq ""} {
+        error "report_endpoint_slack: no timed path ends at $pattern"
+    }
+    figure ${label}_setup_ns [format %.3f $setup]
+    figure ${label}_hold_ns  [format %.3f $hold]
+}
