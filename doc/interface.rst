@@ -17,6 +17,9 @@ handshake: a transfer takes place in a cycle in which both valid and ready are
 transfer. Every ready and valid output of the block is driven from a register.
 The behaviour behind the ports is given in the LK Tracker Specification.
 
+This document describes release 1.1. Its ports are those of release 1.0,
+and two registers differ, as section 6.1 gives.
+
 2. Pins
 =======
 
@@ -307,7 +310,9 @@ The same scaled to four pixels a cycle               16,000 cycles    12,288 plu
 ===================================================  ===============  ================
 
 The window latency grows while rows stream, because writes take a bank pair
-ahead of reads, and when lanes contend for a pair.
+ahead of reads, and when lanes contend for a pair. With every row stored a
+contended request sees at most 85 cycles, and while rows stream no bound is
+given, as the LK Tracker Specification, section 7.1, derives.
 
 5. Requests That Meet
 =====================
@@ -343,8 +348,11 @@ running                                            reads back as written. The wo
 Two writes to one setting register before the      The working set takes the last value.
 working set is loaded
 CLEAR and a counted event in the same ``clk``      The counter restarts at 1, that is the event is
-cycle                                              counted after the clear. The latency maxima
-                                                   restart from the latency measured in that cycle.
+cycle                                              counted after the clear. The event of a result of
+                                                   status 3 in that cycle sets STATUS[3] again, so
+                                                   the flag agrees with LOST_COUNT. The latency
+                                                   maxima restart from the latency measured in that
+                                                   cycle.
 A read of a counter in the cycle it counts         The read returns either value. The order is free.
 An AXI4-Lite read of a ``clk`` register during     The register's reset value is returned.
 ``rst_n``
@@ -370,9 +378,10 @@ read-write registers, which read back as written, not as clamped.
 =======  ===========  ======  ===========  =====================================================
 Address  Name         Access  Reset        Function
 =======  ===========  ======  ===========  =====================================================
-0x000    ID           RO      0x4C4B5401   block identity
+0x000    ID           RO      0x4C4B5402   block identity, [7:0] the revision
 0x004    STATUS       RO      0            [0] busy (a feature queued or running), [1] band
-                                           pair, [2] settings waiting for idle, on ``clk``
+                                           pair, [2] settings waiting for idle, [3] rejected
+                                           seen, on ``clk``
 0x008    ITER_LIMIT   RW      8            [3:0] iterations a level, clamped to 1 to 8 on load
 0x00C    STOP_THR     RW      2            [7:0] stop threshold, 1/64 pixel
 0x010    MIN_DET      RW      64           [31:0] minimum determinant, unsigned
@@ -387,7 +396,8 @@ Address  Name         Access  Reset        Function
 0x02C    WIN_LAT_MAX  RO      0            largest window latency seen, lane request register
                                            to lane input register, in cycles
 0x030    ROW_LAT_MAX  RO      0            largest row write latency seen, in cycles
-0x034    CLEAR        WO      -            writing 1 to bit 0 clears 0x020 to 0x030
+0x034    CLEAR        WO      -            writing 1 to bit 0 clears 0x020 to 0x030 and
+                                           STATUS[3]
 =======  ===========  ======  ===========  =====================================================
 
 Each register write reaches ``clk`` as one event. The counters count ``clk``
@@ -395,7 +405,34 @@ events exactly, so a result in every cycle is counted in every cycle.
 WIN_LAT_MAX records contended requests too, so the uncontended latency is read
 after CLEAR and one isolated request. A reset of one domain alone leaves the
 other domain's registers as they are, as the LK Tracker Specification,
-section 2.2, describes, and neither reset alone clears the counters.
+section 2.2, describes. ``lite_rst_n`` alone clears neither the counters nor
+STATUS[3], and ``rst_n`` returns both to 0.
+
+STATUS[3] is set by the event of a result of status 3 (rejected), which is
+registered one cycle after that result's ``m_res`` handshake, in the same
+cycle in which LOST_COUNT counts it. The flag then holds until a CLEAR or
+``rst_n``. A CLEAR takes it with the counters' rule, so an event in the
+clear's own cycle sets it again and is also counted in LOST_COUNT, while an
+event one cycle earlier is cleared from both. STATUS[3] is therefore 1
+exactly when LOST_COUNT has counted a result of status 3 since the last CLEAR
+or ``rst_n``. Results of status 1 and 2 are counted in LOST_COUNT and leave
+the flag as it is.
+
+6.1 Changes from Release 1.0
+----------------------------
+
+The registers that differ from release 1.0 are given in the following table.
+Every other register, field and reset value is unchanged.
+
+=========  ===========  ===========  ==============================================
+Register   Release 1.0  Release 1.1  Change
+=========  ===========  ===========  ==============================================
+ID         0x4C4B5401   0x4C4B5402   revision 2 in [7:0]
+STATUS[3]  0            rejected     set by a result of status 3, cleared by CLEAR
+                        seen         and ``rst_n``, reset value 0
+=========  ===========  ===========  ==============================================
+
+Software that reads STATUS through a mask of bits [2:0] sees no change.
 
 7. Lane Ports
 =============

@@ -510,3 +510,170 @@ gave the figures of section 8.3 again in 972 s, 27 of 30 (90%) and in
 control 17 of 20 (85%) with 2 set aside, with survivors 1, 17, 28, 101, 106
 and 114. No file of the design or the bench changed, so the bench, coverage
 and gate-level checks were not rerun.
+
+9. Release 1.1 registers
+------------------------
+
+Release 1.1 (RTL of commit 8cfb69b) changes ID to 0x4C4B5402 and adds
+STATUS[3], rejected seen, as the LK Tracker Interface, section 6, gives. The
+sign-off command allows twelve bench runs and the bench already had twelve,
+so the new cases went into existing runs, mostly ``lite``. The model holds
+only the setting registers, not ID or STATUS, so it did not change, and its
+tests pass (``python3 -m unittest discover -s model``, 10 tests in 6 s).
+
+9.1 New cases
+.............
+
+Every check of ID in the runs ``core_reset``, ``lite`` and ``reset_min`` now
+expects 0x4C4B5402. The checks of STATUS[3] are given in the following
+table. Each is written from the interface's rule, under which the flag is 1
+exactly when LOST_COUNT has counted a result of status 3 since the last
+CLEAR or ``rst_n``.
+
+=======================================  =============  ===============================================
+Case                                     Run            Check
+=======================================  =============  ===============================================
+every STATUS read                        all            1 if a result of status 3 left after the last
+                                                        clear's window of cycles, 0 if none left since
+                                                        its start
+every CLEAR among events                 ``lite``       one clear cycle explains the three counters
+                                                        and the flag together
+lost results alone after a CLEAR         ``lite``       flag 0 with LOST_COUNT above 0, in both jobs
+a rejected result and a later one        ``lite``       flag 1, held through the later result
+sweep of 24 steps across a CLEAR         ``lite``       flag equal to LOST_COUNT at every step, cleared
+                                                        steps first, counted steps after
+200 cycles, then ``lite_rst_n`` alone    ``lite``       flag and LOST_COUNT kept
+CLEAR with no event                      ``lite``       flag and LOST_COUNT 0
+``rst_n`` after a rejected result        ``lite``       flag and LOST_COUNT 0
+CLEAR cut by a reset, 12 delays each     ``reset_min``  flag cleared with the counters or kept with them
+=======================================  =============  ===============================================
+
+In each step of the sweep one rejected result waits on ``m_res`` while a
+CLEAR write starts at a ``lite_clk`` edge, and ``m_res_tready`` is raised
+for one edge, one ``clk`` cycle later in each step. Steps 1 to 3 hand the
+result out before the clear and read LOST_COUNT 0. Step 4 is the first that
+LOST_COUNT counts, so its event falls in the clear's own cycle, and in step
+5 the clear comes one cycle before the event. The flag read 0 in steps 1 to
+3 and 1 from step 4 on. The bench requires at least one cleared step and
+two counted steps, so the sweep cannot pass without crossing the clear.
+
+9.2 Bad inputs
+..............
+
+Each new check was seen to fail on a scratch edit of the RTL, built by the
+bench check's own Verilator command and reverted before the next. The edits
+and the first failures are given in the following table. No edit was
+committed.
+
+=====================================  ==========================================================
+Scratch edit                           First failure
+=====================================  ==========================================================
+flag set from the ``m_res`` handshake  ``lite``: STATUS 00000002 with LOST_COUNT 1, rejected
+itself, a cycle before LOST_COUNT      result handed out 4 cycles after the CLEAR started (step 4,
+                                       the event in the clear's cycle)
+ID 0x4C4B5401                          ``lite``, ``reset_min`` and ``core_reset``: ID reads
+                                       4c4b5401, expected 4c4b5402
+flag not held (set by the event        ``lite``: rejected seen is 0 after 1 rejected result since
+alone)                                 the clear; ``reset_min`` after 3
+flag cleared by CLEAR whatever the     ``lite``: as the handshake edit, at step 4
+event in its cycle
+flag set by results of status 1 and 2  ``lite``: rejected seen with no rejected result since the
+                                       clear
+flag without a reset                   ``lite`` after ``rst_n``; ``reset_min`` after both resets
+                                       in a write
+=====================================  ==========================================================
+
+Before the bench was changed, the bench check on the new RTL failed in the
+three runs that read ID (``signoff run --only lock,design,bench``, 13 of 16
+items, 34 s), with ``ID in core reset (000) reads 4c4b5402, expected
+4c4b5401``.
+
+9.3 Survivor 1
+..............
+
+Section 8.4 found a job in which WIN_LAT_MAX reads 8 on the RTL and 14 on
+survivor 1. A directed case would need a bound on the contended window
+latency below 14. The LK Tracker Specification, section 7.1, now derives the
+bound from the arbiter. With every row stored, row 0 of a lane's second
+request can follow nine rows of its first and ten template rows, and the
+lane is granted at least once in four cycles, so the latency is at most 85
+cycles. While rows stream, a start lane held off by a write keeps its turn,
+and no bound is given. The bench's own runs already exceed 14. A probe of the
+latency monitor, outside the bench, saw contended first rows of up to 36
+cycles (``reset_min``) with no row write in the wait. No bound below 14
+holds, so the job was not made a case, and survivor 1 stays on the pending
+list.
+
+9.4 Runs
+........
+
+The sign-off checks on the final bench (commit 0f26e28) are given in the
+following table, each run with four cores. ``lock`` is not applicable in
+this clone, which has no lock folder beside it.
+
+===============================  ===================================================  ======
+Check                            Result                                               Time
+===============================  ===================================================  ======
+lock, design, bench              SIGNOFF PARTIAL, design 14 of 14, bench 16 of 16     38 s
+coverage                         lines 99.378%, branches 98.322%                      74 s
+mutants                          27 of 30 (90%), control 17 of 20 (85%), 2 set aside  963 s
+===============================  ===================================================  ======
+
+The survivors are 1, 17, 28, 101, 106 and 114, as before, and the same draw
+on the bench of commit 817c7b1 gave the same figures in 927 s. No mutant of
+the draw lies in the new logic, so none of the flag, its event, the ID
+constant or the STATUS[3] read was drawn or caught by the command. The two
+drawn in ``lk_regs`` and ``lk_reorder`` (16, the level-2 margin, and 10, the
+head sequence number) are caught, as before. The edits of section 9.2 stand
+in for mutants of the new logic, and each is caught.
+
+A second draw (``--seed 2``, for review only) gave 22 of 30 (73%) in the
+general draw, below the bar of 85%, and 18 of 20 (90%) in control, with
+survivors 2, 6, 7, 8, 19, 21, 28 and 30 (general) and 101 and 102
+(control). None of them lies in the new logic, and none was answered, so
+that draw shows weaknesses of the bench that the default draw does not
+list. They are in the scheduler's band pair, head load and last pair, the
+row writer's command row and channel age, a request station's address bit,
+a lane's slot memory word and its test for a window buffer held without a
+template, and the solver's limit axis and tail step.
+
+The bench figures are unchanged (``bench_track_cycles=49260``, window
+latency 7, row write latency 4). The run times of the twelve runs are given
+in the following table, as Verilator's wall time inside the bench check,
+where four runs share the machine, and alone on one thread on the bench of
+commit 817c7b1.
+
+====================  =============  ========
+Run                   Bench check    Alone
+====================  =============  ========
+``workload``          2.24 s         1.91 s
+``latency``           0.36 s         0.27 s
+``lanes``             1.05 s         1.14 s
+``backpressure``      4.73 s         2.27 s
+``edges``             2.30 s         1.39 s
+``maxdisp``           1.49 s         2.14 s
+``lost``              1.77 s         1.14 s
+``mixed``             3.49 s         3.09 s
+``core_reset``        2.32 s         2.16 s
+``lite``              3.04 s         2.99 s
+``reset_min``         1.00 s         0.93 s
+``pair_rules``        1.01 s         0.83 s
+total                 24.8 s         20.3 s
+====================  =============  ========
+
+All twelve stay under 40 s together. In the simulator the sweep first
+failed (``rejected result not handed out at edge 157160``), because the
+ready edge was set in the same step as the ready process read it. It is now
+set in the ``lite_clk`` edge's own step, and the twelve runs pass in the
+simulator in 28 s (``make bench``).
+
+9.5 Not run
+...........
+
+Gate-level simulation, the four-state check, the scan flush and the lane's
+mutant draw were not run, and equivalence and layout were not touched. The
+lane's RTL did not change. The survivors of the second draw were not
+answered, and the flag's hold across ``lite_rst_n`` is checked for one
+pulse only. The reset counts of the LK Tracker Specification,
+section 2.2, are release 1.0's and were not retaken on a netlist of release
+1.1.

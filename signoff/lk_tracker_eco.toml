@@ -62,3 +62,15 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 45
+
+# ---------------------------------------------------------------------------
+# Faults in the new logic
+# ---------------------------------------------------------------------------
+# Each is planted in the patched copy, and the bench must fail on it.
+[[fault]]
+patch = "tests/faults/flag_clear_drops_event.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_old_revision.patch"
+fails = "bench"
