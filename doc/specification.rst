@@ -32,6 +32,19 @@ displacement update. The kit is IHP SG13G2, with the slow corner at 1.08 V and
 The port list, beat formats and register map are given in the LK Tracker
 Interface.
 
+This specification describes release 1.1 of the block. Release 1.1 differs
+from release 1.0 in two registers of the AXI4-Lite slave, as given in the
+following table. Apart from these, the behaviour at the ports is that of
+release 1.0.
+
+=========  ===========  =====================================================
+Register   Release 1.0  Release 1.1
+=========  ===========  =====================================================
+ID         0x4C4B5401   0x4C4B5402, the low byte giving the revision
+STATUS[3]  reads 0      rejected seen, set by a result of status 3 and
+                        cleared by CLEAR (LK Tracker Interface, section 6)
+=========  ===========  =====================================================
+
 2. Clocks, Resets and Modes
 ===========================
 
@@ -94,7 +107,11 @@ Copy                                            Registers reset                 
 
 The 18 copies take 18 pins of ``u_rst_sync`` and reset 5,864 registers at
 the top. ``lite_rst_n`` has no copy, and its synchronizer resets the 176
-``lite_clk`` registers of ``lk_regs``.
+``lite_clk`` registers of ``lk_regs``. These counts are those of release
+1.0. Release 1.1 adds two registers, the rejected-seen flag in ``lk_regs``
+on ``clk`` and its event register in ``lk_reorder``, each reset by its
+unit's copy, and the counts have not been taken again on a netlist of
+release 1.1.
 
 While a domain's synchronized reset is asserted, every ready and valid output
 of its ports is 0 (``s_rows_tready``, ``s_feat_tready`` and ``m_res_tvalid``
@@ -123,12 +140,14 @@ A reset of one domain alone leaves the other domain's registers as they are.
   working set on ``clk`` is left untouched while a feature is queued or
   running, and it is reloaded from the defaults at the next idle cycle, as
   after any write. A setting or clear request that changes under a lite reset
-  is not taken as an event, so a lite reset alone never clears the counters.
+  is not taken as an event, so a lite reset alone never clears the counters
+  or STATUS[3].
 * ``rst_n`` alone clears the feature queue, the band state, the lanes, the
-  reorder buffer, the counters and the working set. The working set reloads
-  from the lite registers at the first idle cycle after the reset. The lite
-  registers keep their values. An AXI4-Lite read of a ``clk`` register during
-  the core reset returns that register's reset value.
+  reorder buffer, the counters, STATUS[3] and the working set. The working
+  set reloads from the lite registers at the first idle cycle after the
+  reset. The lite registers keep their values. An AXI4-Lite read of a
+  ``clk`` register during the core reset returns that register's reset
+  value.
 
 After ``rst_n`` the row input discards the beats of each frame and level
 until it sees a beat with the start-of-image bit for that frame and level, and
@@ -528,6 +547,45 @@ of two or more lanes return in one cycle, their latencies are compared, a
 tie going to the lower lane, and the register keeps the largest of them,
 never a combination of two.
 
+A contended request waits at the cycle-2 register, and its latency grows by
+every cycle in which its row 0 is not granted. Three rules of the arbiter set
+that wait. A lane's second window request enters its sequencer only once
+every row of the first has been granted, so its row 0 follows up to nine rows
+of the first. A lane with window and template rows both pending alternates
+the two kinds, so at most one template row is granted before each of its
+window rows. The lanes are offered in turn from the start lane, and a lane
+after it is refused wherever an earlier grant holds its pair or a return
+segment that it needs.
+
+With every row stored, no write holds a pair. The start lane is then granted
+in every cycle in which it has a row, because no earlier grant can refuse it,
+so the turn moves on every cycle and a lane with a row pending is granted at
+least once in any four consecutive cycles. The terms of the longest wait are
+given in the following table.
+
+====================================================  ======
+Term                                                  Grants
+====================================================  ======
+rows of the lane's first request still to be granted  9
+template rows, one before each window row             10
+row 0 of the second request                           1
+====================================================  ======
+
+Row 0 of the second request is thus at most the lane's 20th grant after the
+request reaches the station in cycle 1, which comes by cycle 80, 79 cycles
+late. With every row stored the window latency is at most 6 + 79 = 85
+cycles. A probe of the latency monitor, outside the testbench, saw
+contended first rows of up to 36 cycles in the twelve bench runs (the
+``reset_min`` run), and 31 in the ``workload`` and ``lanes`` runs, each of
+them with no row write while the request waited. The longest latency of a
+request that met a row write was 11 cycles.
+
+While rows stream, each write takes its pair ahead of every read. A start
+lane whose row is held off by a write keeps its turn until it is served, and
+every such cycle can delay the lanes behind it as well. The wait then
+depends on the timing of the row stream, and no bound is given. The bound
+of 8 cycles applies to the uncontended latency alone.
+
 The deepest logic of the read path ends at the cycle-2 register. Each row
 sequencer chooses between its head and a new request, steps the row index,
 pair and band slot, and writes the result back into its head, and the same
@@ -616,6 +674,54 @@ over a lane, and TopMetal2 carries power only. Over the bank columns Metal1 to
 Metal4 are blocked, so the vertical trunks of the return network run on
 TopMetal1 there and on Metal2 and Metal4 in the spine. The figures reached by
 placement and routing are given in the run records.
+
+9.1 Spare Cells
+---------------
+
+Both levels carry spare cells, so that a change after the base layers are
+made can be a metal-only ECO. The spares are placed as clusters after the
+setup repair of placement and before the clock tree. The core is cut into
+tiles of the cluster pitch, and every tile that holds registers gets one
+cluster, centred on the register nearest to the mean of that tile's
+registers. A cluster holds the cells in the following table.
+
+==================  =====  ==================================================
+Cell                Count  Use
+==================  =====  ==================================================
+sg13g2_inv_1        4      inversion, and the second stage of an AND-OR
+sg13g2_buf_2        2      hold delay or drive on a rerouted net
+sg13g2_nand2_1      2      two-input logic
+sg13g2_nor2_1       2      two-input logic
+sg13g2_and2_1       2      two-input logic
+sg13g2_or2_1        2      two-input logic
+sg13g2_a21oi_1      2      AND-OR term added to an existing sum
+sg13g2_o21ai_1      2      OR-AND term
+sg13g2_xor2_1       1      compare or parity
+sg13g2_mux2_1       2      select, such as a clear against a hold
+sg13g2_sdfrbpq_1    2      new register with reset, able to join a scan chain
+sg13g2_antennanp    2      diode for a rerouted net's antenna ratio
+sg13g2_tielo        9      ties for the 54 inputs, six to a tie cell
+==================  =====  ==================================================
+
+Every input but a diode's is tied low by a tie cell of its cluster, which
+leaves room for two more loads on each tie net. Outputs are left open. A
+diode joins no net until an ECO needs it. The spare flops hold their clock,
+reset and scan pins on tie nets and stay out of the scan chains. The flow
+marks the gates, the tie cells and their nets as not to be touched by
+repair. The flops are left free, because the tree builder stops on a flop
+that may not be touched.
+
+The pitch, the bound on the distance from any register to the centre of its
+nearest cluster, and the spares' share of the level's cell area are given
+in the following table. The floorplan checks of each level measure the
+distance and the share on the placed layout and fail outside these bounds.
+
+=====  ============  ========  ===============  ============
+Level  Pitch (um)    Clusters  Distance bound   Area share
+=====  ============  ========  ===============  ============
+Lane   130 x 250     20        180 um           1 to 2%
+Top    400 x 400     28        300 um           1 to 2%
+=====  ============  ========  ===============  ============
 
 10. Clocking
 ============
