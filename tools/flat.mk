@@ -63,14 +63,17 @@ flat-timing:
 # ---------------------------------------------------------------------------
 # Lane boundary
 # ---------------------------------------------------------------------------
-# Flat timing on the hand-off SPEF of both levels at each corner, with the
+# Flat timing on the hand-off netlists and SPEF of both levels at each
+# corner, which are release 1.1's at the top, with the
 # lane port budgets split at every lane pin, after the same sessions with
 # the lanes by their timing model, as the top's sign-off times them. The
 # model sessions are figures for comparison; the flat ones judge.
 LANE_BOUNDARY_DIR := $(FLAT_DIR)/boundary
 
 lane-boundary: FLAT_BUDGET_VERDICT = 1
-lane-boundary: $(filter %.spef %.lib,$(VIEW_FILES))
+lane-boundary: FLAT_TOP_NETLIST = $(VIEWS_DIR)/$(TOP).v
+lane-boundary: FLAT_LANE_NETLIST = $(VIEWS_DIR)/$(LANE).v
+lane-boundary: $(filter %.v %.spef %.lib,$(VIEW_FILES))
 	$(call flat_run,$(LANE_BOUNDARY_DIR)/model,$(FLAT_SESSIONS),,report,model,$(VIEWS_DIR))
 	$(call flat_run,$(LANE_BOUNDARY_DIR)/netlist,$(FLAT_SESSIONS),,,netlist,$(VIEWS_DIR))
 
