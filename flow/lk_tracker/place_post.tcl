@@ -32,3 +32,27 @@ global_connect
 detailed_placement
 check_placement -verbose
 figure lane_input_diodes $diodes
+
+# Each lane's reset pin is driven by the bypass mux of its reset copy, and
+# the lane's own reset tree behind the pin loads it with about 0.2 pF. At
+# the smallest mux that took 1.07 ns with a 1.36 ns slew, and the lane's
+# recovery budget missed by 0.012 ns on the hand-off SPEF, so the drivers
+# take the stronger mux. A lane pin that repair has already given a buffer
+# keeps it.
+set resized 0
+foreach lane [$block getInsts] {
+    if {[[$lane getMaster] getName] ne "lk_lane"} continue
+    set net [[$lane findITerm rst_n] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] getName] eq "sg13g2_mux2_1"} {
+            replace_cell [$driver getName] sg13g2_mux2_2
+            incr resized
+        }
+    }
+}
+if {$resized == 0} {
+    error "place_post: no lane reset pin is driven by a small mux"
+}
+figure lane_reset_drivers_resized $resized
