@@ -9,12 +9,15 @@ LK Tracker Design Review
 1. Findings
 ===========
 
-The plan was reviewed twice, and every finding below was shown with a
+The plan was reviewed three times, and every finding below was shown with a
 failing case. R1 to R12 come from the first review, which was held on the
 plan before design work and whose fixes were in the plan before the RTL was
 written. S1 to S5 come from the second review, whose fixes the LK Tracker
 Specification and the LK Tracker Interface carry. Not all of these preceded
-the RTL. Section 2 gives the commit in which each of them landed.
+the RTL. Section 2 gives the commit in which each of them landed. E1 to E5
+come from one reading of the release 1.1 plan (spare cells, the ECO files
+and the change of ID and STATUS[3]) for faults at limits, errors and mode
+changes, and were fixed in that plan before its work began.
 
 The status column tells which tests exist and pass now and which are
 planned. The bench runs pass at P = 1 at the slow-corner period. The protocol
@@ -180,6 +183,77 @@ holds their results yet. The findings are listed in the following table.
        between the clocks, and in the flat timing the worst fast-corner hold
        path of the block, ``lite_clk`` to ``clk`` in ``lk_regs``, keeps
        +0.109 ns
+   * - E1
+     - A new net from the reorder buffer to the flag breaks the antenna
+       ratio. The top's antenna repair then creates and legalizes diodes,
+       the routed-level repair resizes and buffers, and the lane's former
+       ECO file removed and replaced fill, so cells are added or moved and
+       the base layers change.
+     - High
+     - The ECO stage calls no repair, placement or filler command. It checks
+       antennas and router DRC and fails on any marker, which a change-list
+       entry onto a spare diode or buffer mends. The frozen check starts
+       from the final database with fill.
+     - ECO sign-off with [frozen] keeping placement and base_layers, goals
+       of 0 on cells added, removed, resized and moved
+     - Passes on run X4: frozen check with placement and
+       base layers kept, 0 cells added, removed, resized or moved, 38 nets
+       rerouted (release 1.1 ECO record, section 4)
+   * - E2
+     - An incremental global route on the routed top in a fresh session
+       stops on congestion (the trial route counts 10,301 over), or, with
+       congestion allowed, leaves shorts in the spine rows as earlier
+       detailed routes did.
+     - Medium
+     - The ECO routes with the top's own layer settings and hooks,
+       congestion allowed, a 1,200 s deadline, and fails on any router
+       marker.
+     - ECO stage in CI and in make signoff, with its route time and marker
+       count recorded
+     - Passes on run X4: route of 1 s, 0 markers (264 s on
+       the first base); the stage is in CI and make signoff
+   * - E3
+     - The sign-off command allows twelve bench runs and the design has
+       twelve, so a new run for the flag or for survivor 1 fails the design
+       check, and an extra bench does not count at a release.
+     - Medium
+     - The new cases go inside existing runs, in the patch of release 1.1,
+       with all runs under 40 s together.
+     - ECO configuration's bench and mutant checks, with a mutant in the new
+       logic caught
+     - Passes: the ECO configuration's twelve runs take
+       24.8 s, and two planted faults of the new logic fail the bench. The
+       default mutant draw holds no mutant of the new logic
+   * - E4
+     - LOST_COUNT counts a registered event one cycle after the handshake. A
+       flag set from the handshake itself is set in cycle N-1 and cleared by
+       a CLEAR in cycle N, reading 0 while LOST_COUNT reads 1, and its set
+       term hangs on the 3.6 ns input delay of ``m_res_tready``.
+     - High
+     - The flag is set from a registered status-3 event of the same stage as
+       LOST_COUNT's, with the counters' rule for an event in the clear's
+       cycle.
+     - Directed cases with a CLEAR in the event's own cycle and one cycle
+       before it
+     - Passes: the lite run sweeps a rejected result across
+       a CLEAR's cycle, and a flag set from the handshake fails it
+       (function checks record, section 9)
+   * - E5
+     - Beside the register block the nearest chain can be the ``lite_clk``
+       chain, which mixes clocks in shift, and a leaf that lands later than
+       the counters' makes the ``lite_clk`` to ``clk`` clear path (+0.108 ns
+       fast hold, the block's least) negative.
+     - High
+     - The flag's flop hangs on a leaf of the counters and takes their reset
+       copy. The event's flop, the twin of ``lost_event``, takes that flop's
+       leaf and reset. Each joins a ``clk`` chain before a flop of its own
+       leaf. The ECO stage times the new paths at both corners.
+     - Flat timing and the ECO's sign-off in both modes, scan flush on the
+       ECO'd top
+     - Passes on run X4: the flag flop on a counters'
+       leaf, the event flop on a reorder leaf beside ``lost_event``'s, which
+       has no room; new paths +2.298 ns setup and +0.235 ns hold, flat
+       timing in both modes and the scan flush pass
 
 2. Fixes of the Second Review
 =============================

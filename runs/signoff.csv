@@ -4,35 +4,35 @@ lk_lane,bench_pixels_per_cycle,1
 lk_lane,bench_row_write_latency_cycles,4
 lk_lane,bench_track_cycles,49260
 lk_lane,bench_window_latency_cycles,7
-lk_lane,cell_area_um2,503603
+lk_lane,cell_area_um2,514656
 lk_lane,core_area_um2,649766
 lk_lane,die_area_um2,662528
 lk_lane,excepted_endpoints,0
 lk_lane,exceptions,2
-lk_lane,hold_slack_ns,0.123371
+lk_lane,hold_slack_ns,0.105867
 lk_lane,period_ns,7.936
-lk_lane,power_mw,15.7215
-lk_lane,setup_slack_ns,0.255118
+lk_lane,power_mw,15.863
+lk_lane,setup_slack_ns,0.282743
 lk_lane,synth_cells,21693
 lk_lane,timed_endpoints,29666
-lk_lane,wire_length_um,1.2502e+06
+lk_lane,wire_length_um,1.2679e+06
 lk_tracker,bench_iteration_cycles,64
 lk_tracker,bench_pixels_per_cycle,1
 lk_tracker,bench_row_write_latency_cycles,4
 lk_tracker,bench_track_cycles,49260
 lk_tracker,bench_window_latency_cycles,7
-lk_tracker,cell_area_um2,771931
+lk_tracker,cell_area_um2,780297
 lk_tracker,core_area_um2,6.78416e+06
 lk_tracker,die_area_um2,6.97199e+06
 lk_tracker,excepted_endpoints,314
 lk_tracker,exceptions,9
-lk_tracker,hold_slack_ns,0.108808
+lk_tracker,hold_slack_ns,0.108822
 lk_tracker,iteration_cycles_at_4_pixels,16
 lk_tracker,max_delays_ns,15.522
 lk_tracker,period_ns,7.936
-lk_tracker,power_mw,110.201
-lk_tracker,setup_slack_ns,0.213922
-lk_tracker,synth_cells,33808
+lk_tracker,power_mw,110.763
+lk_tracker,setup_slack_ns,0.10585
+lk_tracker,synth_cells,33858
 lk_tracker,timed_endpoints,41669
 lk_tracker,track_cycles_at_4_pixels,12315
-lk_tracker,wire_length_um,5.76362e+06
+lk_tracker,wire_length_um,5.66075e+06

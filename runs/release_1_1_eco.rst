@@ -1,0 +1,223 @@
+.. ---------------------------------------------------------------------------
+.. release_1_1_eco.rst : spare bases and the metal-only ECO of release 1.1
+.. ---------------------------------------------------------------------------
+
+Release 1.1: spare bases and the metal-only ECO
+===============================================
+
+1. Bases with spares
+--------------------
+
+Release 1.1 keeps the RTL of release 1.0 (commit adeae4d) in both bases
+and adds spare clusters to both levels (LK Tracker Specification, section
+9.1). The spares are placed after the setup repair of placement, every
+input on a tie net of its cluster and every output open. The bases were
+built four times before they were frozen, as the following table gives.
+
+====  ==========================================  =============================================
+Run   Change                                      Result
+====  ==========================================  =============================================
+S1    spares at both levels                       lane sign-off: the netlist readers stopped on
+                                                  a tie cell and its net of one name, and 180
+                                                  tie nets read as unannotated
+S2    tie nets named apart                        lane SIGNOFF PASS (31 checks); top failed
+                                                  ``slack``: the lane view's minimum period
+                                                  7.93741 ns against 7.936 ns (-0.0014 ns)
+S3    lane setup repair 0.1 ns past zero          lane SIGNOFF PASS (30 checks, with
+                                                  ``--record``); top failed ``levels`` only,
+                                                  which read the lane's earlier report
+S4    stronger bypass mux on three lane reset     the frozen bases, section 2
+      pins (hand-off SPEF: lane recovery
+      budget missed by 0.012 ns)
+====  ==========================================  =============================================
+
+In S2 the spares moved the lane's placement enough that its worst internal
+path, ``u_mismatch.diff[4]`` to ``u_mismatch.product_y[21]``, kept only
++0.0016 ns in the view session at the slow corner, where the wire
+capacitance is 12% above the flow's extraction. The view then gave the top a
+minimum period above the clock's. A setup margin of 0.1 ns in the lane's
+repair took the view's minimum period to 7.885 ns. The spares' own figures,
+from the floorplan checks of S4, are given in the following table.
+
+=====  ========  ======  ==========  ========  ====================================
+Level  Clusters  Cells   Area (um2)  Share     Largest register distance
+=====  ========  ======  ==========  ========  ====================================
+Lane   20        680     7,911       1.60%     168.6 um (bound 180)
+Top    28        952     11,075      1.53%     271.3 um (bound 300)
+=====  ========  ======  ==========  ========  ====================================
+
+Both checks were seen failing on a layout without spares (the floorplan
+stage's DEF): no cluster, a share of 0% and no distance at either level.
+The scan flush first failed on the spares, with 214 scan flops in no chain;
+it now leaves out a flop whose clock pin is tied, and counts those apart
+(216 at the top with the lanes).
+
+2. Frozen bases against release 1.0
+-----------------------------------
+
+The frozen bases are run S4 at commit 0a68580, eight threads, whose lane
+is S3's. The lane and
+the top were each given whole to the sign-off command with ``--record``.
+Their figures against run F1 are given in the following table.
+
+=========================  =================  =================  ==================  ==================
+Figure                     Lane F1            Lane S4            Top F1              Top S4
+=========================  =================  =================  ==================  ==================
+Verdict                    SIGNOFF PASS (30)  SIGNOFF PASS (30)  SIGNOFF PASS (31)   SIGNOFF PASS (30)
+Setup slack (ns)           +0.255             +0.283             +0.214              +0.106
+Hold slack (ns)            +0.123             +0.106             +0.109              +0.109
+Cells (command's count)    21,693             21,693             33,808              33,858
+Cell area (um2)            503,603            514,656            771,931             780,300
+IR drop VDD / VSS          0.026% / 0.022%    0.032% / 0.029%    0.50% / 0.21%       0.44% / 0.20%
+Power (mW)                 15.72              15.86              110.2               110.8
+=========================  =================  =================  ==================  ==================
+
+The command's cell count is the synthesized netlist's, which the spares do
+not change at the lane. The top was synthesized again against the lane's
+new timing view, which gave 50 more cells. The top's setup slack fell from
++0.214 to +0.106 ns with the spares' disturbance of its placement. The top's
+run counts 30 checks against F1's 31, since its rebuilt check moved to the
+ECO's configuration, whose layout the committed views now come from
+(section 4). Flat timing on the flow's extraction gives the S4 top +0.195 ns
+setup and +0.087 ns fast hold (F1 +0.179 and +0.108). ``make lane-boundary``
+on the hand-off SPEF of S4 fails, where F1 passed, as section 6 gives.
+
+3. The change list
+------------------
+
+The change of release 1.1 (LK Tracker Interface, section 6.1) stands in
+eco/release_1_1.patch. scripts/eco_changes.py writes the metal-only change
+list eco/lk_tracker.changes from the frozen top's final netlist and DEF. It
+finds each net that the change taps by its function: every net in the
+input cone of a named register is evaluated on 512 random register and
+port values in three rounds and compared with the equation, and the first
+match that has room for one more load under the library's fanout limit of
+8 is taken. Spares come from the nearest cluster that still has them. The
+list of S4 makes 37 nets touched by 39 connections, for the equations in
+the following table.
+
+================================  ======================================================  ==============
+Equation                          Gates                                                   Spares
+================================  ======================================================  ==============
+reject_d = fire & d35 & d34       OR2 of the inverted status bits, NOR2 with the          cluster 05
+                                  inverted handshake (the nets that ``lost_event``'s own
+                                  gate reads)
+reject_event <= reject_d          spare scan flop on a leaf of the reorder buffer         cluster 05
+                                  (``lost_event``'s own leaf has eight sinks), with a
+                                  reset copy of the reorder buffer
+hold = flag | reject_event        OR2                                                     cluster 22
+flag_d = clear ? reject : hold    MUX2, select on the clear event behind the              cluster 22
+                                  ``lite_clk`` hold buffers of ``lat_clear``'s input
+rejected_seen <= flag_d           spare scan flop on leaf 390 of the counters, with the   cluster 22
+                                  counters' reset copy
+read 3 = read 3 | STATUS & flag   A21OI on the STATUS decode, the flag and the old bit,   cluster 27
+                                  and an inverter
+read 1 = read 1 | ID              OR2 on the old bit and the ID decode                    cluster 27
+read 0 = read 0 & !ID             the ID decode's input of the bit-0 mux moved to a       tie net of 22
+                                  spare tie net (held at 0)
+================================  ======================================================  ==============
+
+The event flop is the twin of ``lost_event``: it samples the same
+handshake and status bits in the same cycle, so the flag and LOST_COUNT take
+a rejected result on one edge, and its input stays short from
+``m_res_tready``'s 3.6 ns input delay. It therefore sits on a leaf of the
+reorder buffer beside ``lost_event`` rather than on the counters' leaf. The
+flag flop, whose clear comes from ``lite_clk``, is on a counters' leaf.
+Each new flop joins a ``clk`` chain in front of a flop of its own leaf
+(``u_reorder.buffer_data[0][19]`` and ``u_read_sched.age_new[2][1]``), so
+chains 0 and 2 grow from 1,955 and 1,954 to 1,956 and 1,955 flops.
+
+The bound on rerouted nets is the 37 touched nets and the neighbours that
+the detailed route detours. Five routes of the change on S2, S3 and S4
+rerouted 41, 40, 188, 41 and 38 nets; the route of 188 came from the first
+base, whose router also ran 264 s against 1 to 6 s for the others. The
+goal allows 45, the 37 nets and twice the largest detour seen on the last
+two bases.
+
+4. The ECO stage
+----------------
+
+flow/lk_tracker/eco.tcl reads the final top with fill, applies the list,
+destroys the wires of the touched nets only, routes them incrementally with
+the top's layer shares and hooks (congestion allowed, a deadline of 1,200
+s), and writes 7_eco. It calls no repair, placement or filler command. It
+fails on any router marker, antenna violation or unrouted net. The run on
+S4 (X4) gave the figures in the following table.
+
+================================  ==========================================
+Figure                            X4
+================================  ==========================================
+Connections, nets touched         39, 37
+Detailed route                    1 s, 0 markers
+Antenna violations, unrouted      0, 0
+Frozen check                      PASS: pins, pin order, outline, placement
+                                  and base layers unchanged, TopVia2 and
+                                  TopMetal2 unchanged
+Cells added, removed, resized,    0, 0, 0, 0, 38
+moved, nets rerouted
+Layers with new or removed        Metal1 (pin landings), Metal2, Metal3,
+segments                          Metal4, Metal5, TopMetal1
+Equivalence with the patched RTL  proved (make eco-equivalence), and not
+                                  equivalent to release 1.0's RTL at
+                                  ``s_axil_rdata[0]``, as expected
+Scan flush                        PASS on all 20 chains
+================================  ==========================================
+
+The segments were counted by comparing the routed nets of the two DEF files.
+doc/eco_top.png shows the change's wires alone over the routed top. The
+longest is the event flop's output, which runs from the reorder buffer in
+the south strip up the previous-frame bank column on TopMetal1 and along
+the pin channel of pair 0 to the registers at the spine's north end, beside
+``lost_event``'s own wire.
+
+5. Timing after the ECO
+-----------------------
+
+The ECO stage reads the base's SPEF before the change and its own
+extraction after it, at the slow and fast corners of the functional mode.
+The figures are given in the following table.
+
+==============================================  ==========  ==========
+Path                                            Base S4     ECO X4
+==============================================  ==========  ==========
+AXI4-Lite read data registers, setup (ns)       +4.048      +3.589
+AXI4-Lite read data registers, hold (ns)        +0.258      +0.258
+Lane ``res_gnt`` pins, setup (ns)               +6.388      +6.388
+Lane ``res_gnt`` pins, hold (ns)                +0.204      +0.204
+New paths through the change's nets, setup      -           +2.298
+New paths through the change's nets, hold       -           +0.235
+Flat timing, func setup / fast hold (ns)        +0.195 /    +0.195 /
+                                                +0.087      +0.086
+Flat timing, shift                              passes      passes
+==============================================  ==========  ==========
+
+The routed-level exit rules (``make top-eco-route-check``) pass in both
+modes at both corners. The lane-boundary figure of release 1.0 (+0.019 ns
+hold at ``res_gnt``, ``u_lane0``, top side, fast) is a budget share from
+``make lane-boundary``. On S4 the top's share at that pin is +0.038 ns and
+the least top-side hold share at any lane input is +0.016 ns
+(``tpl_rsp_valid``, ``u_lane1``), fast corner. ``make lane-boundary`` ran on
+S4 with the ECO's views only; the ECO stage's reading of the ``res_gnt``
+pins, in the table above, is the same before and after the change, which
+touches no lane net.
+
+6. Open and not run
+-------------------
+
+``make lane-boundary`` fails on S4 with the ECO's views. On S3 it failed
+with the base's views and the ECO's alike, by 0.012 ns at a lane's reset
+recovery, which the stronger mux of S4 removed. On the
+hand-off SPEF the functional slow session misses setup by 0.156 ns at three
+``u_regs.cfg_*`` registers, where the load enable from
+``u_scheduler.busy`` crosses an inverter of the repair (``rebuffer10724``,
+0.23 pF, 1.70 ns). The shift slow session's lane input budget misses at the
+``rst_n`` pins of ``u_lane0`` and ``u_lane1`` (top share -0.760 and -0.468
+ns against a lane share of 8.6 ns). Both stand in the pending list. The
+sign-off command's own timing of S4 and X4 passes (section 2).
+
+The lane's ECO file was tried once on a copy of the lane base (make
+lane-eco-trial), with a one-gate change list (a spare buffer takes one load
+of a window pixel register). It routed in under a second with no marker,
+and its frozen check passed with no cell added or moved and 3 nets
+rerouted. The released lane carries no change. Density fill and a
+crosstalk analysis were not run.
