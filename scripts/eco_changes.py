@@ -394,6 +394,36 @@ def choose_net(design, nets, near, added, label):
     return min(usable)[1]
 
 
+REPEATER_REACH = 1000 * 1000
+
+
+def repeat(design, spares, changes, net, start, end, prefix):
+    """Spare buffers from start towards end, each within REPEATER_REACH
+    (Manhattan, database units) of the last, the first beside the driver.
+    Returns the net that reaches the end."""
+    here = start
+    count = 0
+    while True:
+        choices = [(distance(design.positions[name], end), name) for name in spares.free.get("buf_2", [])
+                   if distance(design.positions[name], here) <= REPEATER_REACH
+                   and distance(design.positions[name], end) < distance(here, end)]
+        if count and distance(here, end) <= REPEATER_REACH:
+            return net
+        if count == 0:
+            choices = [(distance(design.positions[name], start), name) for name in spares.free.get("buf_2", [])]
+        if not choices:
+            sys.exit(f"eco_changes: no spare buffer on the way for {net}")
+        buffer = min(choices)[1]
+        spares.free["buf_2"].remove(buffer)
+        count += 1
+        out = f"{prefix}_{count}"
+        changes.net(out)
+        changes.connect(buffer, "A", net)
+        changes.connect(buffer, "X", out)
+        net = out
+        here = design.positions[buffer]
+
+
 def scan_neighbour(design, leaf, near, added):
     """A flop on the leaf whose scan input comes straight from a flop's Q."""
     best = None
@@ -550,6 +580,13 @@ def main():
     changes.connect(reject_flop, "RESET_B", reject_reset)
     changes.connect(reject_flop, "Q", "eco_reject_q")
 
+    # The event runs from the reorder buffer to the counters, about 2 mm,
+    # which the flop alone cannot drive within its capacitance limit, so
+    # spare buffers repeat it at clusters on the way.
+    changes.comment("reject_event repeated from the reorder buffer to the counters")
+    reject_far = repeat(design, spares, changes, "eco_reject_q", design.positions[reject_flop],
+                        at_counters, "eco_reject_rep")
+
     # -----------------------------------------------------------------------
     # Rejected seen, on the counters' leaf and reset
     # -----------------------------------------------------------------------
@@ -561,11 +598,11 @@ def main():
     changes.net("eco_flag_hold")
     changes.net("eco_flag_d")
     changes.connect(hold_gate, "A", "eco_flag_q")
-    changes.connect(hold_gate, "B", "eco_reject_q")
+    changes.connect(hold_gate, "B", reject_far)
     changes.connect(hold_gate, "X", "eco_flag_hold")
     hold_pin, clear_pin = ("A1", "A0") if clear_inverted else ("A0", "A1")
     changes.connect(select_gate, hold_pin, "eco_flag_hold")
-    changes.connect(select_gate, clear_pin, "eco_reject_q")
+    changes.connect(select_gate, clear_pin, reject_far)
     changes.connect(select_gate, "S", clear_net)
     changes.connect(select_gate, "X", "eco_flag_d")
     flag_leaf = choose_net(design, [design.cells[name][1]["CLK"] for name in counters],
