@@ -196,8 +196,8 @@ holds their results yet. The findings are listed in the following table.
        from the final database with fill.
      - ECO sign-off with [frozen] keeping placement and base_layers, goals
        of 0 on cells added, removed, resized and moved
-     - Passes on run X4: frozen check with placement and
-       base layers kept, 0 cells added, removed, resized or moved, 38 nets
+     - Passes on run X5: frozen check with placement and
+       base layers kept, 0 cells added, removed, resized or moved, 88 nets
        rerouted (release 1.1 ECO record, section 4)
    * - E2
      - An incremental global route on the routed top in a fresh session
@@ -210,7 +210,7 @@ holds their results yet. The findings are listed in the following table.
        marker.
      - ECO stage in CI and in make signoff, with its route time and marker
        count recorded
-     - Passes on run X4: route of 1 s, 0 markers (264 s on
+     - Passes on run X5: route of 2 s, 0 markers (264 s on
        the first base); the stage is in CI and make signoff
    * - E3
      - The sign-off command allows twelve bench runs and the design has
@@ -250,9 +250,9 @@ holds their results yet. The findings are listed in the following table.
        leaf. The ECO stage times the new paths at both corners.
      - Flat timing and the ECO's sign-off in both modes, scan flush on the
        ECO'd top
-     - Passes on run X4: the flag flop on a counters'
+     - Passes on run X5: the flag flop on a counters'
        leaf, the event flop on a reorder leaf beside ``lost_event``'s, which
-       has no room; new paths +2.298 ns setup and +0.235 ns hold, flat
+       has no room; new paths +2.307 ns setup and +0.190 ns hold, flat
        timing in both modes and the scan flush pass
 
 2. Fixes of the Second Review
