@@ -5,13 +5,19 @@
 Bus plan of lk_tracker
 ======================
 
-Revision 4. The wire figures come from the routed top of run F1, the
-release build (lane of the same run, 1,308.00 x 506.52 um, spine 321.8 um,
-the SRAM output registers at their pins, the row station and the writer
-placed by design), and the slack from the flat timing of both levels on
-extracted wires (the top's SPEF with each lane's by its instance path; make
-bus-figures). Revision 3 gave the figures of run C4, revision 2 those of
-run T7, and revision 1 estimates from run T3's global route.
+Revision 5. The figures of section 2 come from the routed base of release
+1.1, run S4, which is release 1.0's RTL with spare cells, placed and routed
+again. The ECO of release 1.1 (run X5) adds one repeated wire from the
+reorder buffer to the registers, and its route detours 43 neighbouring
+nets, whose bus figures were not taken again after it. The figures of
+sections 3 and 4 are revision 4's, from the routed top of run F1, and were
+not taken again. Revision 4 gave the figures of run F1 (lane of the same
+run, 1,308.00 x 506.52 um, spine 321.8 um, the SRAM output registers at
+their pins, the row station and the writer placed by design), with the
+slack from the flat timing of both levels on extracted wires (the top's
+SPEF with each lane's by its instance path; make bus-figures). Revision 3
+gave the figures of run C4, revision 2 those of run T7, and revision 1
+estimates from run T3's global route.
 The plan's limits are taken from the specification (section 9 for the
 spine and channels) and the port budgets from the interface (section 4.1).
 
@@ -48,7 +54,7 @@ Settings            77     ``lk_regs`` working set            none (static durin
 
 The figures are printed by ``make bus-figures`` on the routed top. The
 figures of each bus are given in the following table. Lengths and layers
-are read from the routed wires of run F1 (stage 6_final), repeaters are the
+are read from the routed wires of run S4 (stage 6_final), repeaters are the
 buffers on the bus's nets, and the slack is the worst of the
 bus's paths in the flat timing of both levels (slow corner for setup, fast
 for hold). A net counts as feedthrough where its wires cross a lane's
@@ -58,22 +64,23 @@ outline.
 Bus                 Bits   Longest   Mean     Repeaters  Over a lane  Setup    Hold     Layers (share of length)
                            (um)      (um)                (nets)       (ns)     (ns)
 ==================  =====  ========  =======  =========  ===========  =======  =======  =========================================
-Window requests     22     1,287.3   45.8     328        0            +0.392   +0.149   M2 22%, M3 29%, M4 26%, M5 20%, TM1 4%
-Template requests   26     1,488.5   65.6     426        0            +0.497   +0.176   M2 11%, M3 20%, M4 9%, M5 53%, TM1 7%
-Bank reads          236    1,309.5   128.2    171        0            +3.196   +0.148   M2 9%, M3 29%, M4 10%, M5 24%, TM1 28%
-Window returns      135    2,190.7   199.8    1,623      0            +0.573   +0.160   M2 15%, M3 19%, M4 33%, M5 28%, TM1 5%
-Template returns    70     2,306.0   177.1    1,698      0            +0.573   +0.145   M2 12%, M3 13%, M4 26%, M5 42%, TM1 6%
-Row stream          72     2,837.8   347.4    2,505      0            +0.179   +0.151   M2 9%, M3 26%, M4 16%, M5 43%, TM1 6%
-Dispatch            40     2,350.5   184.7    252        0            +2.352   +0.150   M2 26%, M3 18%, M4 30%, M5 21%, TM1 6%
-Results             63     1,912.2   260.0    43         0            +3.718   +0.136   M2 20%, M3 16%, M4 50%, M5 12%, TM1 2%
-Settings            77     2,632.6   870.1    116        0            +2.917   +0.149   M2 23%, M3 10%, M4 43%, M5 17%, TM1 8%
+Window requests     22     2,632.3   50.3     359        0            +0.637   +0.170   M2 19%, M3 28%, M4 23%, M5 24%, TM1 6%
+Template requests   26     1,382.1   64.9     410        0            +0.696   +0.170   M2 10%, M3 24%, M4 4%, M5 55%, TM1 7%
+Bank reads          236    1,198.5   148.1    134        0            +2.764   +0.147   M2 8%, M3 29%, M4 10%, M5 29%, TM1 25%
+Window returns      135    1,921.8   195.2    1,656      0            +0.404   +0.153   M2 16%, M3 18%, M4 34%, M5 28%, TM1 5%
+Template returns    70     2,028.8   169.8    1,714      0            +0.404   +0.153   M2 13%, M3 14%, M4 26%, M5 41%, TM1 6%
+Row stream          72     2,928.0   327.0    2,632      0            +0.328   +0.152   M2 9%, M3 27%, M4 15%, M5 43%, TM1 6%
+Dispatch            40     2,593.9   173.7    251        0            +3.198   +0.153   M2 29%, M3 18%, M4 33%, M5 16%, TM1 4%
+Results             63     1,589.1   231.4    81         0            +2.998   +0.138   M2 21%, M3 16%, M4 49%, M5 13%, TM1 2%
+Settings            77     2,280.6   848.1    119        0            +3.305   +0.149   M2 23%, M3 10%, M4 44%, M5 16%, TM1 7%
 ==================  =====  ========  =======  =========  ===========  =======  =======  =========================================
 
 No bus crosses a lane, and every bus has positive slack. The row stream
-keeps the least (+0.179 ns). Its longest net fell from 3,634.8 um in run
-C4 to 2,837.8 um, and its repeaters from 2,717 to 2,505, once the row
-station was placed in the spine rows level with the row-stream channel and
-the writer's registers at the bank columns' edge between pairs 1 and 2
+keeps the least (+0.328 ns, against +0.179 ns in run F1). Its longest net
+fell from 3,634.8 um in run C4 to 2,837.8 um in run F1, and reads 2,928.0
+um in run S4, once the row station was placed in the spine rows level with
+the row-stream channel and the writer's registers at the bank columns' edge
+between pairs 1 and 2
 (runs/top_row_stream_clocks.rst). The return buses carry most of the other
 repeaters, because each segment runs a tier's full height with up to eight
 loads.

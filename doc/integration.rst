@@ -41,16 +41,41 @@ Hold slack, fast corner, sign-off     +0.109 ns                             F1, 
 Power, workload, typical corner       110.2 mW                              F1, top sign-off
 ====================================  ====================================  ==================
 
+1.1 Release 1.1
+---------------
+
+Release 1.1 is the hand-off of this block from here on. Its lane is the
+base of run S4 (the release 1.0 RTL with spare cells), and its top is the
+base of run S4 with the metal-only ECO of run X5, which sets ID to
+0x4C4B5402 and adds STATUS[3] (LK Tracker Interface, section 6.1). The
+outline, pins, SRAMs and lane placements are those of release 1.0. The
+figures that differ are given in the following table. The figures of the
+later sections are run F1's where they name it, and were not taken again,
+except the scan chains (section 6) and the views (section 2).
+
+====================================  ====================================  ==================
+Figure                                Value                                 Run
+====================================  ====================================  ==================
+Synthesized cells, top                33,858                                S4, top sign-off
+Spare clusters, top and lane          28 at the top, 20 in each lane        S4
+Setup slack, slow corner, sign-off    ECO_SETUP                             X5, sign-off
+Hold slack, fast corner, sign-off     ECO_HOLD                              X5, sign-off
+Power, workload, typical corner       ECO_POWER                             X5, sign-off
+Lane setup / hold, sign-off           +0.283 / +0.106 ns                    S4, lane sign-off
+====================================  ====================================  ==================
+
 2. Views
 ========
 
 The views are built into ``build/views`` by ``make views``, and the LEF and
 Liberty of both levels are committed under ``views/``. The committed views
-are those of run F1, and the sign-off command compares each committed file
-with the one that ``make views`` builds from the routed databases.
+are those of release 1.1, the lane of run S4 and the top of run X5, and the
+sign-off command compares each committed file with the one that ``make
+views`` builds from the routed databases (the top's from the ECO's).
 ``make model-check`` times every timing model against the routed netlist of
 its level on the same SPEF, and it passed at both levels, in both modes and
-at all three corners in run F1. The views and the targets that build them
+at all three corners in run F1 and again on the views of release 1.1 (24 of
+24). The views and the targets that build them
 are given in the following table.
 
 ==================  ===================================  ========================  =======================
@@ -154,21 +179,25 @@ deasserted in shift mode.
 =======
 
 The block has 20 scan chains, each with its own ``scan_in`` and
-``scan_out`` pin on the south edge. The chains of run F1's routed netlist,
-as ``make top-scan-flush`` traced them, are given in the following table.
+``scan_out`` pin on the south edge. The chains of release 1.1's routed
+netlist (run X5), as ``make top-eco-scan-flush`` traced them, are given in
+the following table. The ECO's two flops lengthen chains 0 and 2 by one
+flop each against release 1.0.
 
 ==================  ===========  ============  ====================
 Chains              Level        Clock         Length (flops)
 ==================  ===========  ============  ====================
-0, 1, 2             top          ``clk``       1,955, 1,955, 1,954
+0, 1, 2             top          ``clk``       1,956, 1,955, 1,955
 3                   top          ``lite_clk``  176
 4 + 4k to 7 + 4k    lane k       ``clk``       1,218, 1,220, 1,220,
                                                1,220
 ==================  ===========  ============  ====================
 
 Every chain holds an even number of inverting stages, so a bit leaves its
-chain as it entered. The longest chain takes 1,955 shift cycles, 78.2 us at
-25 MHz, and the flush of run F1 passes on all 20 chains. In shift mode the
+chain as it entered. The longest chain takes 1,956 shift cycles, 78.2 us at
+25 MHz, and the flush of run X5 passes on all 20 chains. The spare flops,
+whose clock pins are tied, are in no chain (54 at the top after the ECO and 40 in each
+lane). In shift mode the
 tester sets ``scan_en`` and ``test_mode`` to 1 and holds both resets
 deasserted. ``test_mode`` then opens every clock gate and makes every reset
 synchronizer and reset copy pass its pin, and the 22 flops of these are not
