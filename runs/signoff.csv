@@ -36,3 +36,23 @@ lk_tracker,synth_cells,33858
 lk_tracker,timed_endpoints,41669
 lk_tracker,track_cycles_at_4_pixels,12315
 lk_tracker,wire_length_um,5.66075e+06
+lk_tracker_eco,bench_iteration_cycles,64
+lk_tracker_eco,bench_pixels_per_cycle,1
+lk_tracker_eco,bench_row_write_latency_cycles,4
+lk_tracker_eco,bench_track_cycles,49260
+lk_tracker_eco,bench_window_latency_cycles,7
+lk_tracker_eco,cell_area_um2,780297
+lk_tracker_eco,core_area_um2,6.78416e+06
+lk_tracker_eco,die_area_um2,6.97199e+06
+lk_tracker_eco,excepted_endpoints,314
+lk_tracker_eco,exceptions,9
+lk_tracker_eco,hold_slack_ns,0.108816
+lk_tracker_eco,iteration_cycles_at_4_pixels,16
+lk_tracker_eco,max_delays_ns,15.522
+lk_tracker_eco,period_ns,7.936
+lk_tracker_eco,power_mw,110.782
+lk_tracker_eco,setup_slack_ns,0.105664
+lk_tracker_eco,synth_cells,33859
+lk_tracker_eco,timed_endpoints,41681
+lk_tracker_eco,track_cycles_at_4_pixels,12315
+lk_tracker_eco,wire_length_um,5.66662e+06
