@@ -58,9 +58,9 @@ Figure                                Value                                 Run
 ====================================  ====================================  ==================
 Synthesized cells, top                33,858                                S4, top sign-off
 Spare clusters, top and lane          28 at the top, 20 in each lane        S4
-Setup slack, slow corner, sign-off    ECO_SETUP                             X5, sign-off
-Hold slack, fast corner, sign-off     ECO_HOLD                              X5, sign-off
-Power, workload, typical corner       ECO_POWER                             X5, sign-off
+Setup slack, slow corner, sign-off    +0.106 ns                             X5, sign-off
+Hold slack, fast corner, sign-off     +0.109 ns                             X5, sign-off
+Power, workload, typical corner       110.8 mW                              X5, sign-off
 Lane setup / hold, sign-off           +0.283 / +0.106 ns                    S4, lane sign-off
 ====================================  ====================================  ==================
 

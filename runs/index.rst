@@ -77,6 +77,13 @@ F1    top, adeae4d, 62%  final       +0.21     0.000                       0    
 F1    top, adeae4d, 62%  sign-off    +0.214              +0.109            0        771,931    release_signoff
 VF1   lane F1, top F1    flat        +0.179    0.000     +0.108                                release_signoff
 VF1b  lane F1, top F1    flat        +0.051    0.000     +0.106                                release_signoff
+S2    lane, spares       sign-off    +0.291              +0.122            0        512,090    release_1_1_eco
+S3    lane, 0.1 margin   sign-off    +0.283              +0.106            0        514,656    release_1_1_eco
+S4    top, spares        final       +0.23     0.000                       0                   release_1_1_eco
+S4    top, spares        sign-off    +0.106              +0.109            0        780,300    release_1_1_eco
+X5    top S4 with ECO    eco         +0.23               +0.11             0                   release_1_1_eco
+X5    top S4 with ECO    sign-off    +0.106              +0.109            0        780,300    release_1_1_eco
+VX5   lane S3, top X5    flat        +0.195    0.000     +0.089                                release_1_1_eco
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -122,3 +129,10 @@ Its sign-off rows are the command's whole runs (SIGNOFF PASS at both
 levels; DRC column: the DRC deck's faults). VF1 is ``make flat-timing`` on
 F1 with the flow's nominal extraction, and VF1b ``make lane-boundary`` on
 the hand-off SPEF; their hold is the fast corner's.
+
+S1 to S4 are the bases of release 1.1, the RTL of release 1.0 with spare
+cells, and X5 is the metal-only ECO of release 1.1 on the top of S4
+(runs/release_1_1_eco.rst). S1's lane run stopped on a name clash of the
+tie cells and nets and has no row. S3's lane is the lane of S4. X5's eco
+row is the ECO stage's own reading on its extraction, and VX5 is ``make
+top-eco-flat-timing``; their hold is the fast corner's.

@@ -172,6 +172,23 @@ Equivalence with the patched RTL  proved (make eco-equivalence), and not
 Scan flush                        PASS on all 20 chains
 ================================  ==========================================
 
+The ECO'd top was then given whole to its own sign-off configuration,
+which includes the top's locked limits, the [frozen] table, the goals and
+the two planted faults, with ``--record``. It took 39 minutes, and its
+verdict line reads as follows.
+
+::
+
+    SIGNOFF PASS lk_tracker_eco: 33 passed; not applicable: record
+
+Its setup slack is +0.106 ns and its hold slack +0.109 ns, as the base's;
+IR drop VDD 0.44% and VSS 0.20%; power 110.8 mW; and 33,859 synthesized
+cells in the patched RTL's synthesis, one more than the base's. The DRC
+deck ran all 862 rules with no marker, LVS passed, equivalence and the
+RTL check passed against the patched RTL, the bench, coverage and mutants
+passed on the patched copy (27 of 30 killed, survivors 1, 17, 28, 101,
+106 and 114 as before), and both faults failed the bench.
+
 The segments were counted by comparing the routed nets of the two DEF files.
 doc/eco_top.png shows the change's wires alone over the routed top. The
 longest is the repeated event, which runs west along the south strip,

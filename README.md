@@ -15,28 +15,39 @@ an AXI4-Lite port on a divided clock. The specification is in
 
 ![Routed top](doc/routed_top.png)
 
-The picture is the routed top of run F1, with its cells, wiring and macros:
-four lanes in the west column with the row-stream channel between `u_lane1`
-and `u_lane2`, the spine, the current-frame and previous-frame bank columns
-with their pin channels, and the south strip with the feature queue and
-reorder buffer. `doc/routed_lane.png` is the routed lane, and
-`doc/top_congestion.png` maps run F1's trial global-route overflow.
+The picture is the routed top of run F1 (release 1.0), with its cells,
+wiring and macros: four lanes in the west column with the row-stream
+channel between `u_lane1` and `u_lane2`, the spine, the current-frame and
+previous-frame bank columns with their pin channels, and the south strip
+with the feature queue and reorder buffer. Release 1.1 keeps this
+floorplan. `doc/eco_top.png` shows the wires of release 1.1's metal-only
+ECO alone over the routed top, `doc/routed_lane.png` is the routed lane,
+and `doc/top_congestion.png` maps run F1's trial global-route overflow.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is run F1: the RTL of commit adeae4d, frozen, through the flow,
-constraints and scripts of commit e503f56, built at eight threads. Both
-levels give SIGNOFF PASS in a whole run of the sign-off command on it (lane
-30 checks, top 31, `runs/release_signoff.rst`), and the figures below come
-from those runs and from the project's own checks on the same build, made
-at commit f0d8fd9, whose flow files equal commit e503f56's. The same
-layouts also pass the command's release bars (`signoff run --release`,
-lane 31 checks, top 32 with the record check). `doc/release.rst` lists
-what the release holds.
+Release 1.1 is the hand-off from here on. It keeps the RTL of release 1.0
+(commit adeae4d) in the frozen bases of both levels, which now carry spare
+cells: clusters of gates, reset scan flops, diodes and ties in every
+register tile, 1.6% of the lane's cell area and 1.5% of the top's (run S4,
+flow of commit 0a68580, eight threads). Its one functional change is a
+metal-only ECO on the routed top (run X5): ID reads 0x4C4B5402, and
+STATUS[3] flags a rejected result in step with LOST_COUNT
+(`doc/interface.rst`, section 6.1). The change stands as a patch in `eco/`,
+which make applies to a copy of the RTL and bench, and as a change list
+that `scripts/eco_changes.py` writes from the frozen top's logic. The ECO
+adds, removes, resizes and moves no cell, changes wires from Metal1 to
+TopMetal1 only, and is proved equal to the patched RTL. The lane carries
+no change. `runs/release_1_1_eco.rst` records the bases and the ECO, and
+`doc/release.rst` is the release note. The figures below come from commit
+c20b87d.
+
+Release 1.0 is run F1. It is rebuilt, with its own figures, by `git
+checkout 18722e8 && make signoff`.
 
 ## Targets and results
 
-The table gives each target with its value in run F1. Figures marked
+The table gives each target with its value in release 1.1. Figures marked
 "est." rest on wires estimated from the placement or on the global route.
 
 | Target | Limit | Measured | Source |
@@ -46,57 +57,59 @@ The table gives each target with its value in run F1. Figures marked
 | Lane iteration interval | 16 cycles at 4 pixels | 64 at 1 pixel = 16 | bench run `workload` |
 | Window request to first row | 8 cycles | 7 | bench runs `latency`, `lanes` |
 | Row beat to bank write | 4 cycles | 4 | bench run `latency` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run F1, `runs/release_signoff.rst` |
-| Lane routed setup / hold (sign-off) | 0 ns | +0.255 / +0.123 ns, 0 DRC, LVS clean, 1,308.00 x 506.52 um at 78% | run F1 |
-| Lane cells (planned about 24,000) | 48,000 | 21,693 | run F1 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | run F1, `runs/release_signoff.rst` |
-| Top routed setup / hold (sign-off) | 0 ns | +0.214 / +0.109 ns, 0 DRC, LVS clean | run F1 |
-| Top cells (planned about 34,000) | 38,000 | 33,808 by the sign-off command's count | run F1 |
-| Die | 3:2, at most 7 mm2 | 3,233.76 x 2,156.00 um, 6.97 mm2 | run F1 |
-| Starting utilization | 62% | 62.3% | run F1, `make top-utilization` |
-| IR drop, top | 2% | VDD 0.50%, VSS 0.21% | run F1 |
-| IR drop, lane | 1% | VDD 0.026%, VSS 0.022% | run F1 |
-| Power, workload at the typical corner | | 110.2 mW (lane alone 15.72 mW) | run F1 |
-| Top global route | no overflow | 10,301 over capacity at the trial route (est.), mostly upright in the spine; the detailed route clears it, mid cut 1,283 wires on 1,851 tracks | run F1, `make top-congestion`, `doc/bus_plan.rst` |
-| Top detailed route | 0 violations | 0 violations | run F1 |
-| Flat timing, both modes | 0 ns | func setup +0.179, fast hold +0.108; shift passes; hand-off SPEF +0.051 | run F1, `make flat-timing`, `make lane-boundary` |
-| Lane clock landing against the top's mean | 0.15 ns | +0.000 to +0.050 ns slow, +0.007 to +0.022 ns fast | run F1, `make flat-timing` |
-| SRAM clock lead over the output registers | 0.5 ns | 0.107 to 0.251 ns slow | run F1, `make flat-timing` |
-| Bus slack (bus plan) | 0 ns | every bus positive, row stream +0.179 ns the least | run F1, `doc/bus_plan.rst` |
-| Lane port budgets, four placements | 0 ns | every side positive, least +0.041 ns setup and +0.019 ns hold (top side of `res_gnt`, `u_lane0`) | run F1, `make lane-boundary` |
-| Timing models against their layouts | integration margin | 24 of 24 | run F1, `make model-check` |
-| Scan flush, four-state reset | pass | pass (both levels routed) | `make lane-scan-flush`, `top-scan-flush`, `four-state` |
-| Mutants | 85% / 70% | top 90% / 85%, lane 90% / 85% | run F1, `runs/function_checks.rst` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | run S4 |
+| Lane routed setup / hold (sign-off) | 0 ns | +0.283 / +0.106 ns, 0 DRC, LVS clean, 1,308.00 x 506.52 um at 78% | run S4 |
+| Lane cells (planned about 24,000) | 48,000 | 21,693 | run S4 |
+| Top base sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run S4 |
+| ECO'd top sign-off | SIGNOFF PASS | SIGNOFF PASS, 33 checks | run X5 |
+| Top routed setup / hold (sign-off) | 0 ns | +0.106 / +0.109 ns, 0 DRC, LVS clean | run X5 |
+| ECO goals: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | run X5 |
+| ECO goal: nets rerouted | 88 (45 touched, 43 detoured) | 88 | run X5 |
+| Top cells (planned about 34,000) | 38,000 | 33,858 by the sign-off command's count | run S4 |
+| Spares, register to nearest cluster | lane 180 um, top 300 um | 168.6 um, 271.3 um | run S4, `make lane-check`, `make top-check` |
+| Die | 3:2, at most 7 mm2 | 3,233.76 x 2,156.00 um, 6.97 mm2 | run S4 |
+| Starting utilization | 62% | 62.3% | run S4, `make top-utilization` |
+| IR drop, top | 2% | VDD 0.44%, VSS 0.20% | run X5 |
+| IR drop, lane | 1% | VDD 0.032%, VSS 0.029% | run S4 |
+| Power, workload at the typical corner | | 110.8 mW (lane alone 15.86 mW) | runs X5, S4 |
+| Top global route | no overflow | 10,301 over capacity at the trial route of run F1 (est.), not taken again; the detailed route clears it | run F1, `make top-congestion` |
+| Top detailed route | 0 violations | 0 violations, and 0 in the ECO's route | runs S4, X5 |
+| Flat timing, both modes | 0 ns | func setup +0.195, fast hold +0.089; shift passes | run X5, `make top-eco-flat-timing` |
+| Flat timing on the hand-off SPEF | 0 ns | func setup -0.156 ns at three `u_regs.cfg_*` registers (open) | run X5, `make lane-boundary` |
+| Bus slack (bus plan) | 0 ns | every bus positive, row stream +0.328 ns the least | run S4, `doc/bus_plan.rst` |
+| Timing models against their layouts | integration margin | 24 of 24 | run X5, `make model-check` |
+| Scan flush, four-state reset | pass | pass (both bases and the ECO'd top) | `make lane-scan-flush`, `top-scan-flush`, `top-eco-scan-flush`, `four-state` |
+| Mutants | 85% / 70% | top 90% / 85%, lane 90% / 85% | `runs/function_checks.rst` |
 
 ## What is closed and what is open
 
-Both levels are signed off on run F1: the lane passes a whole sign-off run
-from its GDS, and the top, with the four lanes and 19 SRAMs merged, passes
-its whole run, which reads the lane's own report for its power and levels
-checks. The project's own checks pass on the same build: routed-level exit
-rules at both levels, flat timing on extracted wires in both modes, the
-lane landing and SRAM lead bounds, lane-boundary slack on the hand-off SPEF
-in all four placements, the timing models against their layouts, bus
-figures, scan flush at both levels, four-state reset and utilization.
-One call of `make signoff` on a clean checkout of commit 6fd901b, at the
-default eight threads, rebuilt both levels to GDS with the same layouts and
-figures, passed every project check, and gave SIGNOFF PASS at both levels
-in 49 minutes, its record check within 2% of `runs/signoff.csv`
-(`runs/release_signoff.rst`, section 5). Its lock check had no locked
-limits to compare in that folder, and the runs on the main build passed it.
+The bases of both levels pass whole sign-off runs (lane SIGNOFF PASS with
+31 checks, top SIGNOFF PASS with 30), and the ECO'd top passes its own
+configuration, which holds the same limits, a [frozen] table that keeps
+pins, outline, placement and base layers from the base's final database
+with fill, goals of zero cells added, removed, resized and moved, and the
+equivalence check against the synthesis of the patched RTL (SIGNOFF PASS with 33 checks, run X5).
+The ECO's bench holds the new cases inside the existing runs, and two
+planted faults of the new logic fail it. The project's own checks pass on
+the same build: floorplan and spare checks at both levels, routed-level
+exit rules on both bases and on the ECO'd top, flat timing on the flow's
+extraction in both modes, the timing models, bus figures, scan flush and
+four-state reset. RELEASE_STATUS
 
-The RTL is frozen at commit adeae4d. A change from here on is an ECO on
-the routed database.
-
-Open, each listed in `signoff/pending` with its figures: the trial global
-route's overflow, which the detailed route clears and three attempts did
-not remove (`runs/top_groute.rst`), and the surviving mutants, of which one
-at the top has no killing test and the others are argued equivalent at the
-ports, not proved (`runs/function_checks.rst`). A probe with a stricter
-copy of the kit's antenna deck, which also counts a driver joined only on a
-higher metal, found no marker in run C4's GDS; it was not run on F1, is not
-a project check and was not seen failing on a bad input. The records of the
-runs that led here are listed in `runs/index.rst`.
+Open, each listed in `signoff/pending` with its figures: `make
+lane-boundary` fails on the hand-off SPEF of release 1.1, by 0.156 ns of
+setup at three registers of the working set behind a repair inverter on
+the busy net's load enable, and at the lanes' reset pins in shift, while
+the flow's flat timing and the sign-off command's timing pass (release
+1.0 passed this check); the trial global route's overflow of release
+1.0 (`runs/top_groute.rst`); and the surviving mutants, of which one at the
+top has no killing test, since the specification now bounds a contended
+window latency at 85 cycles only while no row streams, and the others are
+argued equivalent at the ports, not proved (`runs/function_checks.rst`).
+No mutant of the sign-off command's draw falls in the new logic. Density
+fill and crosstalk were not run, and the IR drop is static with ideal
+supplies. The records of the runs that led here are listed in
+`runs/index.rst`.
 
 ## Building and testing
 
@@ -106,8 +119,11 @@ with the four-state reset check, and the layout: the lane through GDS with
 its floorplan check, early sign-off, routed-level exit checks, abstract,
 equivalence and scan flush, then the top through detailed routing and GDS
 with its floorplan check, early sign-off, routed-level exit checks,
-equivalence and scan flush on its final netlist. It prints `N passed, N failed` and exits non-zero on any failed
-step.
+equivalence and scan flush on its final netlist, and then the metal-only
+ECO of release 1.1 on that routed top with its exit checks, the sign-off
+command's frozen check, equivalence with the patched RTL and scan flush.
+The functional checks also run on the patched copy of release 1.1. It
+prints `N passed, N failed` and exits non-zero on any failed step.
 
 `make views` builds the hand-off views of both levels into `build/views`:
 the merged GDS of the top, each level's LEF abstract, final netlist, SPEF
@@ -121,9 +137,13 @@ top-clock-balance` shows where the lanes' registers land against the
 top's (`runs/views_and_models.rst`).
 
 `make bench` runs every testbench run in the simulator, as the sign-off
-command runs them in Verilator. `make signoff` rebuilds every level from its RTL to GDS, runs the
-sign-off command whole on the lane and then the top, and runs the
-project's own checks; it runs outside CI. Single stages are `make
+command runs them in Verilator. `make signoff` rebuilds both bases from
+their RTL to GDS, applies the patch and the ECO, runs the sign-off command
+whole on the lane, the top and the ECO'd top, and runs the project's own
+checks; it runs outside CI. `make eco` runs the ECO stage alone on an
+existing base, `make eco-changes` writes the change list again from a new
+base, and `make lane-eco-trial` tries the lane's ECO file on a copy of the
+lane base. Single stages are `make
 lane-final`, `make top-cts`, `make top-groute` and so on; every stage
 reruns only when the content of its inputs or the thread count changes.
 The default is eight threads (`THREADS`), the release build's count, since
@@ -149,5 +169,7 @@ KLayout, Verilator, Python 3 and the IHP SG13G2 kit.
 | `tools/` | tool layer |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `views/` | LEF and Liberty views of both levels, written by `make views` |
+| `eco/` | patch of release 1.1 and the ECO change lists |
+| `tests/faults/` | planted faults of release 1.1's logic for the sign-off command |
 | `doc/` | specification, interface, design review, bus plan, integration notes, release note |
 | `runs/` | run table and records |
