@@ -94,7 +94,9 @@ planted faults of the new logic fail it. The project's own checks pass on
 the same build: floorplan and spare checks at both levels, routed-level
 exit rules on both bases and on the ECO'd top, flat timing on the flow's
 extraction in both modes, the timing models, bus figures, scan flush and
-four-state reset. RELEASE_STATUS
+four-state reset. The release bars (`signoff run --release`) and the clean
+checkout's `make signoff` are recorded in `runs/release_1_1_eco.rst`,
+section 7.
 
 Open, each listed in `signoff/pending` with its figures: `make
 lane-boundary` fails on the hand-off SPEF of release 1.1, by 0.156 ns of
