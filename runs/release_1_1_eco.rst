@@ -247,3 +247,30 @@ of a window pixel register). It routed in under a second with no marker,
 and its frozen check passed with no cell added or moved and 3 nets
 rerouted. The released lane carries no change. Density fill and a
 crosstalk analysis were not run.
+
+7. Release runs
+---------------
+
+The release bars of the sign-off command were run on the lane of S4 and on
+the ECO'd top of X5, each into a folder of its own, at commit c20b87d. Both
+passed, with the record check within 2% of runs/signoff.csv. As at release
+1.0, the release runs leave out the kit's extra DRC rules for a layout of
+over 10,000 cells, which the whole runs of section 2 and 4 ran in full (862
+rules, no marker). Their runs are given in the following table.
+
+==============  ==================================================  ============  ========
+Level           Command                                             Verdict       Time
+==============  ==================================================  ============  ========
+lk_lane         ``signoff run signoff/lk_lane.toml --release``      SIGNOFF PASS  14 min
+                                                                    (31 checks)
+lk_tracker_eco  ``signoff run signoff/lk_tracker_eco.toml           SIGNOFF PASS  26 min
+                --release``                                         (34 checks)
+==============  ==================================================  ============  ========
+
+The verdict lines read as follows.
+
+::
+
+    SIGNOFF PASS lk_lane: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lk_tracker_eco: 34 passed
+
