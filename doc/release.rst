@@ -1,84 +1,99 @@
 .. ---------------------------------------------------------------------------
-.. release.rst : release note of lk_tracker 1.0
+.. release.rst : release note of lk_tracker 1.1
 .. ---------------------------------------------------------------------------
 
 =========================
-LK Tracker Release 1.0
+LK Tracker Release 1.1
 =========================
 
 1. Release
 ==========
 
-Release 1.0 of ``lk_tracker`` is the hard block of run F1 on IHP SG13G2 at
-126 MHz: a top of 3,233.76 x 2,156.00 um with 19 SRAMs and four placements
-of the hardened lane ``lk_lane`` (1,308.00 x 506.52 um, one SRAM each). It
-is built from the RTL of commit adeae4d through the flow, constraints and
-scripts of commit e503f56 at eight threads. Its sign-off runs were made at
-commit f0d8fd9, whose flow files are the same, and its documents and
-records stand in the commits that follow. Both levels give SIGNOFF PASS in a whole
-run of the sign-off command on this build.
+Release 1.1 of ``lk_tracker`` is the hard block on IHP SG13G2 at 126 MHz
+of runs S4 and X5: the lane ``lk_lane`` and the top of run S4, built from
+the RTL of release 1.0 (commit adeae4d) with spare cells at both levels,
+and the metal-only ECO of run X5 on that top. The outline, pins, SRAMs and
+lane placements are those of release 1.0. The bases were built through the
+flow of commit 0a68580 at eight threads and signed off there, and the ECO's
+change list, stage and configuration are those of commit 60a89bc. The
+figures of this note come from commit c20b87d.
 
-2. Contents
-===========
+2. Changes from Release 1.0
+===========================
 
-The release holds the folders given in the following table. The GDS,
-netlists and SPEF are not committed, and ``make views`` builds them.
+The changes are given in the following table.
 
-==================  ==========================================================
-Folder              Contents
-==================  ==========================================================
-``rtl/``            SystemVerilog of both levels, frozen at commit adeae4d
-``tb/``             testbench, port monitors and the scan and reset checks
-``model/``          reference model, case generator and protocol models
-``tests/cases/``    generated cases, each with its expected results
-``constraints/``    SDC of both levels in functional and shift mode
-``flow/``           layout scripts, shared and by level
-``scripts/``        floorplan, routed-level, flat timing, bus, model and
-                    clock landing checks
-``views/``          LEF and Liberty of both levels at the slow, typical and
-                    fast corners in both modes, from run F1
-``signoff/``        sign-off configurations, locked limits and open items
-``doc/``            specification, interface, design review, bus plan
-                    (revision 4), integration notes and this note
-``runs/``           run table, run records and the sign-off record file
-``tools/``          tool layer with versions and the steps each tool runs
-==================  ==========================================================
+=======================  ===============================================================
+Item                     Change
+=======================  ===============================================================
+ID                       reads 0x4C4B5402, the low byte giving the revision
+STATUS[3]                rejected seen: set by a result of status 3 in the cycle in
+                         which LOST_COUNT counts it, cleared by CLEAR with the
+                         counters' rule and by ``rst_n`` (LK Tracker Interface, section
+                         6.1)
+Spare cells              20 clusters in the lane and 28 at the top, each with gates, two
+                         reset scan flops, two diodes and ties (LK Tracker
+                         Specification, section 9.1)
+Lane repair              setup repair aims 0.1 ns past zero, so that the lane's slow
+                         timing view leaves the top its period
+Lane reset drivers       three lane reset pins take a stronger bypass mux at the top
+Top change               metal-only, on spares: 47 connections on 45 nets, Metal1 to
+                         TopMetal1, no cell added, removed, resized or moved
+Scan chains              chains 0 and 2 of the top hold one more flop each (1,956 and
+                         1,955)
+Views                    LEF and Liberty renewed: the lane's from S4, the top's from X5
+=======================  ===============================================================
+
+Software that masks STATUS to bits [2:0] sees no change. The RTL of release
+1.1 is the patch eco/release_1_1.patch on the RTL of release 1.0. make
+applies it to a copy, and the RTL under ``rtl/`` stays that of the frozen
+bases, so that make rebuilds them.
 
 3. Runs Behind the Figures
 ==========================
 
-The figures of the README, the integration notes and the bus plan come
-from the runs given in the following table, all on run F1's build.
+The figures of the README and the integration notes come from the runs in
+the following table.
 
-======================================  ===================================  ===================
+======================================  ===================================  =====================
 Run                                     Result                               Record
-======================================  ===================================  ===================
-Lane, whole sign-off run                SIGNOFF PASS, 30 checks, setup       runs/release_signoff
-                                        +0.255 ns, hold +0.123 ns
-Top, whole sign-off run                 SIGNOFF PASS, 31 checks, setup       runs/release_signoff
-                                        +0.214 ns, hold +0.109 ns
-Lane and top, release bars              SIGNOFF PASS at both levels          runs/release_signoff
-``make flat-timing``                    func setup +0.179 ns, fast hold      runs/index
-                                        +0.108 ns, shift passes
-``make lane-boundary``                  setup +0.051 ns on the hand-off      runs/index
-                                        SPEF, every lane port budget held
-``make model-check``                    24 of 24 models within margin        runs/views_and_models
+======================================  ===================================  =====================
+Lane S4, whole sign-off run             SIGNOFF PASS, 31 checks, setup       runs/release_1_1_eco
+                                        +0.283 ns, hold +0.106 ns
+Top S4, whole sign-off run              SIGNOFF PASS, 30 checks, setup       runs/release_1_1_eco
+                                        +0.106 ns, hold +0.109 ns
+ECO'd top X5, whole sign-off run        SIGNOFF PASS, 33 checks, setup       runs/release_1_1_eco
+                                        +0.106 ns, hold +0.109 ns
+Release bars, lane and ECO'd top        SIGNOFF PASS, lane 31 checks, ECO'd  runs/release_1_1_eco
+                                        top 34 checks
+``make top-eco-flat-timing``            func setup +0.195 ns, fast hold      runs/release_1_1_eco
+                                        +0.089 ns, shift passes
+``make model-check``                    24 of 24 models within margin        runs/release_1_1_eco
 ``make bus-figures``                    every bus positive, row stream       doc/bus_plan
-                                        +0.179 ns
-``make signoff``, clean checkout        SIGNOFF PASS at both levels, 49 min  runs/release_signoff
-======================================  ===================================  ===================
+                                        +0.328 ns
+``make signoff``, clean checkout        SIGNOFF PASS at both levels and on   runs/release_1_1_eco
+                                        the ECO'd top, 89 min
+======================================  ===================================  =====================
 
-4. Open Items
+4. Rebuilding Release 1.0
+=========================
+
+Release 1.0 is run F1, without spares. Its RTL, flow and views stand at
+commit 18722e8, and ``git checkout 18722e8`` followed by ``make signoff``
+rebuilds it with its own figures and sign-off runs, as its release note at
+that commit gives.
+
+5. Open Items
 =============
 
-Two items stay open, each in the pending list of the sign-off
-configuration with its figures. The trial global route of the top counts
-10,301 tracks over capacity, which the detailed route clears, and three
-attempts to remove it missed (the top global-route record, sections 3 to
-6). Of the mutants that survive the sign-off command's draws, one at the
-top (the window latency monitor's tie-break) has no killing test, and the
-others are argued equivalent at the ports without proof (the function
-checks record, section 7).
+Three items stay open, each in the pending list of the sign-off
+configuration with its figures. ``make lane-boundary`` fails on the
+hand-off SPEF of release 1.1 (0.156 ns of setup at three working-set
+registers, and the lanes' reset pins in shift), which the flow's flat
+timing and the sign-off command's timing pass. The trial global route of
+the top overflowed in release 1.0 and was not taken again. One surviving
+mutant at the top has no killing test, and the others are argued
+equivalent at the ports without proof.
 
 The following were not run. No chip-level run was made, so there is no pad
 ring, chip grid or chip-level timing. Density fill, crosstalk, capture at

@@ -274,3 +274,20 @@ The verdict lines read as follows.
     SIGNOFF PASS lk_lane: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS lk_tracker_eco: 34 passed
 
+``make signoff`` ran on a clean checkout of commit c9b08f9 outside the
+project folder, whose runs/signoff.csv was brought to commit c20b87d (the
+ECO's recorded figures, the only change) before its sign-off steps. It
+rebuilt both bases, applied the patch and the ECO, ran every project check
+of the target and the sign-off command whole on the lane, the top and the
+ECO'd top, and exited 0 after 89 minutes, while other sign-off runs shared
+the machine. Its layouts equal those of this record (the final DEF of the
+lane and the top and the ECO's DEF are the same files), and its verdict
+lines read as follows. The lock check has no locked limits to compare
+outside the project folder.
+
+::
+
+    SIGNOFF PASS lk_lane: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS lk_tracker: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS lk_tracker_eco: 33 passed; not applicable: lock
+

@@ -94,9 +94,11 @@ planted faults of the new logic fail it. The project's own checks pass on
 the same build: floorplan and spare checks at both levels, routed-level
 exit rules on both bases and on the ECO'd top, flat timing on the flow's
 extraction in both modes, the timing models, bus figures, scan flush and
-four-state reset. The release bars (`signoff run --release`) and the clean
-checkout's `make signoff` are recorded in `runs/release_1_1_eco.rst`,
-section 7.
+four-state reset. The release bars (`signoff run --release`) pass on the
+lane (31 checks) and on the ECO'd top (34 checks). One `make signoff` on a
+clean checkout, at the default eight threads, rebuilt both bases and the
+ECO with the same layouts and gave SIGNOFF PASS on the lane, the top and
+the ECO'd top in 89 minutes (`runs/release_1_1_eco.rst`, section 7).
 
 Open, each listed in `signoff/pending` with its figures: `make
 lane-boundary` fails on the hand-off SPEF of release 1.1, by 0.156 ns of
