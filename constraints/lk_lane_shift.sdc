@@ -53,8 +53,17 @@ set_output_delay {*}$reference -min 0.0           [get_ports scan_out*]
 # The spine stations are scan flops that shift with the lane, so the
 # functional ports keep their functional outside delays against the shift
 # clock, group by group as in functional mode.
+#
+# The reset pin is the exception. In shift the top drives each lane's rst_n
+# through its reset copy's bypass from the second flop of the core reset
+# synchronizer, which is out of the chains and follows the held rst_n port:
+# the pin rises on the second clk edge after the tester releases rst_n, is
+# steady from then on, and shift starts no earlier (LK Tracker
+# Specification, section on modes and resets). That edge is a shift clock
+# edge, so the path from the flop to the lane's reset pins is timed against
+# the shift period, and the lane keeps its 3.0 ns of it.
 set port_outside    [expr {7.936 - $setup_uncertainty - 2.4}]
-set reset_outside   [expr {7.936 - $setup_uncertainty - 3.0}]
+set reset_outside   [expr {$period - $setup_uncertainty - 3.0}]
 set valid_outside   [expr {7.936 - $setup_uncertainty - 1.7}]
 set address_outside [expr {7.936 - $setup_uncertainty - 1.0}]
 
