@@ -4,8 +4,23 @@
 
 set flow(eco_route_seconds) 1200
 
+# A net that only a spare tie cell drives
+proc spare_tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match spare_* [$inst getName]] || ![string match *tie* [[$inst getMaster] getName]]} {
+            return 0
+        }
+    }
+    return [expr {[llength [$net getITerms]] > 0 && [llength [$net getBTerms]] == 0}]
+}
+
 # Every connection of the change list. A pin leaves its present net first,
-# and every net that gains or loses a pin is returned as touched.
+# and every net that gains or loses a pin is returned as touched. A pin may
+# leave a spare tie net, or the net that its line names after the new one,
+# and no other, so that a list written for another database, or one that
+# takes a spare that an earlier change used, stops here.
 proc apply_change_list {file} {
     set block [ord::get_db_block]
     set touched {}
@@ -25,10 +40,10 @@ proc apply_change_list {file} {
                 odb::dbNet_create $block [lindex $words 1]
             }
             connect {
-                if {[llength $words] != 4} {
+                if {[llength $words] ni {4 5}} {
                     error "apply_change_list: line $number: '$line' is no connection"
                 }
-                lassign $words - instance pin name
+                lassign $words - instance pin name named
                 set inst [$block findInst $instance]
                 if {$inst eq "NULL"} {
                     error "apply_change_list: line $number: no instance $instance"
@@ -43,6 +58,13 @@ proc apply_change_list {file} {
                 $inst setDoNotTouch 0
                 $net setDoNotTouch 0
                 set old [$iterm getNet]
+                set old_name [expr {$old eq "NULL" ? "" : [string map {\\ {}} [$old getName]]}]
+                if {$named ne "" && $named ne $old_name} {
+                    error "apply_change_list: line $number: $instance/$pin is on '$old_name', not on $named"
+                }
+                if {$old ne "NULL" && $named eq "" && ![spare_tie_net $old]} {
+                    error "apply_change_list: line $number: $instance/$pin would leave $old_name, which is neither a spare tie net nor named in the line"
+                }
                 if {$old ne "NULL"} {
                     $old setDoNotTouch 0
                     $iterm disconnect
@@ -159,11 +181,14 @@ proc worst_slack_through {pins delay} {
     return $worst
 }
 
-# Worst setup and hold at the endpoints named by a pattern of pins
+# Worst setup and hold at the endpoints named by a pattern of pins or ports
 proc report_endpoint_slack {label pattern} {
     set pins [get_pins -quiet $pattern]
     if {![llength $pins]} {
-        error "report_endpoint_slack: no pin matches $pattern"
+        set pins [get_ports -quiet $pattern]
+    }
+    if {![llength $pins]} {
+        error "report_endpoint_slack: no pin or port matches $pattern"
     }
     set setup ""
     set hold ""
@@ -178,4 +203,34 @@ proc report_endpoint_slack {label pattern} {
     }
     figure ${label}_setup_ns [format %.3f $setup]
     figure ${label}_hold_ns  [format %.3f $hold]
+}
+
+# The hand-off views carry the extraction with its capacitance 12% up at
+# the slow corner and 12% down at the fast one, so the watched endpoints
+# are also read that way before any view is written.
+proc read_handoff_scaled {spef} {
+    global flow
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled $flow(results)/$flow(stage)_handoff_$corner.spef
+        set input  [open $spef]
+        set output [open $scaled w]
+        set found 0
+        while {[gets $input line] >= 0} {
+            if {!$found && [regexp {^\*C_UNIT\s} $line]} {
+                if {![regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+                    error "read_handoff_scaled: unexpected unit line '$line' in $spef"
+                }
+                set line "*C_UNIT $scale PF"
+                set found 1
+            }
+            puts $output $line
+        }
+        close $input
+        close $output
+        if {!$found} {
+            error "read_handoff_scaled: no capacitance unit in $spef"
+        }
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
 }
