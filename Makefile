@@ -212,8 +212,9 @@ VIEW_MODES   := func shift
 VIEW_CORNERS := slow typ fast
 
 lk_lane_VIEW_SOURCE    := $(LANE_DIR)/$(LANE_ABSTRACT_SOURCE).odb
-# The top's hand-off views are release 1.1's, from the ECO on the frozen top
-lk_tracker_VIEW_SOURCE := $(TOP_DIR)/7_eco.odb
+# The top's hand-off views are release 1.2's, from the second ECO on the
+# frozen top
+lk_tracker_VIEW_SOURCE := $(TOP_DIR)/8_eco.odb
 
 # $(1) level
 view_files = $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1).v \
@@ -263,7 +264,7 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds \
 
 $(TOP_DIR)/6_final.gds: $(LANE_DIR)/6_final.gds
 
-$(VIEWS_DIR)/$(TOP).gds: $(TOP_DIR)/7_eco.gds
+$(VIEWS_DIR)/$(TOP).gds: $(TOP_DIR)/8_eco.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -403,25 +404,26 @@ eco-synth: $(ECO_DIR)/$(TOP)/1_synth.v
 eco-changes: $(TOP_DIR)/6_final.odb
 	python3 scripts/eco_changes.py $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def $(CELL_LIB_slow) $(ECO_CHANGES)
 
-# $(1) level, $(2) base result, $(3) change list, $(4) result folder
+# $(1) level, $(2) base result, $(3) change list, $(4) result folder,
+# $(5) stage (7_eco by default)
 define eco_rules
-$(4)/7_eco.stamp: $(2) $(3) FORCE
+$(4)/$(or $(5),7_eco).stamp: $(2) $(3) FORCE
 	$$(call write_stamp,$(2) $(3) flow/$(1)/eco.tcl flow/common/eco.tcl flow/common/setup.tcl flow/$(1)/setup.tcl flow/common/route_layers.tcl $(wildcard flow/$(1)/route_pre.tcl) $($(1)_SDC) $(call macro_views,$(1)),$(THREADS) $$(shell $(ROUTER_VERSION)))
 
-$(4)/7_eco.odb: $(4)/7_eco.stamp
+$(4)/$(or $(5),7_eco).odb: $(4)/$(or $(5),7_eco).stamp
 	@mkdir -p $(4)/logs $(4)/reports
 	FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_RESULTS=$(4) \
-	FLOW_INPUT=$(2) FLOW_STAGE=7_eco FLOW_THREADS=$(THREADS) FLOW_CHANGES=$(3) \
+	FLOW_INPUT=$(2) FLOW_STAGE=$(or $(5),7_eco) FLOW_THREADS=$(THREADS) FLOW_CHANGES=$(3) \
 	FLOW_SDC="$(firstword $($(1)_SDC))" FLOW_MODE_SDC="$($(1)_SDC)" \
 	FLOW_MACRO_LEF="$($(1)_MACRO_LEF)" FLOW_MACRO_LIB_SLOW="$($(1)_MACRO_LIB_slow)" \
 	FLOW_MACRO_LIB_TYP="$($(1)_MACRO_LIB_typ)" FLOW_MACRO_LIB_FAST="$($(1)_MACRO_LIB_fast)" \
-	flock $(4)/.lock $(ROUTER) $(ROUTER_LOG) $(4)/logs/7_eco.log flow/$(1)/eco.tcl > /dev/null \
-	  || { tail -30 $(4)/logs/7_eco.log; exit 1; }
-	@grep -h -E "^FIGURE" $(4)/logs/7_eco.log || true
+	flock $(4)/.lock $(ROUTER) $(ROUTER_LOG) $(4)/logs/$(or $(5),7_eco).log flow/$(1)/eco.tcl > /dev/null \
+	  || { tail -30 $(4)/logs/$(or $(5),7_eco).log; exit 1; }
+	@grep -h -E "^FIGURE" $(4)/logs/$(or $(5),7_eco).log || true
 
-$(4)/7_eco.gds: $(4)/7_eco.odb flow/common/merge_gds.py $(if $(filter $(TOP),$(1)),$(LANE_DIR)/6_final.gds)
+$(4)/$(or $(5),7_eco).gds: $(4)/$(or $(5),7_eco).odb flow/common/merge_gds.py $(if $(filter $(TOP),$(1)),$(LANE_DIR)/6_final.gds)
 	$(KLAYOUT) -zz -r flow/common/merge_gds.py \
-	  -rd def_file=$(4)/7_eco.def -rd output=$$@ \
+	  -rd def_file=$(4)/$(or $(5),7_eco).def -rd output=$$@ \
 	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd mapping=$(PLATFORM)/sg13g2.map \
 	  -rd lef="$(TECH_LEF) $(CELL_LEF) $($(1)_MACRO_LEF)" \
 	  -rd gds="$(GDS_VIEWS) $(if $(filter $(TOP),$(1)),$(LANE_DIR)/6_final.gds)"
@@ -430,7 +432,24 @@ endef
 
 $(eval $(call eco_rules,$(TOP),$(TOP_DIR)/6_final.odb,$(ECO_CHANGES),$(TOP_DIR)))
 
-eco: $(TOP_DIR)/7_eco.gds
+# ---------------------------------------------------------------------------
+# Release 1.2: the second metal-only ECO, on release 1.1's ECO'd top
+# ---------------------------------------------------------------------------
+# Spare repeaters and clones on the nets that the hand-off views found
+# slow. The function is release 1.1's, so the patched copy stays the
+# reference. The plan names the nets and the clusters, and the change list
+# is written from release 1.1's ECO'd netlist and DEF, and committed.
+ECO2_PLAN    := eco/release_1_2.plan
+ECO2_CHANGES := eco/lk_tracker_1_2.changes
+
+eco2-changes: $(TOP_DIR)/7_eco.odb
+	python3 scripts/eco_timing_changes.py $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.def $(CELL_LIB_slow) \
+	  $(ECO2_PLAN) $(ECO2_CHANGES)
+
+$(eval $(call eco_rules,$(TOP),$(TOP_DIR)/7_eco.odb,$(ECO2_CHANGES),$(TOP_DIR),8_eco))
+
+# Both ECOs in turn on an existing base
+eco: $(TOP_DIR)/7_eco.gds $(TOP_DIR)/8_eco.gds
 
 # The lane's ECO file is tried on a copy of the lane base with a one-gate
 # change list; the released lane carries no change.
@@ -439,7 +458,7 @@ $(eval $(call eco_rules,$(LANE),$(LANE_DIR)/6_final.odb,eco/lk_lane_trial.change
 
 lane-eco-trial: $(LANE_TRIAL_DIR)/7_eco.gds
 
-.PHONY: eco eco-source eco-synth eco-changes lane-eco-trial
+.PHONY: eco eco-source eco-synth eco-changes eco2-changes lane-eco-trial
 
 # ---------------------------------------------------------------------------
 # Exit rules of the routed levels
@@ -464,15 +483,25 @@ endef
 $(eval $(call route_check_rules,$(LANE),lane,6_final,5_route_repair_drc.rpt))
 $(eval $(call route_check_rules,$(TOP),top,6_final,5_route_repair_drc.rpt))
 $(eval $(call route_check_rules,$(TOP),top-eco,7_eco,7_eco_drc.rpt))
+$(eval $(call route_check_rules,$(TOP),top-eco2,8_eco,8_eco_drc.rpt))
 
-# The scan flush and flat timing of the ECO'd top
+# The scan flush and flat timing of each ECO'd top, each flat run in a
+# folder of its own
 top-eco-scan-flush: $(TOP_DIR)/7_eco.odb
 	$(MAKE) --no-print-directory top-scan-flush TOP_FLUSH_NETLIST=$(TOP_DIR)/7_eco.v
 
 top-eco-flat-timing: $(TOP_DIR)/7_eco.odb
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(TOP_DIR)/7_eco.v FLAT_TOP_SPEF=$(TOP_DIR)/7_eco.spef
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(TOP_DIR)/7_eco.v FLAT_TOP_SPEF=$(TOP_DIR)/7_eco.spef \
+	  FLAT_DIR=$(BUILD)/flat/7_eco
 
-.PHONY: top-eco-scan-flush top-eco-flat-timing
+top-eco2-scan-flush: $(TOP_DIR)/8_eco.odb
+	$(MAKE) --no-print-directory top-scan-flush TOP_FLUSH_NETLIST=$(TOP_DIR)/8_eco.v
+
+top-eco2-flat-timing: $(TOP_DIR)/8_eco.odb
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(TOP_DIR)/8_eco.v FLAT_TOP_SPEF=$(TOP_DIR)/8_eco.spef \
+	  FLAT_DIR=$(BUILD)/flat/8_eco
+
+.PHONY: top-eco-scan-flush top-eco-flat-timing top-eco2-scan-flush top-eco2-flat-timing
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets of the placed lane
@@ -530,14 +559,20 @@ $(2)-picture-routed: $(BUILD)/$(1)/6_final.odb
 .PHONY: $(2)-picture $(2)-picture-routed
 endef
 
-# The ECO's wires alone over the cells and macros of the routed top
+# Each ECO's wires alone over the cells and macros of the routed top
 eco-picture: $(TOP_DIR)/7_eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/7_eco.def PICTURE_CHANGES=$(ECO_CHANGES) \
 	PICTURE_LEF="$(TECH_LEF) $(CELL_LEF) $(lk_tracker_MACRO_LEF)" \
 	PICTURE_RESOLUTION=4.0 PICTURE_OUTPUT=$(TOP_DIR)/eco.png \
 	$(VIEWER) flow/common/eco_picture.tcl
 
-.PHONY: eco-picture
+eco2-picture: $(TOP_DIR)/8_eco.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/8_eco.def PICTURE_CHANGES=$(ECO2_CHANGES) \
+	PICTURE_LEF="$(TECH_LEF) $(CELL_LEF) $(lk_tracker_MACRO_LEF)" \
+	PICTURE_RESOLUTION=4.0 PICTURE_OUTPUT=$(TOP_DIR)/eco2.png \
+	$(VIEWER) flow/common/eco_picture.tcl
+
+.PHONY: eco-picture eco2-picture
 
 $(eval $(call picture_rules,$(LANE),lane,1.5))
 $(eval $(call picture_rules,$(TOP),top,4.0))
