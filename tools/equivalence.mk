@@ -105,3 +105,12 @@ eco-equivalence: $(TOP_DIR)/7_eco.odb $(ECO_DIR)/$(TOP)/1_synth.v
 	  lk_tracker_EQCHECK_HINTS=$(ECO_DIR)/$(TOP)/1_synth_stages
 
 .PHONY: eco-equivalence
+
+# Release 1.2's ECO'd top against the same patched copy, since release 1.2
+# changes timing only
+eco2-equivalence: $(TOP_DIR)/8_eco.odb $(ECO_DIR)/$(TOP)/1_synth.v
+	$(MAKE) --no-print-directory top-equivalence lk_tracker_EQCHECK_NETLIST=$(TOP_DIR)/8_eco.v \
+	  lk_tracker_EQCHECK_RTL="$(ECO_TOP_RTL) $(ECO_SOURCE)/rtl/$(LANE).sv" \
+	  lk_tracker_EQCHECK_HINTS=$(ECO_DIR)/$(TOP)/1_synth_stages
+
+.PHONY: eco2-equivalence
