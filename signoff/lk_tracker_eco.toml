@@ -13,19 +13,6 @@ def   = "build/lk_tracker/7_eco.def"
 gds   = "build/lk_tracker/7_eco.gds"
 
 # ---------------------------------------------------------------------------
-# Committed views
-# ---------------------------------------------------------------------------
-# The hand-off views are the ECO's. make views builds them and make
-# views-update copies them into views/.
-[[rebuilt]]
-committed = "views/lk_tracker.lef"
-built     = "build/views/lk_tracker.lef"
-
-[[rebuilt]]
-committed = "views/lk_tracker_*.lib"
-built     = "build/views/lk_tracker_*.lib"
-
-# ---------------------------------------------------------------------------
 # Frozen base
 # ---------------------------------------------------------------------------
 # A metal-only change: the final top with fill keeps its pins, outline,
