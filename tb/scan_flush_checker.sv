@@ -11,6 +11,7 @@ module scan_flush_checker #(
   parameter int REPORTS       = 4
 ) (
   input  logic              clk,
+  input  logic              start,
   output logic [CHAINS-1:0] scan_in,
   input  logic [CHAINS-1:0] scan_out
 );
@@ -122,6 +123,7 @@ module scan_flush_checker #(
     $display("SCAN %0d chains, %0d cycles a phase, %0d cycles in all", CHAINS, phase_cycles, stream_cycles);
 
     // Settle the reset paths
+    wait (start === 1'b1);
     repeat (SETTLE_CYCLES) @(negedge clk);
 
     // Stream

@@ -71,6 +71,7 @@ module scan_flush_lane_tb;
     .CHAINS (CHAINS)
   ) u_checker (
     .clk      (clk),
+    .start    (1'b1),
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
