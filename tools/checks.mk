@@ -30,6 +30,10 @@ lk_lane_FLUSH_PARTITIONS    :=
 lk_tracker_FLUSH_SOURCE     = $(TOP_FLUSH_NETLIST)
 lk_tracker_FLUSH_PARTITIONS = $(TOP_FLUSH_LANE)
 
+# First word of each PASS line that the level's bench must print
+lk_lane_FLUSH_PASSES        := scan
+lk_tracker_FLUSH_PASSES     := scan reset
+
 flush_netlist = $(if $(filter %.odb,$(1)),$(2)/$(basename $(notdir $(1))).v,$(1))
 
 # The chain trace and the simulation both run, so that a broken chain shows
@@ -62,7 +66,7 @@ $(2)-scan-flush:
 	  simulation=$$$$?; \
 	  grep -h -E "^(CHAIN|FIGURE|SCAN|FAIL|PASS|ERROR)" $$(FLUSH_DIR)/chains.log $$(FLUSH_DIR)/sim.log \
 	    || tail -20 $$(FLUSH_DIR)/sim.log; \
-	  grep -q "^PASS" $$(FLUSH_DIR)/sim.log || simulation=1; \
+	  for pass in $($(1)_FLUSH_PASSES); do grep -q "^PASS $$$$pass " $$(FLUSH_DIR)/sim.log || simulation=1; done; \
 	  verdict=$$$$([ $$$$chains -eq 0 ] && [ $$$$simulation -eq 0 ] && echo PASS || echo FAIL); \
 	  echo "SCAN FLUSH $(1): trace exit $$$$chains, simulation exit $$$$simulation after $$$$SECONDS s"; \
 	  echo "SCAN FLUSH $(1): $$$$verdict"; \
