@@ -582,23 +582,36 @@ include tools/equivalence.mk
 # ---------------------------------------------------------------------------
 # Sign-off of both levels
 # ---------------------------------------------------------------------------
-# Every level from its RTL to GDS, the ECO of release 1.1 on the frozen top,
-# the hand-off views, the command's whole run on the lane, the top and the
-# ECO'd top, and the project's own checks. Every step runs, so that one
-# failure still leaves the other reports, and the target fails at the end
-# if any did.
+# Every level from its RTL to GDS, the ECOs of releases 1.1 and 1.2 on the
+# frozen top, the hand-off views with their boundary and model checks, the
+# project's own checks, and the command's whole run on the lane, then on the
+# top and release 1.2's ECO'd top side by side. Release 1.1's ECO is built
+# as the base of release 1.2 and checked here; its own whole run is made
+# from its commit. Every step runs, so that one failure still leaves the
+# other reports, and the target fails at the end if any did.
 SIGNOFF_STEPS := lane-gds lane-abstract lane-route-check top-gds top-route-check eco-synth eco \
-                 top-eco-route-check views model-check lane-scan-flush top-scan-flush \
-                 top-eco-scan-flush four-state flat-timing top-eco-flat-timing bus-figures \
-                 top-utilization lane-eco-trial
+                 top-eco-route-check top-eco2-route-check views model-check lane-boundary \
+                 lane-scan-flush top-scan-flush top-eco-scan-flush top-eco2-scan-flush four-state \
+                 flat-timing top-eco-flat-timing top-eco2-flat-timing bus-figures top-utilization \
+                 lane-eco-trial
+
+# The top's runs read the lane's report, so the lane runs first. Only a
+# verdict of SIGNOFF PASS passes.
+SIGNOFF_SIDE_BY_SIDE := $(TOP) $(TOP)_eco2
 
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	for level in $(LANE) $(TOP) $(TOP)_eco; do \
-	  $(SIGNOFF) run signoff/$$level.toml || failed="$$failed signoff-$$level"; \
+	$(SIGNOFF) run signoff/$(LANE).toml > $(BUILD)/signoff_$(LANE).log 2>&1; \
+	for level in $(SIGNOFF_SIDE_BY_SIDE); do \
+	  $(SIGNOFF) run signoff/$$level.toml > $(BUILD)/signoff_$$level.log 2>&1 & \
+	done; \
+	wait; \
+	for level in $(LANE) $(SIGNOFF_SIDE_BY_SIDE); do \
+	  cat $(BUILD)/signoff_$$level.log; \
+	  tail -1 $(BUILD)/signoff_$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-$$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
