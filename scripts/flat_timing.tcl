@@ -194,6 +194,7 @@ set_timing_derate -late  1.05
 # ---------------------------------------------------------------------------
 # Setup is signed off at the slow corner only, hold at both corners
 set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]
+set near_ns [expr {[info exists ::env(FLAT_NEAR_NS)] ? $::env(FLAT_NEAR_NS) : 0.1}]
 set lane_pins [get_pins -of_objects $lanes]
 
 foreach check $checks {
@@ -242,6 +243,21 @@ foreach check $checks {
 
     set worst_paths [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
     print_paths "Worst $check paths ($session)" [lrange $worst_paths 0 9]
+
+    # Every endpoint near zero, by the level that holds it
+    set near_paths [find_timing_paths -path_delay $side -slack_max $near_ns -group_path_count 100000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+    set channel [open $reports/${prefix}_near.txt w]
+    puts $channel [format "%9s  %-8s %-8s  %s -> %s" slack_ns start end startpoint endpoint]
+    foreach path_end $near_paths {
+        set from [get_full_name [get_property $path_end startpoint]]
+        set to   [get_full_name [get_property $path_end endpoint]]
+        set start_level [expr {[regexp {^(u_lane\d+)/} $from -> lane] ? $lane : "top"}]
+        set end_level   [expr {[regexp {^(u_lane\d+)/} $to -> lane] ? $lane : "top"}]
+        puts $channel [format "%9.3f  %-8s %-8s  %s -> %s" [get_property $path_end slack] $start_level $end_level $from $to]
+    }
+    close $channel
+    figure ${prefix}_near_endpoints [llength $near_paths]
 }
 
 # ---------------------------------------------------------------------------
@@ -388,6 +404,9 @@ set pin_channel [open $pin_report w]
 puts $channel [format "%-8s %-6s %-7s %10s %10s %10s %10s  %s" lane check side mean_ns flat_ns top_ns lane_ns "worst pins (flat, top, lane)"]
 puts $pin_channel [format "%-8s %-20s %-6s %-6s %9s %9s %9s %9s %9s %9s" \
                        lane pin dir check split_ns lane_ns top_ns lane_mgn top_mgn flat_ns]
+set near_channel [open $reports/${session}_lane_pins_near.txt w]
+puts $near_channel [format "%-8s %-20s %-6s %-6s %9s %9s" lane pin dir check lane_mgn top_mgn]
+array unset near_pins
 array unset port_worst
 foreach lane $lanes {
     set name [get_full_name $lane]
@@ -459,6 +478,11 @@ foreach lane $lanes {
                 puts $pin_channel [format "%-8s %-20s %-6s %-6s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" \
                                        $name $port $direction $check $split $lane_time $top_time \
                                        $lane_margin $top_margin $slack]
+                if {$lane_margin < $near_ns || $top_margin < $near_ns} {
+                    incr near_pins($check,[expr {$top_margin < $lane_margin ? "top" : "lane"}])
+                    puts $near_channel [format "%-8s %-20s %-6s %-6s %9.3f %9.3f" \
+                                            $name $port $direction $check $lane_margin $top_margin]
+                }
                 if {![llength $top_worst] || $top_margin < [lindex $top_worst 0]} {
                     set top_worst [list $top_margin $port]
                 }
@@ -502,6 +526,13 @@ foreach lane $lanes {
 }
 close $channel
 close $pin_channel
+close $near_channel
+foreach check $checks {
+    foreach side {top lane} {
+        set count [expr {[info exists near_pins($check,$side)] ? $near_pins($check,$side) : 0}]
+        figure flat_${session}_${check}_near_pins_${side} $count
+    }
+}
 
 # Each port's split and its least margins over the four placements
 set channel [open $port_report w]
