@@ -405,15 +405,16 @@ eco-changes: $(TOP_DIR)/6_final.odb
 	python3 scripts/eco_changes.py $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def $(CELL_LIB_slow) $(ECO_CHANGES)
 
 # $(1) level, $(2) base result, $(3) change list, $(4) result folder,
-# $(5) stage (7_eco by default)
+# $(5) stage (7_eco by default), $(6) reach in um around the touched pins
+# beyond which the other nets' wires are held in the route (none by default)
 define eco_rules
 $(4)/$(or $(5),7_eco).stamp: $(2) $(3) FORCE
-	$$(call write_stamp,$(2) $(3) flow/$(1)/eco.tcl flow/common/eco.tcl flow/common/setup.tcl flow/$(1)/setup.tcl flow/common/route_layers.tcl $(wildcard flow/$(1)/route_pre.tcl) $($(1)_SDC) $(call macro_views,$(1)),$(THREADS) $$(shell $(ROUTER_VERSION)))
+	$$(call write_stamp,$(2) $(3) flow/$(1)/eco.tcl flow/common/eco.tcl flow/common/setup.tcl flow/$(1)/setup.tcl flow/common/route_layers.tcl $(wildcard flow/$(1)/route_pre.tcl) $($(1)_SDC) $(call macro_views,$(1)),$(THREADS) $(6) $$(shell $(ROUTER_VERSION)))
 
 $(4)/$(or $(5),7_eco).odb: $(4)/$(or $(5),7_eco).stamp
 	@mkdir -p $(4)/logs $(4)/reports
 	FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_RESULTS=$(4) \
-	FLOW_INPUT=$(2) FLOW_STAGE=$(or $(5),7_eco) FLOW_THREADS=$(THREADS) FLOW_CHANGES=$(3) \
+	FLOW_INPUT=$(2) FLOW_STAGE=$(or $(5),7_eco) FLOW_THREADS=$(THREADS) FLOW_CHANGES=$(3) FLOW_ECO_HOLD_REACH=$(6) \
 	FLOW_SDC="$(firstword $($(1)_SDC))" FLOW_MODE_SDC="$($(1)_SDC)" \
 	FLOW_MACRO_LEF="$($(1)_MACRO_LEF)" FLOW_MACRO_LIB_SLOW="$($(1)_MACRO_LIB_slow)" \
 	FLOW_MACRO_LIB_TYP="$($(1)_MACRO_LIB_typ)" FLOW_MACRO_LIB_FAST="$($(1)_MACRO_LIB_fast)" \
@@ -446,7 +447,10 @@ eco2-changes: $(TOP_DIR)/7_eco.odb
 	python3 scripts/eco_timing_changes.py $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.def $(CELL_LIB_slow) \
 	  $(ECO2_PLAN) $(ECO2_CHANGES)
 
-$(eval $(call eco_rules,$(TOP),$(TOP_DIR)/7_eco.odb,$(ECO2_CHANGES),$(TOP_DIR),8_eco))
+# Its first route moved 154 neighbours of the new wires, which run along
+# the crowded spine, so the route holds every net but those whose wires
+# touch a pin of the change.
+$(eval $(call eco_rules,$(TOP),$(TOP_DIR)/7_eco.odb,$(ECO2_CHANGES),$(TOP_DIR),8_eco,0))
 
 # Both ECOs in turn on an existing base
 eco: $(TOP_DIR)/7_eco.gds $(TOP_DIR)/8_eco.gds

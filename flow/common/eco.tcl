@@ -104,21 +104,75 @@ proc route_change {touched} {
     global_route -end_incremental {*}$congestion
     figure eco_nets_touched [llength $touched]
 
+    # The router moves the wires of neighbours to make way for the new ones,
+    # but treats the wires of special nets as fixed metal. Where a reach is
+    # given, every other net is made special for the route, but for those
+    # whose wires come within the reach of a touched pin, which the new
+    # wires must be able to enter.
+    set held {}
+    if {[info exists ::env(FLOW_ECO_HOLD_REACH)] && $::env(FLOW_ECO_HOLD_REACH) ne ""} {
+        set reach [expr {int($::env(FLOW_ECO_HOLD_REACH) * [$block getDbUnitsPerMicron])}]
+        set boxes {}
+        foreach name $touched {
+            foreach iterm [[$block findNet $name] getITerms] {
+                set box [$iterm getBBox]
+                lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                                    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+            }
+        }
+        set itr [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        set freed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getName] in $touched} continue
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            set near 0
+            $itr begin $wire
+            while {!$near && [$itr next $shape]} {
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+                        set near 1
+                        break
+                    }
+                }
+            }
+            if {$near} {
+                incr freed
+                continue
+            }
+            $net setSpecial
+            lappend held $net
+        }
+        figure eco_nets_held [llength $held]
+        figure eco_nets_free [expr {$freed}]
+    }
+
     # The deadline fits the route into CI and stops one that does not end
     set start [clock seconds]
     set_deadline $flow(eco_route_seconds)
     detailed_route -output_drc $flow(reports)/$flow(stage)_drc.rpt -verbose 1
     set_deadline none
     figure eco_route_seconds [expr {[clock seconds] - $start}]
+
+    # The held nets are plain again, and the whole layout is checked with them
+    foreach net $held {
+        $net clearSpecial
+    }
+    if {[llength $held]} {
+        detailed_route -check_only -output_drc $flow(reports)/$flow(stage)_drc_held.rpt
+    }
 }
 
 # The ECO keeps no marker: a router violation, an antenna violation or an
 # unrouted net ends the stage, and the change list mends it.
 proc check_change {} {
     global flow
-    set report $flow(reports)/$flow(stage)_drc.rpt
     set markers 0
-    if {[file exists $report]} {
+    foreach report [list $flow(reports)/$flow(stage)_drc.rpt $flow(reports)/$flow(stage)_drc_held.rpt] {
+        if {![file exists $report]} continue
         set channel [open $report]
         foreach line [split [read $channel] \n] {
             if {[string match "violation type:*" [string trim $line]]} {
