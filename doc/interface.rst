@@ -17,8 +17,9 @@ handshake: a transfer takes place in a cycle in which both valid and ready are
 transfer. Every ready and valid output of the block is driven from a register.
 The behaviour behind the ports is given in the LK Tracker Specification.
 
-This document describes release 1.1. Its ports are those of release 1.0,
-and two registers differ, as section 6.1 gives.
+This document describes release 1.2, which changes timing only. Its ports
+and registers are those of release 1.1, whose ports are those of release
+1.0 and whose two changed registers section 6.1 gives.
 
 2. Pins
 =======
@@ -37,7 +38,7 @@ Pin             Dir   Width  Edge    Function
 ``lite_rst_n``  in    1      north   AXI4-Lite reset, active low, any time, at least 4
                                      ``lite_clk`` cycles
 ``scan_en``     in    1      south   scan shift enable, 0 in ``func``
-``test_mode``   in    1      south   1 in ``shift``: clock gates open, resets taken from the pins
+``test_mode``   in    1      south   1 in ``shift``: clock gates open, reset copies bypassed
 ``scan_in``     in    20     south   chain inputs, 0 to 3 the top's and 4 + 4k to 7 + 4k lane k's
 ``scan_out``    out   20     south   chain outputs, numbered as ``scan_in``
 ==============  ====  =====  ======  =======================================================
@@ -46,7 +47,10 @@ The rising edge of ``lite_clk`` must coincide with every other rising edge of
 ``clk``. The skew between the two pins is at most 150 ps either way. The
 constraints add it to the uncertainty of every path between the two clocks,
 so such a path is timed with 0.39 ns for setup and 0.20 ns for hold. In
-``shift`` both clocks run at 25 MHz and both resets are held deasserted.
+``shift`` both clocks run at 25 MHz. The internal resets follow ``rst_n``
+through the synchronizer's second flop, two rising ``clk`` edges after its
+release, so shift starts no earlier than that edge, and both resets are
+held deasserted while it runs.
 
 2.2 Row Stream
 --------------
@@ -523,7 +527,9 @@ Ports                                              Dir    In lane   Outside     
 =================================================  =====  ========  ==========  ==============================
 
 In ``shift`` every functional port keeps its outside time from ``func``
-against the 40 ns clock. In ``func`` the scan ports keep 2.4 ns, since they
+against the 40 ns clock, except ``rst_n``, which keeps its 3.0 ns in the
+lane and leaves the top 36.76 ns of the shift period from the core
+synchronizer's flop. In ``func`` the scan ports keep 2.4 ns, since they
 carry no data there. The lane's outputs are sized for a load of 0.25 pF,
 because the top's wires from the lane pins to its stations carry up to
 0.23 pF, and its inputs are sized for a drive of sg13g2_buf_4. The top

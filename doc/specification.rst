@@ -32,10 +32,11 @@ displacement update. The kit is IHP SG13G2, with the slow corner at 1.08 V and
 The port list, beat formats and register map are given in the LK Tracker
 Interface.
 
-This specification describes release 1.1 of the block. Release 1.1 differs
-from release 1.0 in two registers of the AXI4-Lite slave, as given in the
-following table. Apart from these, the behaviour at the ports is that of
-release 1.0.
+This specification describes release 1.2 of the block. Release 1.2 changes
+timing only: its function, ports and registers are those of release 1.1,
+and ID still reads 0x4C4B5402. Release 1.1 differs from release 1.0 in two
+registers of the AXI4-Lite slave, as given in the following table. Apart
+from these, the behaviour at the ports is that of release 1.0.
 
 =========  ===========  =====================================================
 Register   Release 1.0  Release 1.1
@@ -159,15 +160,19 @@ before the reset are lost.
 ---------
 
 The block has two modes. In ``func`` both clocks run at speed. In ``shift``
-the tester drives both clocks at 25 MHz (40 ns), holds both resets
-deasserted and sets ``scan_en`` and ``test_mode`` to 1. Every clock gate is
-then open through its test enable, and every reset synchronizer and reset
-copy passes its pin straight through, so no shifted bit can reset a domain.
-The synchronizer and reset copy flops are not scan flops. The copies take the
-synchronizer's second flop rather than its bypassed output, so each copy is
-the only path from ``test_mode`` to the reset that it drives. The top has
-four scan chains of its own and each lane four, and every chain has its own
-port pair at the top.
+the tester drives both clocks at 25 MHz (40 ns) and sets ``scan_en`` and
+``test_mode`` to 1. Every clock gate is then open through its test enable,
+the ``lite_clk`` synchronizer passes ``lite_rst_n`` straight through, and
+every reset copy passes its input straight through. The copies' input is
+the second flop of the core synchronizer, not the ``rst_n`` pin, so each
+copy is the only path from ``test_mode`` to the reset that it drives. The
+synchronizer and reset copy flops are not scan flops, so no shifted bit can
+reset a domain, and the second flop still follows ``rst_n`` on ``clk``.
+After the tester releases ``rst_n`` in ``shift``, the lanes' and regions'
+reset pins therefore rise on the second rising ``clk`` edge and stay steady
+from then on. Shift must start no earlier than that edge, and both resets
+are held deasserted while it runs. The top has four scan chains of its own
+and each lane four, and every chain has its own port pair at the top.
 
 3. Sizing
 =========
