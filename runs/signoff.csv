@@ -56,3 +56,23 @@ lk_tracker_eco,synth_cells,33859
 lk_tracker_eco,timed_endpoints,41681
 lk_tracker_eco,track_cycles_at_4_pixels,12315
 lk_tracker_eco,wire_length_um,5.66662e+06
+lk_tracker_eco2,bench_iteration_cycles,64
+lk_tracker_eco2,bench_pixels_per_cycle,1
+lk_tracker_eco2,bench_row_write_latency_cycles,4
+lk_tracker_eco2,bench_track_cycles,49260
+lk_tracker_eco2,bench_window_latency_cycles,7
+lk_tracker_eco2,cell_area_um2,780297
+lk_tracker_eco2,core_area_um2,6.78416e+06
+lk_tracker_eco2,die_area_um2,6.97199e+06
+lk_tracker_eco2,excepted_endpoints,314
+lk_tracker_eco2,exceptions,9
+lk_tracker_eco2,hold_slack_ns,0.108816
+lk_tracker_eco2,iteration_cycles_at_4_pixels,16
+lk_tracker_eco2,max_delays_ns,15.522
+lk_tracker_eco2,period_ns,7.936
+lk_tracker_eco2,power_mw,110.783
+lk_tracker_eco2,setup_slack_ns,0.361252
+lk_tracker_eco2,synth_cells,33859
+lk_tracker_eco2,timed_endpoints,41681
+lk_tracker_eco2,track_cycles_at_4_pixels,12315
+lk_tracker_eco2,wire_length_um,5.66713e+06
