@@ -5,6 +5,13 @@
 Bus plan of lk_tracker
 ======================
 
+Revision 6 covers release 1.2. Its second ECO (run Y2) repeats three
+nets of the spine and the south strip with spare buffers, which carry no
+bus, and its route held every other wire but those of 118 nets whose wires
+lie on a pin of the change, of which 17 moved. No bus figure was taken
+again, so sections 2 to 4 keep revision 5's figures, and a bus with one of
+those 17 nets was not measured after the move.
+
 Revision 5. The figures of section 2 come from the routed base of release
 1.1, run S4, which is release 1.0's RTL with spare cells, placed and routed
 again. The ECO of release 1.1 (run X5) adds one repeated wire from the

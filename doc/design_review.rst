@@ -17,7 +17,9 @@ Specification and the LK Tracker Interface carry. Not all of these preceded
 the RTL. Section 2 gives the commit in which each of them landed. E1 to E5
 come from one reading of the release 1.1 plan (spare cells, the ECO files
 and the change of ID and STATUS[3]) for faults at limits, errors and mode
-changes, and were fixed in that plan before its work began.
+changes, and were fixed in that plan before its work began. G1 to G4 come
+from one reading of the release 1.2 plan (the hand-off views closed by a
+second metal-only ECO) in the same way.
 
 The status column tells which tests exist and pass now and which are
 planned. The bench runs pass at P = 1 at the slow-corner period. The protocol
@@ -254,6 +256,64 @@ holds their results yet. The findings are listed in the following table.
        leaf, the event flop on a reorder leaf beside ``lost_event``'s, which
        has no room; new paths +2.307 ns setup and +0.190 ns hold, flat
        timing in both modes and the scan flush pass
+   * - G1
+     - ``make lane-boundary`` stands in neither ``make signoff`` nor CI, so
+       release 1.1 shipped with hand-off views that fail the block's own
+       budgets while the sign-off command passed.
+     - High
+     - ``make signoff`` runs the lane boundary, the model check and flat
+       timing on release 1.2's views and ECO'd top, and fails when any
+       fails. CI runs them after the ECO stages.
+     - ``make signoff`` with the boundary step on release 1.1's views, and
+       on release 1.2's
+     - Passes: on release 1.1's views the target ends with ``failed:
+       lane-boundary``, and on release 1.2's the boundary passes in every
+       session (release 1.2 ECO record, section 7)
+   * - G2
+     - In shift the lane's reset copies pass the core synchronizer's second
+       flop, but the lane's shift constraints took the reset budget from the
+       functional period, so the top's 5.46 ns to ``u_lane0``, a real path
+       against the 40 ns shift clock, missed its share by 0.760 ns, and an
+       ECO on that net would spend spares on a constraint error.
+     - Medium
+     - The budget comes from the shift period in the lane's shift
+       constraints. The flush bench holds each lane's ``rst_n`` steady from
+       the second ``clk`` edge after release, and the specification says
+       that shift starts no earlier.
+     - Shift sessions of ``make lane-boundary``, and the reset watch of the
+       top's flush bench on good and bad netlists
+     - Passes: shift sessions pass with the lane's layout unchanged; the
+       watch holds for 10,107 cycles on run Y2 and fails on a netlist with a
+       lane pin on a scan flop and on one with the pin a cycle late
+   * - G3
+     - The generator counted every ``spare_*`` cell free by its name, so a
+       list on release 1.1's ECO'd top could take cluster 27's inverter,
+       which drives STATUS[3], and the stage would move its input off that
+       live net without a word.
+     - High
+     - A spare is free only while its inputs are open or on a spare tie net
+       and its outputs have no load. The stage refuses a line that moves a
+       pin off a net that is neither a spare tie net nor named in the line.
+     - One bad list and one bad plan for each refusal
+     - Passes: the stage stops on release 1.1's list without the old nets
+       and on a list that takes cluster 27's inverter, and the generator on
+       a plan that asks for a used buffer (release 1.2 ECO record,
+       section 4)
+   * - G4
+     - A list that closes the misses can take margin from other endpoints
+       through the neighbours that the route moves, and a rerouted-net bound
+       fitted to the measured count shows nothing.
+     - Medium
+     - Floors on every endpoint near zero and on the worst figures of both
+       readings, watched endpoints on the hand-off reading in the ECO stage,
+       and a bound on rerouted nets written before the route.
+     - The before-and-after table of release 1.2 and the frozen goals of
+       its sign-off configuration
+     - Partly met: the first route rerouted 166 nets against the bound of
+       36, and the route was fixed to hold the neighbours (29); the floors
+       hold for the setup list and the worst figures, but 11 output hold
+       endpoints and 14 top-side hold shares read 0.001 ns lower, which
+       stands as an unmet floor
 
 2. Fixes of the Second Review
 =============================

@@ -44,14 +44,12 @@ Power, workload, typical corner       110.2 mW                              F1, 
 1.1 Release 1.1
 ---------------
 
-Release 1.1 is the hand-off of this block from here on. Its lane is the
+Release 1.1 was the hand-off of this block before release 1.2. Its lane is the
 base of run S4 (the release 1.0 RTL with spare cells), and its top is the
 base of run S4 with the metal-only ECO of run X5, which sets ID to
 0x4C4B5402 and adds STATUS[3] (LK Tracker Interface, section 6.1). The
 outline, pins, SRAMs and lane placements are those of release 1.0. The
-figures that differ are given in the following table. The figures of the
-later sections are run F1's where they name it, and were not taken again,
-except the scan chains (section 6) and the views (section 2).
+figures that differ are given in the following table.
 
 ====================================  ====================================  ==================
 Figure                                Value                                 Run
@@ -64,17 +62,45 @@ Power, workload, typical corner       110.8 mW                              X5, 
 Lane setup / hold, sign-off           +0.283 / +0.106 ns                    S4, lane sign-off
 ====================================  ====================================  ==================
 
+1.2 Release 1.2
+---------------
+
+Release 1.2 is the hand-off of this block from here on. It changes timing
+only: its function, ports, registers and ID are release 1.1's. Its lane is
+the base of run S4, signed off again with the shift reset budget of the
+lane's constraints, and its top is release 1.1's ECO'd top with the second
+metal-only ECO of run Y2, four spare buffers on three long nets that the
+hand-off views found slow. The outline, pins, SRAMs, lane placements and
+scan chains are those of release 1.1. The figures that differ are given in
+the following table. The later sections give release 1.2's figures where
+they name run Y2 or S4, and the figures that name run F1 were not taken
+again.
+
+====================================  ====================================  ==================
+Figure                                Value                                 Run
+====================================  ====================================  ==================
+Setup slack, slow corner, sign-off    +0.361 ns                             Y2, sign-off
+Hold slack, fast corner, sign-off     +0.109 ns                             Y2, sign-off
+Power, workload, typical corner       110.8 mW                              Y2, sign-off
+Spare buffers used by the ECOs        4 of release 1.1 and 4 of release     X5, Y2
+                                      1.2, of the top's 56
+Lane setup / hold, sign-off           +0.283 / +0.106 ns                    S4, lane sign-off
+                                                                            of release 1.2
+Lane boundary, hand-off views         passes in all four placements, both   Y2
+                                      modes and both corners
+====================================  ====================================  ==================
+
 2. Views
 ========
 
 The views are built into ``build/views`` by ``make views``, and the LEF and
 Liberty of both levels are committed under ``views/``. The committed views
-are those of release 1.1, the lane of run S4 and the top of run X5, and the
+are those of release 1.2, the lane of run S4 and the top of run Y2, and the
 sign-off command compares each committed file with the one that ``make
-views`` builds from the routed databases (the top's from the ECO's).
+views`` builds from the routed databases (the top's from the second ECO's).
 ``make model-check`` times every timing model against the routed netlist of
 its level on the same SPEF, and it passed at both levels, in both modes and
-at all three corners in run F1 and again on the views of release 1.1 (24 of
+at all three corners in run F1 and again on the views of release 1.2 (24 of
 24). The views and the targets that build them
 are given in the following table.
 
@@ -172,17 +198,20 @@ Pin             Edge    Minimum length                  Timing at the pin
 ==============  ======  ==============================  ============================================
 
 A pulse shorter than its minimum may be missed. The longest delay from a
-pin edge to its effect at a port is four cycles. Both resets must be held
-deasserted in shift mode.
+pin edge to its effect at a port is four cycles. In shift mode the lanes'
+and regions' resets follow ``rst_n`` through the core synchronizer's second
+flop, so they rise on the second rising ``clk`` edge after the tester
+releases ``rst_n``. Shift must start no earlier than that edge, and both
+resets must be held deasserted while it runs.
 
 6. Scan
 =======
 
 The block has 20 scan chains, each with its own ``scan_in`` and
-``scan_out`` pin on the south edge. The chains of release 1.1's routed
-netlist (run X5), as ``make top-eco-scan-flush`` traced them, are given in
-the following table. The ECO's two flops lengthen chains 0 and 2 by one
-flop each against release 1.0.
+``scan_out`` pin on the south edge. The chains of release 1.2's routed
+netlist (run Y2), as ``make top-eco2-scan-flush`` traced them, are given in
+the following table. They are release 1.1's, whose two new flops lengthen
+chains 0 and 2 by one flop each against release 1.0.
 
 ==================  ===========  ============  ====================
 Chains              Level        Clock         Length (flops)
@@ -195,13 +224,16 @@ Chains              Level        Clock         Length (flops)
 
 Every chain holds an even number of inverting stages, so a bit leaves its
 chain as it entered. The longest chain takes 1,956 shift cycles, 78.2 us at
-25 MHz, and the flush of run X5 passes on all 20 chains. The spare flops,
-whose clock pins are tied, are in no chain (54 at the top after the ECO and 40 in each
-lane). In shift mode the
-tester sets ``scan_en`` and ``test_mode`` to 1 and holds both resets
-deasserted. ``test_mode`` then opens every clock gate and makes every reset
-synchronizer and reset copy pass its pin, and the 22 flops of these are not
-in any chain. In functional mode ``scan_en`` and ``test_mode`` must be 0.
+25 MHz, and the flush of run Y2 passes on all 20 chains. The flush bench
+releases ``rst_n`` in shift mode and starts on the second rising edge after
+the release, and each lane's ``rst_n`` stays at 1 from that edge for the
+10,107 cycles of the flush. The spare flops, whose clock pins are tied, are
+in no chain (54 at the top after the ECOs and 40 in each lane). In shift
+mode the tester sets ``scan_en`` and ``test_mode`` to 1. ``test_mode`` then
+opens every clock gate, makes the lite synchronizer pass its pin and every
+reset copy pass the core synchronizer's second flop, and the 22 flops of
+these are not in any chain. In functional mode ``scan_en`` and
+``test_mode`` must be 0.
 
 7. Power
 ========
@@ -219,8 +251,8 @@ join the SRAMs' supply pins to TopMetal1.
 
 The static drop is shared between the levels as given in section 9.4. The
 testbench's workload run (739 us, with 128 features tracked through three
-levels) takes 110.2 mW at the typical corner in the top's sign-off run of
-F1, each lane counted at the 15.72 mW of the lane's sign-off run of F1.
+levels) takes 110.8 mW at the typical corner in the sign-off run of Y2,
+each lane counted at the 15.86 mW of the lane's sign-off run of S4.
 Leakage is 0.016 mW.
 
 8. Keep-outs and Layers
@@ -293,27 +325,43 @@ South   ``scan_en``, ``test_mode``                      none        held at 0   
 Every lane port is registered inside the lane, and one set of budgets holds
 in all four placements. The budgets, counted from the lane's own mean clock
 arrival, are given in the LK Tracker Interface, section 7.1. The flat timing
-of both levels on the hand-off SPEF checks each side of every lane pin
-against them in each placement (``make lane-boundary``). The flat slack on
-each placement's data ports in run F1 is given in the following table. The
-output slack of the request level, row and column is taken against the
-top's bound 0.35 ns inside the period.
+of both levels on the hand-off views checks each side of every lane pin
+against them in each placement (``make lane-boundary``), and ``make
+signoff`` fails when it fails. The flat slack on each placement's data
+ports in run Y2 is given in the following table. The output slack of the
+request level, row and column is taken against the top's bound 0.35 ns
+inside the period.
 
 =========  ========================  ===================  ===================  ===================
 Lane       Lower left corner (um)    Input setup slack    Output setup slack   Hold slack, fast
 =========  ========================  ===================  ===================  ===================
-u_lane0    17.28, 1,629.18           +3.244 ns            +0.423 ns            +0.181 ns
-u_lane1    17.28, 1,122.66           +3.081 ns            +0.332 ns            +0.208 ns
-u_lane2    17.28, 576.14             +2.574 ns            +0.367 ns            +0.213 ns
-u_lane3    17.28, 69.62              +2.542 ns            +0.236 ns            +0.228 ns
+u_lane0    17.28, 1,629.18           +4.319 ns            +0.635 ns            +0.221 ns
+u_lane1    17.28, 1,122.66           +3.488 ns            +0.538 ns            +0.214 ns
+u_lane2    17.28, 576.14             +3.077 ns            +0.580 ns            +0.194 ns
+u_lane3    17.28, 69.62              +2.993 ns            +0.449 ns            +0.207 ns
 =========  ========================  ===================  ===================  ===================
 
 Each side of every lane pin meets its share of the budget in all four
-placements, in both modes and at both corners. The least setup margin is
-+0.041 ns at the slow corner, on the lane side of ``rst_n`` in ``u_lane0``
-and on the top side of ``win_req_level`` in ``u_lane3``. The least hold
-margin is +0.019 ns at the fast corner, on the top side of ``res_gnt`` in
-``u_lane0``.
+placements, in both modes and at both corners, on release 1.2's views. The
+least margin of each placement on each side, top share and lane share, is
+given in the following table, with setup at the slow corner and hold at
+the fast corner.
+
+=========  ==================  ==================  ==================  ==================
+Lane       Func setup          Func hold           Shift setup         Shift hold
+=========  ==================  ==================  ==================  ==================
+u_lane0    +0.357 / +0.160     +0.038 / +0.089     +0.707 / +0.956     +0.038 / +0.089
+u_lane1    +0.358 / +0.151     +0.016 / +0.089     +0.708 / +0.982     +0.016 / +0.089
+u_lane2    +0.338 / +0.157     +0.023 / +0.087     +0.688 / +0.995     +0.023 / +0.087
+u_lane3    +0.232 / +0.151     +0.040 / +0.088     +0.582 / +1.012     +0.017 / +0.088
+=========  ==================  ==================  ==================  ==================
+
+The least hold share is +0.016 ns, on the top side of ``tpl_rsp_valid`` in
+``u_lane1``, and 389 top-side hold shares lie under 0.1 ns, as the base's
+hold repair left them against a split that gives the top 0 ns. The least
+setup share is +0.151 ns, on the lane side of ``tpl_req_level`` and
+``win_req_level``. In shift mode the top's share at ``rst_n`` counts from
+the core synchronizer's second flop against the shift period (section 5).
 
 The worst lane-boundary path of each placement over all of its pins,
 scan and reset included, is given in the following table for both modes,
@@ -325,39 +373,43 @@ the 40 ns shift clock.
 Lane       Func setup,   Func setup,   Func hold,    Shift setup,  Shift setup,  Shift hold,
            inputs        outputs       all pins      inputs        outputs       all pins
 =========  ============  ============  ============  ============  ============  ============
-u_lane0    +0.098 ns     +0.402 ns     +0.181 ns     +26.162 ns    +26.466 ns    +0.181 ns
-u_lane1    +1.106 ns     +0.332 ns     +0.208 ns     +27.170 ns    +26.541 ns    +0.208 ns
-u_lane2    +1.158 ns     +0.367 ns     +0.213 ns     +27.222 ns    +27.293 ns    +0.213 ns
-u_lane3    +2.018 ns     +0.236 ns     +0.187 ns     +28.082 ns    +27.750 ns    +0.187 ns
+u_lane0    +0.445 ns     +0.516 ns     +0.221 ns     +26.509 ns    +26.580 ns    +0.221 ns
+u_lane1    +0.823 ns     +0.538 ns     +0.214 ns     +26.887 ns    +26.800 ns    +0.214 ns
+u_lane2    +1.062 ns     +0.580 ns     +0.194 ns     +27.126 ns    +27.697 ns    +0.194 ns
+u_lane3    +1.770 ns     +0.449 ns     +0.207 ns     +27.834 ns    +28.129 ns    +0.207 ns
 =========  ============  ============  ============  ============  ============  ============
 
-For the whole block, flat timing of run F1 on the nominal extraction
-(``make flat-timing``) gives +0.179 ns of setup at the slow corner and
-+0.108 ns of hold at the fast corner in functional mode, and passes in shift
-mode. On the hand-off SPEF the slow setup is +0.051 ns, on a path inside the
-top from the row writer to the read sequencer, and the fast hold is
-+0.106 ns.
+For the whole block, flat timing of run Y2 on the nominal extraction
+(``make top-eco2-flat-timing``) gives +0.195 ns of setup at the slow corner
+and +0.088 ns of hold at the fast corner in functional mode, and passes in
+shift mode. On the hand-off SPEF the slow setup is +0.052 ns, on a path
+inside each lane's mismatch datapath, and the top's own least is +0.203 ns.
+The fast hold is +0.087 ns, at the result outputs and at the lanes' SRAM
+data inputs.
 
 9.3 Clock Insertion and Skew
 ----------------------------
 
 The clock arrivals that the top and the lanes meet are given in the
-following table. The flat figures come from run F1's ``make flat-timing``
-with the extracted wires of both levels, and the sign-off figures count
-only the registers of their own level.
+following table. The flat figures come from run Y2's ``make
+top-eco2-flat-timing`` with the extracted wires of both levels, and the
+sign-off figures count only the registers of their own level. The lane's
+come from its sign-off run with release 1.2's constraints, on the layout
+of run S4.
 
 ======================================================  ====================  ====================  ==================
 Figure                                                  Slow corner           Fast corner           Run
 ======================================================  ====================  ====================  ==================
-``clk`` at the top's registers, flat                    2.338 to 2.735 ns,    1.036 to 1.242 ns,    F1
-                                                        mean 2.578 ns         mean 1.154 ns
-Lane register means against the top's mean, flat        0 to 50 ps after      7 to 22 ps after      F1
-``lite_clk`` at its registers, flat                     2.198 to 2.209 ns     0.971 to 0.981 ns     F1
-SRAM clock lead over its output registers, flat         0.107 to 0.251 ns     0.018 to 0.121 ns     F1
-Top clock latency and skew, sign-off                    2.447 ns, 0.359 ns    1.009 ns latency      F1, top sign-off
-Top port registers, spread about their mean             within 154 ps                               F1, top sign-off
-Lane clock latency and skew, sign-off                   1.178 ns, 0.112 ns    0.481 ns latency      F1, lane sign-off
-Lane port registers, spread about their mean            within 56 ps                                F1, lane sign-off
+``clk`` at the top's registers, flat                    2.532 to 3.049 ns,    1.119 to 1.341 ns,    Y2
+                                                        mean 2.946 ns         mean 1.305 ns
+Lane register means against the top's mean, flat        4 ps before to 91 ps  10 to 53 ps after     Y2
+                                                        after
+``lite_clk`` at its registers, flat                     2.546 to 2.552 ns     1.094 to 1.101 ns     Y2
+SRAM clock lead over its output registers, flat         0.152 to 0.392 ns     0.070 to 0.178 ns     Y2
+Top clock latency and skew, sign-off                    2.780 ns, 0.222 ns    1.129 ns latency      Y2, sign-off
+Top port registers, spread about their mean             within 53 ps                                Y2, sign-off
+Lane clock latency and skew, sign-off                   1.272 ns, 0.151 ns    0.524 ns latency      S4, lane sign-off
+Lane port registers, spread about their mean            within 83 ps                                S4, lane sign-off
 ======================================================  ====================  ====================  ==================
 
 The lanes' register means lie within the bound of 0.15 ns of the top's
@@ -377,10 +429,10 @@ following table.
 =====  =======  ==============================  ==================  ===================================
 Level  Share    Measured drop                   Run                 Supplies in the check
 =====  =======  ==============================  ==================  ===================================
-Lane   1.0%     VDD 0.026% (0.31 mV),           F1, lane sign-off   ideal, at the lane's TopMetal1
-                VSS 0.022% (0.26 mV)                                pins
-Top    2.0%     VDD 0.50% (6.04 mV),            F1, top sign-off    ideal, at both ends of each
-                VSS 0.21% (2.55 mV)                                 TopMetal2 stripe
+Lane   1.0%     VDD 0.032%, VSS 0.029%          S4, lane sign-off   ideal, at the lane's TopMetal1
+                                                                    pins
+Top    2.0%     VDD 0.44% (5.34 mV),            Y2, sign-off        ideal, at both ends of each
+                VSS 0.20% (2.44 mV)                                 TopMetal2 stripe
 =====  =======  ==============================  ==================  ===================================
 
 10. Not Run and Estimates

@@ -1,24 +1,24 @@
 .. ---------------------------------------------------------------------------
-.. release.rst : release note of lk_tracker 1.1
+.. release.rst : release note of lk_tracker 1.2
 .. ---------------------------------------------------------------------------
 
 =========================
-LK Tracker Release 1.1
+LK Tracker Release 1.2
 =========================
 
 1. Release
 ==========
 
-Release 1.1 of ``lk_tracker`` is the hard block on IHP SG13G2 at 126 MHz
-of runs S4 and X5: the lane ``lk_lane`` and the top of run S4, built from
-the RTL of release 1.0 (commit adeae4d) with spare cells at both levels,
-and the metal-only ECO of run X5 on that top. The outline, pins, SRAMs and
-lane placements are those of release 1.0. The bases were built through the
-flow of commit 0a68580 at eight threads and signed off there, and the ECO's
-change list, stage and configuration are those of commit 60a89bc. The
-figures of this note come from commit c20b87d.
+Release 1.2 of ``lk_tracker`` is the hard block on IHP SG13G2 at 126 MHz
+of runs S4 and Y2: the lane ``lk_lane`` of run S4, signed off again with
+the shift reset budget of its constraints, and release 1.1's ECO'd top
+(run X5 on the top of run S4) with the second metal-only ECO of run Y2.
+Release 1.2 changes timing only. Its function, ports, registers and ID
+(0x4C4B5402) are release 1.1's, and the outline, pins, SRAMs, lane
+placements and scan chains are release 1.1's too. The figures of this note
+come from commit 76189b5.
 
-2. Changes from Release 1.0
+2. Changes from Release 1.1
 ===========================
 
 The changes are given in the following table.
@@ -26,28 +26,26 @@ The changes are given in the following table.
 =======================  ===============================================================
 Item                     Change
 =======================  ===============================================================
-ID                       reads 0x4C4B5402, the low byte giving the revision
-STATUS[3]                rejected seen: set by a result of status 3 in the cycle in
-                         which LOST_COUNT counts it, cleared by CLEAR with the
-                         counters' rule and by ``rst_n`` (LK Tracker Interface, section
-                         6.1)
-Spare cells              20 clusters in the lane and 28 at the top, each with gates, two
-                         reset scan flops, two diodes and ties (LK Tracker
-                         Specification, section 9.1)
-Lane repair              setup repair aims 0.1 ns past zero, so that the lane's slow
-                         timing view leaves the top its period
-Lane reset drivers       three lane reset pins take a stronger bypass mux at the top
-Top change               metal-only, on spares: 47 connections on 45 nets, Metal1 to
-                         TopMetal1, no cell added, removed, resized or moved
-Scan chains              chains 0 and 2 of the top hold one more flop each (1,956 and
-                         1,955)
-Views                    LEF and Liberty renewed: the lane's from S4, the top's from X5
+Lane shift constraints   the budget of ``rst_n`` counts from the shift period, since in
+                         shift the pin follows the core synchronizer's second flop; the
+                         lane's layout is unchanged
+Top change               metal-only, on spares: two buffers repeat the settings
+                         registers' load enable and a buffer clone drives its north
+                         branch, two buffers repeat the return tiers' template tag; 19
+                         connections on 12 nets, Metal1 to TopMetal1, no cell added,
+                         removed, resized or moved, 29 nets rerouted
+Hand-off views           the top's LEF and Liberty renewed from run Y2; ``make
+                         lane-boundary`` passes on them in every placement, mode and
+                         corner, and ``make signoff`` fails when it fails
+Shift mode               shift starts no earlier than the second rising ``clk`` edge
+                         after ``rst_n`` is released (LK Tracker Specification, section
+                         2.3)
 =======================  ===============================================================
 
-Software that masks STATUS to bits [2:0] sees no change. The RTL of release
-1.1 is the patch eco/release_1_1.patch on the RTL of release 1.0. make
-applies it to a copy, and the RTL under ``rtl/`` stays that of the frozen
-bases, so that make rebuilds them.
+The change list is eco/lk_tracker_1_2.changes, written by
+scripts/eco_timing_changes.py from eco/release_1_2.plan and release 1.1's
+ECO'd netlist and DEF. Release 1.1's list stays in eco/lk_tracker.changes,
+and make applies both in turn.
 
 3. Runs Behind the Figures
 ==========================
@@ -58,42 +56,46 @@ the following table.
 ======================================  ===================================  =====================
 Run                                     Result                               Record
 ======================================  ===================================  =====================
-Lane S4, whole sign-off run             SIGNOFF PASS, 31 checks, setup       runs/release_1_1_eco
-                                        +0.283 ns, hold +0.106 ns
-Top S4, whole sign-off run              SIGNOFF PASS, 30 checks, setup       runs/release_1_1_eco
-                                        +0.106 ns, hold +0.109 ns
-ECO'd top X5, whole sign-off run        SIGNOFF PASS, 33 checks, setup       runs/release_1_1_eco
-                                        +0.106 ns, hold +0.109 ns
-Release bars, lane and ECO'd top        SIGNOFF PASS, lane 31 checks, ECO'd  runs/release_1_1_eco
+Lane S4, whole sign-off run with        SIGNOFF PASS, 31 checks, setup       runs/release_1_2_eco
+release 1.2's constraints               +0.283 ns, hold +0.106 ns
+Top S4, whole sign-off run              SIGNOFF PASS, 31 checks              runs/release_1_2_eco
+ECO'd top Y2, whole sign-off run        SIGNOFF PASS, 33 checks, setup       runs/release_1_2_eco
+                                        +0.361 ns, hold +0.109 ns, 29 nets
+                                        rerouted
+Release bars, lane and ECO'd top        SIGNOFF PASS, lane 31 checks, ECO'd  runs/release_1_2_eco
                                         top 34 checks
-``make top-eco-flat-timing``            func setup +0.195 ns, fast hold      runs/release_1_1_eco
-                                        +0.089 ns, shift passes
-``make model-check``                    24 of 24 models within margin        runs/release_1_1_eco
-``make bus-figures``                    every bus positive, row stream       doc/bus_plan
-                                        +0.328 ns
-``make signoff``, clean checkout        SIGNOFF PASS at both levels and on   runs/release_1_1_eco
-                                        the ECO'd top, 89 min
+``make lane-boundary``                  passes in every placement, mode      runs/release_1_2_eco
+                                        and corner
+``make top-eco2-flat-timing``           func setup +0.195 ns, fast hold      runs/release_1_2_eco
+                                        +0.088 ns, shift passes
+``make model-check``                    24 of 24 models within margin        runs/release_1_2_eco
+``make signoff``, clean checkout        same layouts, every project step     runs/release_1_2_eco
+                                        passes
 ======================================  ===================================  =====================
 
-4. Rebuilding Release 1.0
-=========================
+4. Rebuilding Releases 1.1 and 1.0
+==================================
 
-Release 1.0 is run F1, without spares. Its RTL, flow and views stand at
-commit 18722e8, and ``git checkout 18722e8`` followed by ``make signoff``
-rebuilds it with its own figures and sign-off runs, as its release note at
-that commit gives.
+Release 1.1 is runs S4 and X5. Its RTL patch, change list, flow and views
+stand at commit 8cef798, and ``git checkout 8cef798`` followed by ``make
+signoff`` rebuilds it with its own figures and sign-off runs. Release 1.0
+is run F1, without spares, at commit 18722e8, rebuilt in the same way.
 
 5. Open Items
 =============
 
-Three items stay open, each in the pending list of the sign-off
-configuration with its figures. ``make lane-boundary`` fails on the
-hand-off SPEF of release 1.1 (0.156 ns of setup at three working-set
-registers, and the lanes' reset pins in shift), which the flow's flat
-timing and the sign-off command's timing pass. The trial global route of
-the top overflowed in release 1.0 and was not taken again. One surviving
-mutant at the top has no killing test, and the others are argued
-equivalent at the ports without proof.
+Two items stay open, each in the pending list of the sign-off
+configuration with its figures. The trial global route of the top
+overflowed in release 1.0 and was not taken again. One surviving mutant at
+the top has no killing test, and the others are argued equivalent at the
+ports without proof.
+
+The ECO kept the floors of its plan for every setup endpoint near zero and
+for the worst setup of both readings, but 11 result outputs' hold and 14
+top-side hold shares of lane pins read 0.001 ns lower than in release 1.1,
+and the sign-off command's worst hold 0.006 ps lower (release 1.2 ECO
+record, section 7). The top-side hold shares at the lane
+inputs keep +0.016 ns at least, from the base's repair.
 
 The following were not run. No chip-level run was made, so there is no pad
 ring, chip grid or chip-level timing. Density fill, crosstalk, capture at

@@ -84,6 +84,12 @@ S4    top, spares        sign-off    +0.106              +0.109            0    
 X5    top S4 with ECO    eco         +0.23               +0.11             0                   release_1_1_eco
 X5    top S4 with ECO    sign-off    +0.106              +0.109            0        780,300    release_1_1_eco
 VX5   lane S3, top X5    flat        +0.195    0.000     +0.089                                release_1_1_eco
+S4    lane, shift reset  sign-off    +0.283              +0.106            0        514,656    release_1_2_eco
+Y1    top X5 with ECO 2  eco         +0.39               +0.11             0                   release_1_2_eco
+Y2    top X5 with ECO 2  eco         +0.39               +0.11             0                   release_1_2_eco
+Y2    top X5 with ECO 2  sign-off    +0.361              +0.109            0        780,297    release_1_2_eco
+VY2   lane S4, top Y2    flat        +0.195    0.000     +0.088                                release_1_2_eco
+BY2   lane S4, top Y2    flat        +0.052    0.000     +0.087                                release_1_2_eco
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -136,3 +142,11 @@ cells, and X5 is the metal-only ECO of release 1.1 on the top of S4
 tie cells and nets and has no row. S3's lane is the lane of S4. X5's eco
 row is the ECO stage's own reading on its extraction, and VX5 is ``make
 top-eco-flat-timing``; their hold is the fast corner's.
+
+Release 1.2 signs off the lane of S4 again with the shift reset budget of
+its constraints (same layout), and Y1 and Y2 are the second metal-only ECO
+on X5's top, Y1 with the first route, which moved 166 nets and was not
+kept, and Y2 with the held route (runs/release_1_2_eco.rst). VY2 is ``make
+top-eco2-flat-timing`` on the flow's extraction and BY2 ``make
+lane-boundary`` on release 1.2's hand-off views; their hold is the fast
+corner's.

@@ -11,7 +11,7 @@ Hand-off views and timing models
 ``make views`` builds the hand-off views of both levels into
 ``build/views`` from the routed databases, and ``make signoff`` builds
 them after the routed levels. Every view in this record was written from
-the lane of run L9 and the top of run C4 (the lead build's databases,
+the lane of run L9 and the top of run C4 (the databases of those runs,
 unchanged), with the flow of the commit that carries this record. Each
 timing view is written in a router session of its own for each level, mode
 and corner (``flow/common/abstract.tcl``). The views are listed in the
