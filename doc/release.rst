@@ -69,8 +69,9 @@ Release bars, lane and ECO'd top        SIGNOFF PASS, lane 31 checks, ECO'd  run
 ``make top-eco2-flat-timing``           func setup +0.195 ns, fast hold      runs/release_1_2_eco
                                         +0.088 ns, shift passes
 ``make model-check``                    24 of 24 models within margin        runs/release_1_2_eco
-``make signoff``, clean checkout        same layouts, every project step     runs/release_1_2_eco
-                                        passes
+``make signoff``, clean checkout        same layouts, SIGNOFF PASS on the    runs/release_1_2_eco
+                                        lane, the top and the ECO'd top,
+                                        64 min
 ======================================  ===================================  =====================
 
 4. Rebuilding Releases 1.1 and 1.0

@@ -372,8 +372,18 @@ The verdict lines read as follows.
 project folder, with an empty HOME, at eight threads. It rebuilt both
 bases, applied the patch and both ECOs, and every project step of the
 target passed, the lane boundary and flat timing on release 1.2's views
-included. The final DEF of the lane and of the top, and the DEF of each
-ECO, are the same files as this record's.
+included, and the sign-off command's whole runs followed, the lane first
+and then the top and the ECO'd top side by side. It exited 0 after 64
+minutes, while other runs shared the machine. The final DEF of the lane
+and of the top, and the DEF of each ECO, are the same files as this
+record's, and the verdict lines read as follows. The lock check has no
+locked limits to compare outside the project folder.
+
+::
+
+    SIGNOFF PASS lk_lane: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS lk_tracker: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS lk_tracker_eco2: 33 passed; not applicable: lock
 
 9. Open and not run
 -------------------

@@ -104,7 +104,8 @@ lanes' reset held in shift, and four-state reset.
 The release bars (`signoff run --release`) pass on the lane (31 checks)
 and on release 1.2's ECO'd top (34 checks). One `make signoff` on a clean
 checkout, at the default eight threads, rebuilt both bases and both ECOs
-with the same layouts, and every project step passed
+with the same layouts, passed every project step and gave SIGNOFF PASS on
+the lane, the top and release 1.2's ECO'd top in 64 minutes
 (`runs/release_1_2_eco.rst`, section 8).
 
 Open, each listed in `signoff/pending` with its figures: the trial global
