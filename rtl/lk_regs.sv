@@ -32,6 +32,7 @@ module lk_regs
   input  logic        feat_event,
   input  logic        result_event,
   input  logic        lost_event,
+  input  logic        reject_event,
   input  logic [7:0]  win_lat_max,
   input  logic [7:0]  row_lat_max,
   output logic        lat_clear,
@@ -50,7 +51,7 @@ module lk_regs
   // ---------------------------------------------------------------------------
   // Register map
   // ---------------------------------------------------------------------------
-  localparam logic [31:0] BLOCK_ID = 32'h4C4B5401;
+  localparam logic [31:0] BLOCK_ID = 32'h4C4B5402;
 
   localparam logic [9:0] INDEX_ID          = 10'h000;
   localparam logic [9:0] INDEX_STATUS      = 10'h001;
@@ -285,15 +286,17 @@ module lk_regs
   logic [31:0] lost_count;
   logic [7:0]  win_lat_reg;
   logic [7:0]  row_lat_reg;
+  logic        rejected_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_reg   <= '0;
-      feat_count   <= '0;
-      result_count <= '0;
-      lost_count   <= '0;
-      win_lat_reg  <= '0;
-      row_lat_reg  <= '0;
+      status_reg    <= '0;
+      feat_count    <= '0;
+      result_count  <= '0;
+      lost_count    <= '0;
+      win_lat_reg   <= '0;
+      row_lat_reg   <= '0;
+      rejected_seen <= 1'b0;
     end else begin
       status_reg  <= {settings_pending, band_pair, busy};
       win_lat_reg <= win_lat_max;
@@ -301,13 +304,15 @@ module lk_regs
 
       // An event in the cycle of a clear is counted after it
       if (clear_event) begin
-        feat_count   <= {31'd0, feat_event};
-        result_count <= {31'd0, result_event};
-        lost_count   <= {31'd0, lost_event};
+        feat_count    <= {31'd0, feat_event};
+        result_count  <= {31'd0, result_event};
+        lost_count    <= {31'd0, lost_event};
+        rejected_seen <= reject_event;
       end else begin
-        feat_count   <= feat_count + {31'd0, feat_event};
-        result_count <= result_count + {31'd0, result_event};
-        lost_count   <= lost_count + {31'd0, lost_event};
+        feat_count    <= feat_count + {31'd0, feat_event};
+        result_count  <= result_count + {31'd0, result_event};
+        lost_count    <= lost_count + {31'd0, lost_event};
+        rejected_seen <= rejected_seen | reject_event;
       end
     end
   end
@@ -329,7 +334,7 @@ module lk_regs
   always_comb begin
     case (read_index)
       INDEX_ID:          read_value = BLOCK_ID;
-      INDEX_STATUS:      read_value = {29'd0, status_reg};
+      INDEX_STATUS:      read_value = {28'd0, rejected_seen, status_reg};
       INDEX_ITER_LIMIT:  read_value = {28'd0, iter_limit_reg};
       INDEX_STOP_THR:    read_value = {24'd0, stop_thr_reg};
       INDEX_MIN_DET:     read_value = min_det_reg;

@@ -23,7 +23,8 @@ module lk_reorder
   output logic             done_valid,
   output logic [7:0]       done_seq,
   output logic             out_fire,
-  output logic             lost_event
+  output logic             lost_event,
+  output logic             reject_event
 );
 
   localparam int          ENTRIES        = 256;
@@ -260,11 +261,13 @@ module lk_reorder
       done_seq     <= '0;
       out_fire     <= 1'b0;
       lost_event   <= 1'b0;
+      reject_event <= 1'b0;
     end else begin
       done_valid   <= lane_write;
       done_seq     <= result_in_data[47:40];
       out_fire     <= m_res_tvalid & m_res_tready;
       lost_event   <= m_res_tvalid & m_res_tready & (out_data[35:34] != STATUS_TRACKED);
+      reject_event <= m_res_tvalid & m_res_tready & (out_data[35:34] == STATUS_REJECTED);
     end
   end
 

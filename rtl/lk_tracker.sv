@@ -558,6 +558,7 @@ module lk_tracker
   logic [7:0]  done_seq;
   logic        out_fire;
   logic        lost_event;
+  logic        reject_event;
   logic        feat_event;
   logic        busy;
 
@@ -623,7 +624,8 @@ module lk_tracker
     .done_valid   (done_valid),
     .done_seq     (done_seq),
     .out_fire     (out_fire),
-    .lost_event   (lost_event)
+    .lost_event   (lost_event),
+    .reject_event (reject_event)
   );
 
   // ---------------------------------------------------------------------------
@@ -656,6 +658,7 @@ module lk_tracker
     .feat_event     (feat_event),
     .result_event   (out_fire),
     .lost_event     (lost_event),
+    .reject_event   (reject_event),
     .win_lat_max    (win_lat_max),
     .row_lat_max    (row_lat_max),
     .lat_clear      (lat_clear),

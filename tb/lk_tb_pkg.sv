@@ -21,7 +21,14 @@ package lk_tb_pkg;
   localparam logic [11:0] REG_ROW_LAT_MAX = 12'h030;
   localparam logic [11:0] REG_CLEAR       = 12'h034;
 
-  localparam logic [31:0] ID_VALUE = 32'h4C4B_5401;
+  // Release 1.1: revision 2 in the low byte
+  localparam logic [31:0] ID_VALUE = 32'h4C4B_5402;
+
+  // STATUS bits
+  localparam int STATUS_BUSY          = 0;
+  localparam int STATUS_BAND_PAIR     = 1;
+  localparam int STATUS_WAITING       = 2;
+  localparam int STATUS_REJECTED_SEEN = 3;
 
   // Setting registers, in address order from ITER_LIMIT
   localparam int SETTINGS = 6;
