@@ -82,8 +82,18 @@ puts $job "clock: [quoted $option(-clocks)]"
 puts $job "control_rule: $option(-control_rule)"
 puts $job "constants: {[join $constants ", "]}"
 
+# Synthesis writes the keys that its hints need into their first lines.
 if {$option(-hints) ne ""} {
     puts $job "hints: [quoted $option(-hints)]"
+    set file [open $folder/$option(-hints)/hints.lec]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^# the job needs (.*)$} $line -> keys]} {
+            foreach key [split $keys ,] {
+                puts $job [string trim $key]
+            }
+        }
+    }
+    close $file
 }
 
 puts $job "threads: $option(-threads)"

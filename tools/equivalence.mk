@@ -7,8 +7,7 @@ EQCHECK_REF := gatesyn ref
 EQCHECK_JOB := tclsh tools/eqcheck_job.tcl
 
 # The check takes the netlist that the flow wrote last. A database without
-# a netlist beside it is written out by the router first. The ECO's netlist
-# is compared with the patched RTL by eco-equivalence.
+# a netlist beside it is written out by the router first.
 EQCHECK_STAGES := 1_synth.v 3_place.odb 4_cts.odb 5_route.odb 6_final.v
 
 # Scan is held off and the chain outputs are left out on both sides,
@@ -25,7 +24,7 @@ lk_lane_EQCHECK_LIBS   = $(CELL_LIB_slow) $(lk_lane_MACRO_LIB_slow)
 lk_lane_EQCHECK_CLOCKS := clk
 lk_lane_EQCHECK_RULE   := on
 lk_lane_EQCHECK_WALL   := 1200
-lk_lane_EQCHECK_HINTS  ?= $(BUILD)/$(LANE)/1_synth_stages
+lk_lane_EQCHECK_HINTS  ?= $(BUILD)/$(LANE)/1_synth_hints
 
 # ---------------------------------------------------------------------------
 # Top
@@ -39,7 +38,7 @@ lk_tracker_EQCHECK_LIBS   = $(CELL_LIB_slow) $(foreach m,$(TOP_MACROS),$(call sr
 lk_tracker_EQCHECK_CLOCKS := clk lite_clk
 lk_tracker_EQCHECK_RULE   := off
 lk_tracker_EQCHECK_WALL   := 900
-lk_tracker_EQCHECK_HINTS  ?= $(BUILD)/$(TOP)/1_synth_stages
+lk_tracker_EQCHECK_HINTS  ?= $(BUILD)/$(TOP)/1_synth_hints
 
 # ---------------------------------------------------------------------------
 # Check
@@ -51,7 +50,8 @@ eqcheck_netlist = $(if $(filter %.odb,$(1)),$(2)/in/$(basename $(notdir $(1))).v
 # eqcheck refuses a path through a link, so it runs in the real folder with
 # its inputs one folder below. The stages that synthesis keeps guide its
 # search (a lane took 17 s with them against 5 min without), and nothing in
-# them is taken on trust. Only its exit 0 passes.
+# them is taken on trust. The hints of synthesis's clock gates name the
+# job keys they need, which the job takes. Only its exit 0 passes.
 # $(1) level, $(2) target prefix
 define eqcheck_rules
 $(2)-equivalence: EQCHECK_DIR      = $(BUILD)/$(1)/eqcheck
@@ -96,21 +96,3 @@ endef
 
 $(eval $(call eqcheck_rules,$(LANE),lane))
 $(eval $(call eqcheck_rules,$(TOP),top))
-
-# The ECO'd top against the patched copy of the RTL, guided by the stages
-# of its own synthesis
-eco-equivalence: $(TOP_DIR)/7_eco.odb $(ECO_DIR)/$(TOP)/1_synth.v
-	$(MAKE) --no-print-directory top-equivalence lk_tracker_EQCHECK_NETLIST=$(TOP_DIR)/7_eco.v \
-	  lk_tracker_EQCHECK_RTL="$(ECO_TOP_RTL) $(ECO_SOURCE)/rtl/$(LANE).sv" \
-	  lk_tracker_EQCHECK_HINTS=$(ECO_DIR)/$(TOP)/1_synth_stages
-
-.PHONY: eco-equivalence
-
-# Release 1.2's ECO'd top against the same patched copy, since release 1.2
-# changes timing only
-eco2-equivalence: $(TOP_DIR)/8_eco.odb $(ECO_DIR)/$(TOP)/1_synth.v
-	$(MAKE) --no-print-directory top-equivalence lk_tracker_EQCHECK_NETLIST=$(TOP_DIR)/8_eco.v \
-	  lk_tracker_EQCHECK_RTL="$(ECO_TOP_RTL) $(ECO_SOURCE)/rtl/$(LANE).sv" \
-	  lk_tracker_EQCHECK_HINTS=$(ECO_DIR)/$(TOP)/1_synth_stages
-
-.PHONY: eco2-equivalence

@@ -37,11 +37,28 @@ link_design $top
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+# Registers that hold through an enable multiplexer get a latch-based gate.
+# The gate's test enable is left on a tie here and joined to test_mode by
+# the floorplan stage, ahead of scan.
+if {$::env(SYNTH_CLOCK_GATE) ne ""} {
+    set gating {}
+    if {$::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
+        lappend gating -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+    }
+    set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) \
+        -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS) \
+        -not_behind_gates {*}$gating
+}
+
+# ---------------------------------------------------------------------------
 # Build and report
 # ---------------------------------------------------------------------------
 synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 write_netlist -flat $output
+write_hints $::env(SYNTH_HINTS)
 
 report_results               > $report
 report_cell_usage -flat     >> $report
