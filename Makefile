@@ -58,6 +58,11 @@ LANE_RTL   := rtl/lk_pkg.sv \
               rtl/lk_sram_256x32.sv rtl/lk_clock_gate.sv
 LANE_SDC   := constraints/lk_lane_func.sdc constraints/lk_lane_shift.sdc
 LANE_MACROS := $(SRAM_256x32)
+
+# The lane holds no synchronizer, so no register is kept from gating
+LANE_CLOCK_GATE_MIN_BITS := 4
+LANE_CLOCK_GATE_MAX_BITS := 8
+LANE_CLOCK_GATE_EXCEPT   :=
 LANE_ABSTRACT_SOURCE ?= 6_final
 
 # ---------------------------------------------------------------------------
@@ -67,8 +72,16 @@ TOP        := lk_tracker
 TOP_DIR    := $(BUILD)/$(TOP)
 TOP_RTL    := rtl/lk_pkg.sv \
               $(filter-out rtl/lk_pkg.sv $(patsubst %,rtl/%.sv,$(LANE_UNITS)),$(wildcard rtl/lk_*.sv))
-TOP_SDC    := $(wildcard constraints/lk_tracker_*.sdc)
+TOP_SDC    := constraints/lk_tracker_func.sdc constraints/lk_tracker_shift.sdc
+# Synthesis reads the functional constraints with the scan inputs timed
+TOP_SYNTH_SDC := constraints/lk_tracker_synthesis.sdc
 TOP_MACROS := $(SRAM_512x64) $(SRAM_256x32)
+
+# The reset synchronizers and every reset copy keep a free-running clock,
+# so that a reset is released on the edge that the crossing rules count on.
+TOP_CLOCK_GATE_MIN_BITS := 4
+TOP_CLOCK_GATE_MAX_BITS := 8
+TOP_CLOCK_GATE_EXCEPT   := u_rst_sync.* u_lite_rst_sync.* u_rst_copy_*.* u_lane_rst*.*
 LANE_VIEWS := $(LANE_DIR)/abstract
 
 # ---------------------------------------------------------------------------
@@ -90,17 +103,25 @@ macro_views = $($(1)_MACRO_LEF) $($(1)_MACRO_LIB_slow) $($(1)_MACRO_LIB_typ) $($
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
+# Registers that hold through an enable multiplexer get a clock gate, in
+# groups of the least width or more, and at most the widest group behind
+# one gate, which then drives its registers with no tree of its own.
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+clock_gating     = $(CLOCK_GATE_CELL) $($(1)_CLOCK_GATE_MIN_BITS) $($(1)_CLOCK_GATE_MAX_BITS) $($(1)_CLOCK_GATE_EXCEPT)
+
 # $(1) level, $(2) RTL, $(3) slow Liberty of macros and partitions,
 # $(4) main SDC, $(5) black boxes, $(6) folder (the level's by default)
 define synthesis_rules
 $(or $(6),$(BUILD)/$(1))/1_synth.stamp: $(3) FORCE
-	$$(call write_stamp,$(2) $(3) $(4) tools/synth.tcl $(TECH_LEF) $(CELL_LIB_slow),$(THREADS) $(SYNTHESIS_EFFORT) $(SYNTHESIS_DONT_USE) $(5) $$(shell $(SYNTHESIS_VERSION)))
+	$$(call write_stamp,$(2) $(3) $(4) $($(1)_SDC) tools/synth.tcl $(TECH_LEF) $(CELL_LIB_slow),$(THREADS) $(SYNTHESIS_EFFORT) $(SYNTHESIS_DONT_USE) $(5) $(call clock_gating,$(1)) $$(shell $(SYNTHESIS_VERSION)))
 
 $(or $(6),$(BUILD)/$(1))/1_synth.v: $(or $(6),$(BUILD)/$(1))/1_synth.stamp
 	@mkdir -p $(or $(6),$(BUILD)/$(1))/logs $(or $(6),$(BUILD)/$(1))/reports
-	rm -rf $(or $(6),$(BUILD)/$(1))/1_synth_stages
+	rm -rf $(or $(6),$(BUILD)/$(1))/1_synth_stages $(or $(6),$(BUILD)/$(1))/1_synth_hints
 	SYNTH_TOP=$(1) SYNTH_OUTPUT=$$@ SYNTH_REPORT=$(or $(6),$(BUILD)/$(1))/reports/1_synth.txt \
-	SYNTH_STAGES=$(or $(6),$(BUILD)/$(1))/1_synth_stages \
+	SYNTH_STAGES=$(or $(6),$(BUILD)/$(1))/1_synth_stages SYNTH_HINTS=$(or $(6),$(BUILD)/$(1))/1_synth_hints \
+	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$($(1)_CLOCK_GATE_MIN_BITS) \
+	SYNTH_CLOCK_GATE_MAX_BITS=$($(1)_CLOCK_GATE_MAX_BITS) SYNTH_CLOCK_GATE_EXCEPT="$($(1)_CLOCK_GATE_EXCEPT)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTHESIS_EFFORT) \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LIBS="$(CELL_LIB_slow) $(3)" \
 	SYNTH_DONT_USE="$(SYNTHESIS_DONT_USE)" SYNTH_BLACKBOXES="$(5)" \
@@ -133,10 +154,17 @@ endef
 
 # Macro views by level: kit SRAMs, and at the top the lane's abstract
 lk_lane_SDC            := $(LANE_SDC)
+lk_lane_CLOCK_GATE_MIN_BITS := $(LANE_CLOCK_GATE_MIN_BITS)
+lk_lane_CLOCK_GATE_MAX_BITS := $(LANE_CLOCK_GATE_MAX_BITS)
+lk_lane_CLOCK_GATE_EXCEPT   := $(LANE_CLOCK_GATE_EXCEPT)
 lk_lane_MACRO_LEF      := $(foreach m,$(LANE_MACROS),$(call sram_lef,$(m)))
 $(foreach c,slow typ fast,$(eval lk_lane_MACRO_LIB_$(c) := $(foreach m,$(LANE_MACROS),$(call sram_lib,$(m),$(SRAM_CORNER_$(c))))))
 
 lk_tracker_SDC         := $(TOP_SDC)
+lk_tracker_SYNTH_SDC   := $(TOP_SYNTH_SDC)
+lk_tracker_CLOCK_GATE_MIN_BITS := $(TOP_CLOCK_GATE_MIN_BITS)
+lk_tracker_CLOCK_GATE_MAX_BITS := $(TOP_CLOCK_GATE_MAX_BITS)
+lk_tracker_CLOCK_GATE_EXCEPT   := $(TOP_CLOCK_GATE_EXCEPT)
 lk_tracker_PLACE_SETTINGS := $(ROUTER_SETTINGS)
 lk_tracker_MACRO_LEF   := $(foreach m,$(TOP_MACROS),$(call sram_lef,$(m))) $(LANE_VIEWS)/$(LANE).lef
 $(foreach c,slow typ fast,$(eval lk_tracker_MACRO_LIB_$(c) := $(foreach m,$(TOP_MACROS),$(call sram_lib,$(m),$(SRAM_CORNER_$(c)))) $(LANE_VIEWS)/$(LANE)_func_$(c).lib))
@@ -145,7 +173,7 @@ $(foreach c,slow typ fast,$(eval lk_tracker_MACRO_LIB_$(c) := $(foreach m,$(TOP_
 # Level rules
 # ---------------------------------------------------------------------------
 # Inputs of each stage beyond its upstream result and its shared script
-FLOORPLAN_INPUTS = flow/common/tracks.tcl flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl \
+FLOORPLAN_INPUTS = flow/common/tracks.tcl flow/common/gate_test_enable.tcl flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl \
                    flow/$(1)/pdn.tcl $($(1)_SDC)
 PLACE_INPUTS     = flow/common/scan_stitch.tcl flow/common/spares.tcl $($(1)_SDC) $($(1)_PLACE_SETTINGS)
 GROUTE_INPUTS    = flow/common/route_layers.tcl $($(1)_SDC)
@@ -156,7 +184,7 @@ FINAL_INPUTS     = $($(1)_SDC)
 
 # $(1) level, $(2) target prefix, $(3) RTL, $(4) black boxes
 define level_rules
-$(call synthesis_rules,$(1),$(3),$($(1)_MACRO_LIB_slow),$(firstword $($(1)_SDC)),$(4))
+$(call synthesis_rules,$(1),$(3),$($(1)_MACRO_LIB_slow),$(or $($(1)_SYNTH_SDC),$(firstword $($(1)_SDC))),$(4))
 
 $(call stage_rules,$(1),2_floorplan,floorplan,$(BUILD)/$(1)/1_synth.v,$(FLOORPLAN_INPUTS))
 $(call stage_rules,$(1),3_place,place,$(BUILD)/$(1)/2_floorplan.odb,$(PLACE_INPUTS))
@@ -212,9 +240,7 @@ VIEW_MODES   := func shift
 VIEW_CORNERS := slow typ fast
 
 lk_lane_VIEW_SOURCE    := $(LANE_DIR)/$(LANE_ABSTRACT_SOURCE).odb
-# The top's hand-off views are release 1.2's, from the second ECO on the
-# frozen top
-lk_tracker_VIEW_SOURCE := $(TOP_DIR)/8_eco.odb
+lk_tracker_VIEW_SOURCE := $(TOP_DIR)/6_final.odb
 
 # $(1) level
 view_files = $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1).v \
@@ -264,7 +290,7 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds \
 
 $(TOP_DIR)/6_final.gds: $(LANE_DIR)/6_final.gds
 
-$(VIEWS_DIR)/$(TOP).gds: $(TOP_DIR)/8_eco.gds
+$(VIEWS_DIR)/$(TOP).gds: $(TOP_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -372,38 +398,11 @@ top-clock-balance: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/6_final.odb $(filter %.spef,$
 .PHONY: top-clock-balance
 
 # ---------------------------------------------------------------------------
-# Release 1.1: the patched copy, its synthesis and the metal-only ECO
+# Metal-only ECO
 # ---------------------------------------------------------------------------
-# The frozen bases keep the release 1.0 RTL. The change of release 1.1
-# stands in a patch, applied to a copy of the RTL, bench and model, which
-# the ECO's sign-off reads through a design file of its own.
-ECO_DIR     := $(BUILD)/eco
-ECO_SOURCE  := $(ECO_DIR)/src
-ECO_PATCH   := eco/release_1_1.patch
-ECO_CHANGES := eco/lk_tracker.changes
-ECO_COPIED  := design.json $(sort $(wildcard rtl/*.sv tb/* model/*.py))
-
-$(ECO_SOURCE)/.stamp: $(ECO_PATCH) $(ECO_COPIED) scripts/eco_design.py
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp --parents $(ECO_COPIED) $(ECO_SOURCE)/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_SOURCE) $(ECO_DIR)/design.json
-	touch $@
-
-eco-source: $(ECO_SOURCE)/.stamp
-
-ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_RTL))
-$(eval $(call synthesis_rules,$(TOP),$(ECO_TOP_RTL),$(lk_tracker_MACRO_LIB_slow),$(firstword $(TOP_SDC)),,$(ECO_DIR)/$(TOP)))
-$(ECO_DIR)/$(TOP)/1_synth.stamp: $(ECO_SOURCE)/.stamp
-
-eco-synth: $(ECO_DIR)/$(TOP)/1_synth.v
-
-# The change list is written from the frozen top's netlist and placement,
-# and committed; eco-changes writes it again for a new base.
-eco-changes: $(TOP_DIR)/6_final.odb
-	python3 scripts/eco_changes.py $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.def $(CELL_LIB_slow) $(ECO_CHANGES)
-
+# A change list on a routed level, written by the generators in scripts/
+# from the level's final netlist and DEF, is applied by the level's eco.tcl
+# and routed on the frozen layout.
 # $(1) level, $(2) base result, $(3) change list, $(4) result folder,
 # $(5) stage (7_eco by default), $(6) reach in um around the touched pins
 # beyond which the other nets' wires are held in the route (none by default)
@@ -431,38 +430,14 @@ $(4)/$(or $(5),7_eco).gds: $(4)/$(or $(5),7_eco).odb flow/common/merge_gds.py $(
 	test -s $$@
 endef
 
-$(eval $(call eco_rules,$(TOP),$(TOP_DIR)/6_final.odb,$(ECO_CHANGES),$(TOP_DIR)))
-
-# ---------------------------------------------------------------------------
-# Release 1.2: the second metal-only ECO, on release 1.1's ECO'd top
-# ---------------------------------------------------------------------------
-# Spare repeaters and clones on the nets that the hand-off views found
-# slow. The function is release 1.1's, so the patched copy stays the
-# reference. The plan names the nets and the clusters, and the change list
-# is written from release 1.1's ECO'd netlist and DEF, and committed.
-ECO2_PLAN    := eco/release_1_2.plan
-ECO2_CHANGES := eco/lk_tracker_1_2.changes
-
-eco2-changes: $(TOP_DIR)/7_eco.odb
-	python3 scripts/eco_timing_changes.py $(TOP_DIR)/7_eco.v $(TOP_DIR)/7_eco.def $(CELL_LIB_slow) \
-	  $(ECO2_PLAN) $(ECO2_CHANGES)
-
-# Its first route moved 154 neighbours of the new wires, which run along
-# the crowded spine, so the route holds every net but those whose wires
-# touch a pin of the change.
-$(eval $(call eco_rules,$(TOP),$(TOP_DIR)/7_eco.odb,$(ECO2_CHANGES),$(TOP_DIR),8_eco,0))
-
-# Both ECOs in turn on an existing base
-eco: $(TOP_DIR)/7_eco.gds $(TOP_DIR)/8_eco.gds
-
-# The lane's ECO file is tried on a copy of the lane base with a one-gate
+# The lane's ECO stage is tried on a copy of the lane base with a one-gate
 # change list; the released lane carries no change.
 LANE_TRIAL_DIR := $(BUILD)/lane_eco_trial
 $(eval $(call eco_rules,$(LANE),$(LANE_DIR)/6_final.odb,eco/lk_lane_trial.changes,$(LANE_TRIAL_DIR)))
 
 lane-eco-trial: $(LANE_TRIAL_DIR)/7_eco.gds
 
-.PHONY: eco eco-source eco-synth eco-changes eco2-changes lane-eco-trial
+.PHONY: lane-eco-trial
 
 # ---------------------------------------------------------------------------
 # Exit rules of the routed levels
@@ -486,26 +461,7 @@ endef
 
 $(eval $(call route_check_rules,$(LANE),lane,6_final,5_route_repair_drc.rpt))
 $(eval $(call route_check_rules,$(TOP),top,6_final,5_route_repair_drc.rpt))
-$(eval $(call route_check_rules,$(TOP),top-eco,7_eco,7_eco_drc.rpt))
-$(eval $(call route_check_rules,$(TOP),top-eco2,8_eco,8_eco_drc.rpt))
 
-# The scan flush and flat timing of each ECO'd top, each flat run in a
-# folder of its own
-top-eco-scan-flush: $(TOP_DIR)/7_eco.odb
-	$(MAKE) --no-print-directory top-scan-flush TOP_FLUSH_NETLIST=$(TOP_DIR)/7_eco.v
-
-top-eco-flat-timing: $(TOP_DIR)/7_eco.odb
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(TOP_DIR)/7_eco.v FLAT_TOP_SPEF=$(TOP_DIR)/7_eco.spef \
-	  FLAT_DIR=$(BUILD)/flat/7_eco
-
-top-eco2-scan-flush: $(TOP_DIR)/8_eco.odb
-	$(MAKE) --no-print-directory top-scan-flush TOP_FLUSH_NETLIST=$(TOP_DIR)/8_eco.v
-
-top-eco2-flat-timing: $(TOP_DIR)/8_eco.odb
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(TOP_DIR)/8_eco.v FLAT_TOP_SPEF=$(TOP_DIR)/8_eco.spef \
-	  FLAT_DIR=$(BUILD)/flat/8_eco
-
-.PHONY: top-eco-scan-flush top-eco-flat-timing top-eco2-scan-flush top-eco2-flat-timing
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets of the placed lane
@@ -563,21 +519,6 @@ $(2)-picture-routed: $(BUILD)/$(1)/6_final.odb
 .PHONY: $(2)-picture $(2)-picture-routed
 endef
 
-# Each ECO's wires alone over the cells and macros of the routed top
-eco-picture: $(TOP_DIR)/7_eco.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/7_eco.def PICTURE_CHANGES=$(ECO_CHANGES) \
-	PICTURE_LEF="$(TECH_LEF) $(CELL_LEF) $(lk_tracker_MACRO_LEF)" \
-	PICTURE_RESOLUTION=4.0 PICTURE_OUTPUT=$(TOP_DIR)/eco.png \
-	$(VIEWER) flow/common/eco_picture.tcl
-
-eco2-picture: $(TOP_DIR)/8_eco.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_DIR)/8_eco.def PICTURE_CHANGES=$(ECO2_CHANGES) \
-	PICTURE_LEF="$(TECH_LEF) $(CELL_LEF) $(lk_tracker_MACRO_LEF)" \
-	PICTURE_RESOLUTION=4.0 PICTURE_OUTPUT=$(TOP_DIR)/eco2.png \
-	$(VIEWER) flow/common/eco_picture.tcl
-
-.PHONY: eco-picture eco2-picture
-
 $(eval $(call picture_rules,$(LANE),lane,1.5))
 $(eval $(call picture_rules,$(TOP),top,4.0))
 
@@ -586,34 +527,25 @@ include tools/equivalence.mk
 # ---------------------------------------------------------------------------
 # Sign-off of both levels
 # ---------------------------------------------------------------------------
-# Every level from its RTL to GDS, the ECOs of releases 1.1 and 1.2 on the
-# frozen top, the hand-off views with their boundary and model checks, the
-# project's own checks, and the command's whole run on the lane, then on the
-# top and release 1.2's ECO'd top side by side. Release 1.1's ECO is built
-# as the base of release 1.2 and checked here; its own whole run is made
-# from its commit. Every step runs, so that one failure still leaves the
-# other reports, and the target fails at the end if any did.
-SIGNOFF_STEPS := lane-gds lane-abstract lane-route-check top-gds top-route-check eco-synth eco \
-                 top-eco-route-check top-eco2-route-check views model-check lane-boundary \
-                 lane-scan-flush top-scan-flush top-eco-scan-flush top-eco2-scan-flush four-state \
-                 flat-timing top-eco-flat-timing top-eco2-flat-timing bus-figures top-utilization \
-                 lane-eco-trial
+# Every level from its RTL to GDS, the hand-off views with their boundary
+# and model checks, the project's own checks, and the command's whole run on
+# the lane, then on the top. Every step runs, so that one failure still
+# leaves the other reports, and the target fails at the end if any did.
+SIGNOFF_STEPS := lane-gds lane-abstract lane-route-check top-gds top-route-check views model-check \
+                 lane-boundary lane-scan-flush top-scan-flush four-state flat-timing bus-figures \
+                 top-utilization lane-eco-trial
 
-# The top's runs read the lane's report, so the lane runs first. Only a
+# The top's run reads the lane's report, so the lane runs first. Only a
 # verdict of SIGNOFF PASS passes.
-SIGNOFF_SIDE_BY_SIDE := $(TOP) $(TOP)_eco2
-
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	$(SIGNOFF) run signoff/$(LANE).toml > $(BUILD)/signoff_$(LANE).log 2>&1; \
-	for level in $(SIGNOFF_SIDE_BY_SIDE); do \
-	  $(SIGNOFF) run signoff/$$level.toml > $(BUILD)/signoff_$$level.log 2>&1 & \
+	for level in $(LANE) $(TOP); do \
+	  $(SIGNOFF) run signoff/$$level.toml > $(BUILD)/signoff_$$level.log 2>&1; \
 	done; \
-	wait; \
-	for level in $(LANE) $(SIGNOFF_SIDE_BY_SIDE); do \
+	for level in $(LANE) $(TOP); do \
 	  cat $(BUILD)/signoff_$$level.log; \
 	  tail -1 $(BUILD)/signoff_$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-$$level"; \
 	done; \

@@ -147,3 +147,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# Workload power of one lane at the typical corner, a third below release
+# 1.2's 15.86 mW (LK Tracker Specification, power)
+[[goal]]
+figure = "power_mw"
+max    = 10.5

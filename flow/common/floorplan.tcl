@@ -18,8 +18,9 @@ read_constraints
 # Outline, tracks, macros and pins of the level
 source $flow(block_dir)/floorplan.tcl
 
-# Scan flops before the grid
+# Gate test enables and scan flops before the grid
 report_cell_area synth
+source $flow(common)/gate_test_enable.tcl
 source $flow(common)/scan_swap.tcl
 report_cell_area floorplan
 

@@ -27,6 +27,7 @@ set flow(place_timing_driven)    1
 set flow(scan_chains)            0
 set flow(scan_exclude)           {}
 set flow(scan_enable)            scan_en
+set flow(clock_gate)             sg13g2_slgcp_1
 set flow(dont_use)               {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set flow(cts_cluster_size)       8
 set flow(cts_buffer_distance)    150
