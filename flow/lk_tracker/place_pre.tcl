@@ -275,6 +275,33 @@ dict for {pair insts} $enables {
 figure row_writer_registers $writer_placed
 figure row_writer_unplaced  [expr {[llength $writer] + 8 - $writer_placed}]
 
+# ---------------------------------------------------------------------------
+# Bank pin channels
+# ---------------------------------------------------------------------------
+# The return tiers' select logic drifts into the pin channels between a
+# pair's SRAMs, beside the output registers that it reads, and the channels'
+# horizontal tracks then overflow. The middle of each channel, between the
+# anchored register rows, is kept free of logic in global placement.
+set channel_keep [expr {round(16 * $dbu)}]
+set channel_blockages 0
+foreach lower [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_512x64* [[$lower getMaster] getName]]} continue
+    if {[$lower getOrient] ne "MX"} continue
+    set lower_box [$lower getBBox]
+    foreach upper [$block getInsts] {
+        if {![string match RM_IHPSG13_1P_512x64* [[$upper getMaster] getName]]} continue
+        set upper_box [$upper getBBox]
+        if {[$upper_box xMin] != [$lower_box xMin]} continue
+        set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
+        if {$gap <= 2 * $channel_keep || $gap > round(120 * $dbu)} continue
+        set blockage [odb::dbBlockage_create $block [$lower_box xMin] [expr {[$lower_box yMax] + $channel_keep}] \
+                          [$lower_box xMax] [expr {[$upper_box yMin] - $channel_keep}]]
+        $blockage setSoft
+        incr channel_blockages
+    }
+}
+figure channel_blockages $channel_blockages
+
 # The settings that only the router understands live with the tools
 # (FLOW_ROUTER_SETTINGS, given by the Makefile); the database keeps them
 # for the later stages.
