@@ -93,13 +93,7 @@ module lk_lane
       disp_tag_q       <= '0;
       res_gnt_q        <= 1'b0;
       win_rsp_valid_q  <= 1'b0;
-      win_rsp_slot_q   <= '0;
-      win_rsp_row_q    <= '0;
-      win_rsp_data_q   <= '0;
       tpl_rsp_valid_q  <= 1'b0;
-      tpl_rsp_slot_q   <= '0;
-      tpl_rsp_row_q    <= '0;
-      tpl_rsp_data_q   <= '0;
       cfg_iter_limit_q <= '0;
       cfg_stop_thr_q   <= '0;
       cfg_min_det_q    <= '0;
@@ -114,19 +108,35 @@ module lk_lane
       disp_tag_q       <= disp_tag;
       res_gnt_q        <= res_gnt;
       win_rsp_valid_q  <= win_rsp_valid;
-      win_rsp_slot_q   <= win_rsp_slot;
-      win_rsp_row_q    <= win_rsp_row;
-      win_rsp_data_q   <= win_rsp_data;
       tpl_rsp_valid_q  <= tpl_rsp_valid;
-      tpl_rsp_slot_q   <= tpl_rsp_slot;
-      tpl_rsp_row_q    <= tpl_rsp_row;
-      tpl_rsp_data_q   <= tpl_rsp_data;
       cfg_iter_limit_q <= cfg_iter_limit;
       cfg_stop_thr_q   <= cfg_stop_thr;
       cfg_min_det_q    <= cfg_min_det;
       cfg_lim_h_q      <= cfg_lim_h;
       cfg_lim_v_q      <= cfg_lim_v;
       cfg_lim_v2_q     <= cfg_lim_v2;
+    end
+  end
+
+  // The tier behind these pins loads its slot, row and data only in the
+  // cycle that raises one of the two valids, so the copies here load only
+  // then. They hold the same values as registers that load every cycle, and
+  // synthesis can gate their clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_rsp_slot_q <= '0;
+      win_rsp_row_q  <= '0;
+      win_rsp_data_q <= '0;
+      tpl_rsp_slot_q <= '0;
+      tpl_rsp_row_q  <= '0;
+      tpl_rsp_data_q <= '0;
+    end else if (win_rsp_valid | tpl_rsp_valid) begin
+      win_rsp_slot_q <= win_rsp_slot;
+      win_rsp_row_q  <= win_rsp_row;
+      win_rsp_data_q <= win_rsp_data;
+      tpl_rsp_slot_q <= tpl_rsp_slot;
+      tpl_rsp_row_q  <= tpl_rsp_row;
+      tpl_rsp_data_q <= tpl_rsp_data;
     end
   end
 
