@@ -7,4 +7,4 @@
 net     eco_trial_pixel
 connect spare_05_buf_2_0             A        u_win_fetch.g_buffer[0].g_row[5].pixels[61]
 connect spare_05_buf_2_0             X        eco_trial_pixel
-connect _30449_                      A2       eco_trial_pixel u_win_fetch.g_buffer[0].g_row[5].pixels[61]
+connect _28191_                      B1       eco_trial_pixel u_win_fetch.g_buffer[0].g_row[5].pixels[61]

@@ -4,18 +4,18 @@ lk_lane,bench_pixels_per_cycle,1
 lk_lane,bench_row_write_latency_cycles,4
 lk_lane,bench_track_cycles,49260
 lk_lane,bench_window_latency_cycles,7
-lk_lane,cell_area_um2,514656
+lk_lane,cell_area_um2,506410
 lk_lane,core_area_um2,649766
 lk_lane,die_area_um2,662528
 lk_lane,excepted_endpoints,0
 lk_lane,exceptions,2
-lk_lane,hold_slack_ns,0.105867
+lk_lane,hold_slack_ns,0.110256
 lk_lane,period_ns,7.936
-lk_lane,power_mw,15.863
-lk_lane,setup_slack_ns,0.282743
-lk_lane,synth_cells,21693
-lk_lane,timed_endpoints,29666
-lk_lane,wire_length_um,1.2679e+06
+lk_lane,power_mw,9.91869
+lk_lane,setup_slack_ns,0.219574
+lk_lane,synth_cells,19543
+lk_lane,timed_endpoints,30370
+lk_lane,wire_length_um,1.19851e+06
 lk_tracker,bench_iteration_cycles,64
 lk_tracker,bench_pixels_per_cycle,1
 lk_tracker,bench_row_write_latency_cycles,4

@@ -134,14 +134,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The lane holds no reset synchronizer or reset copy of its own, so its
-# test_mode pin has no load. It stays so that the lane's scan ports match
-# the top's interface, where test_mode bypasses the reset flops.
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the lane's reset comes from the top's bypassed copy; test_mode is declared for a uniform scan interface"
-
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
