@@ -195,6 +195,7 @@ set_timing_derate -late  1.05
 # Setup is signed off at the slow corner only, hold at both corners
 set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]
 set near_ns [expr {[info exists ::env(FLAT_NEAR_NS)] ? $::env(FLAT_NEAR_NS) : 0.1}]
+set gate_cell [expr {[info exists ::env(FLAT_GATE_CELL)] ? $::env(FLAT_GATE_CELL) : "sg13g2_slgcp_1"}]
 set lane_pins [get_pins -of_objects $lanes]
 
 foreach check $checks {
@@ -238,6 +239,26 @@ foreach check $checks {
             set paths [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack]
             set value [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "missing"}]
             figure ${prefix}_${name}_${direction}_wns_ns $value
+        }
+    }
+
+    # Clock gate enables at both levels, each against its gate's own clock
+    set gate_pins {}
+    foreach gate [get_cells -hierarchical -quiet -filter "ref_name == $gate_cell"] {
+        lappend gate_pins [get_pins [get_full_name $gate]/GATE]
+    }
+    if {![llength $gate_pins]} {
+        fail "no $gate_cell enable is timed for $check"
+    } else {
+        set gate_paths [find_timing_paths -path_delay $side -to $gate_pins -group_path_count 10 \
+                            -endpoint_path_count 1 -sort_by_slack]
+        figure ${prefix}_gate_enables [llength $gate_pins]
+        if {[llength $gate_paths]} {
+            set gate_worst [get_property [lindex $gate_paths 0] slack]
+            figure ${prefix}_gate_enable_wns_ns [format %.3f $gate_worst]
+            print_paths "Worst $check paths to clock gate enables ($session)" [lrange $gate_paths 0 4]
+        } else {
+            fail "no timed path reaches a clock gate enable for $check"
         }
     }
 
