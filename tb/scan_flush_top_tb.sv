@@ -98,6 +98,15 @@ module scan_flush_top_tb;
   );
 
   // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+  // The chain trace writes scan_gate_hold from the netlist. It holds every
+  // gate's functional enable at 0 from time 0, so that only the test enable
+  // opens the gates while the chains shift, and checks at the end that each
+  // gate passed every clock edge.
+  bind lk_tracker scan_gate_hold u_gate_hold ();
+
+  // ---------------------------------------------------------------------------
   // Flush
   // ---------------------------------------------------------------------------
   scan_flush_checker #(
