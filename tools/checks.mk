@@ -31,13 +31,15 @@ lk_tracker_FLUSH_SOURCE     = $(TOP_FLUSH_NETLIST)
 lk_tracker_FLUSH_PARTITIONS = $(TOP_FLUSH_LANE)
 
 # First word of each PASS line that the level's bench must print
-lk_lane_FLUSH_PASSES        := scan
-lk_tracker_FLUSH_PASSES     := scan reset
+lk_lane_FLUSH_PASSES        := scan gates
+lk_tracker_FLUSH_PASSES     := scan reset gates
 
 flush_netlist = $(if $(filter %.odb,$(1)),$(2)/$(basename $(notdir $(1))).v,$(1))
 
 # The chain trace and the simulation both run, so that a broken chain shows
-# in each; either failing fails the check.
+# in each; either failing fails the check. The trace also writes the module
+# that holds every clock gate's enable at 0, which the bench binds to the
+# level.
 # $(1) level, $(2) target prefix
 define scan_flush_rules
 $(2)-scan-flush: FLUSH_DIR      = $(CHECKS_DIR)/$(2)_scan_flush
@@ -59,10 +61,12 @@ $(2)-scan-flush:
 	  || { tail -20 $$(FLUSH_DIR)/write_netlist.log; echo "SCAN FLUSH $(1): FAIL"; exit 1; })
 
 	@scripts/scan_chains --top $(1) $$(addprefix --cells ,$(SIM_CELL_MODELS) $(SIM_SRAM_MODELS)) \
-	  --plusargs $$(FLUSH_DIR)/chains.f $$(FLUSH_FILES) > $$(FLUSH_DIR)/chains.log 2>&1; \
+	  --plusargs $$(FLUSH_DIR)/chains.f --gate-hold $$(FLUSH_DIR)/gate_hold.sv \
+	  $$(FLUSH_FILES) > $$(FLUSH_DIR)/chains.log 2>&1; \
 	  chains=$$$$?; \
 	  $(SIMULATOR) $(SIM_OPTIONS) -f tb/scan_flush_$(2).f $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) \
-	    $$(FLUSH_FILES) -f $$(FLUSH_DIR)/chains.f --top scan_flush_$(2)_tb > $$(FLUSH_DIR)/sim.log 2>&1; \
+	    $$(FLUSH_FILES) $$(FLUSH_DIR)/gate_hold.sv -f $$(FLUSH_DIR)/chains.f \
+	    --top scan_flush_$(2)_tb > $$(FLUSH_DIR)/sim.log 2>&1; \
 	  simulation=$$$$?; \
 	  grep -h -E "^(CHAIN|FIGURE|SCAN|FAIL|PASS|ERROR)" $$(FLUSH_DIR)/chains.log $$(FLUSH_DIR)/sim.log \
 	    || tail -20 $$(FLUSH_DIR)/sim.log; \
