@@ -178,7 +178,7 @@ FLOORPLAN_INPUTS = flow/common/tracks.tcl flow/common/gate_test_enable.tcl flow/
 PLACE_INPUTS     = flow/common/scan_stitch.tcl flow/common/spares.tcl $($(1)_SDC) $($(1)_PLACE_SETTINGS)
 GROUTE_INPUTS    = flow/common/route_layers.tcl $($(1)_SDC)
 CTS_INPUTS       = flow/$(1)/clock.tcl $($(1)_SDC)
-ROUTE_INPUTS     = flow/common/route_layers.tcl flow/common/repair_routed.tcl \
+ROUTE_INPUTS     = flow/common/route_layers.tcl flow/common/repair_routed.tcl flow/common/handoff_parasitics.tcl \
                    $(wildcard flow/$(1)/repair_routed_*.tcl) $($(1)_SDC)
 FINAL_INPUTS     = $($(1)_SDC)
 
@@ -408,7 +408,7 @@ top-clock-balance: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/6_final.odb $(filter %.spef,$
 # beyond which the other nets' wires are held in the route (none by default)
 define eco_rules
 $(4)/$(or $(5),7_eco).stamp: $(2) $(3) FORCE
-	$$(call write_stamp,$(2) $(3) flow/$(1)/eco.tcl flow/common/eco.tcl flow/common/setup.tcl flow/$(1)/setup.tcl flow/common/route_layers.tcl $(wildcard flow/$(1)/route_pre.tcl) $($(1)_SDC) $(call macro_views,$(1)),$(THREADS) $(6) $$(shell $(ROUTER_VERSION)))
+	$$(call write_stamp,$(2) $(3) flow/$(1)/eco.tcl flow/common/eco.tcl flow/common/handoff_parasitics.tcl flow/common/setup.tcl flow/$(1)/setup.tcl flow/common/route_layers.tcl $(wildcard flow/$(1)/route_pre.tcl) $($(1)_SDC) $(call macro_views,$(1)),$(THREADS) $(6) $$(shell $(ROUTER_VERSION)))
 
 $(4)/$(or $(5),7_eco).odb: $(4)/$(or $(5),7_eco).stamp
 	@mkdir -p $(4)/logs $(4)/reports

@@ -11,3 +11,17 @@
 # the repair keeps a margin (run C2 at 20% and 10%: one slew 0.6% and one
 # load 11% over at sign-off).
 repair_design -slew_margin 25 -cap_margin 20
+
+# The repairs below read the extraction as sign-off does, at maximum RC at
+# the slow corner and minimum at the fast one. Read at nominal RC, the
+# first gated top ended at +0.066 ns of setup in the flow and at -0.206 ns
+# on the hand-off views.
+source $flow(common)/handoff_parasitics.tcl
+read_handoff_scaled $flow(results)/$flow(stage).spef
+
+# A lane's input hold budget leaves the top a share of the pin's hold, which
+# the lane's timing model does not show. Hold at the lanes' clock pins is
+# repaired 0.08 ns past the clock's own uncertainty, so that those shares
+# hold (the first gated top missed them by up to 0.053 ns at u_lane2).
+set_clock_uncertainty -hold 0.13 [get_pins u_lane*/clk]
+
