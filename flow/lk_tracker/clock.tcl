@@ -8,7 +8,9 @@
 # clk is built from its south pin up the spine and lite_clk from its north
 # pin. Each lane's clk pin is a sink that brings the insertion delay of its
 # timing view, which the builder counts, so the lanes' registers land at the
-# top's mean. The kit's fanout limit of 8 binds the leaves.
+# top's mean. The kit's fanout limit of 8 binds the leaves. An inferred clock
+# gate holds eight registers at most and drives them with no tree of its own,
+# beside them. The bank pairs' wrapper gates keep a subtree each.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 clock_tree_synthesis \
