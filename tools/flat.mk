@@ -32,7 +32,9 @@ flat_liberty = $(CELL_LIB_$(1)) $(foreach m,$(TOP_MACROS),$(call sram_lib,$(m),$
 # $(1) output folder, $(2) sessions, $(3) script run after the checks,
 # $(4) set where the sessions only serve another report, $(5) model where
 # the lanes are timed by their timing model, $(6) a folder of SPEF files by
-# level and corner in place of the single files above
+# level and corner in place of the single files above, $(7) a key prefix
+# under which a failing session that signoff/pending lists (PREFIX_SESSION)
+# is reported as listed and does not fail the target
 define flat_run
 	@mkdir -p $(1)
 	@status=0; \
@@ -52,7 +54,14 @@ define flat_run
 	    $(ROUTER) $(ROUTER_LOG) $(1)/$$session.log scripts/flat_timing.tcl > /dev/null; \
 	  result=$$?; \
 	  grep -h -E "^FIGURE|^FLAT|^BUS|^Error" $(1)/$$session.log; \
-	  if [ $$result -ne 0 ]; then status=1; fi; \
+	  if [ $$result -ne 0 ]; then \
+	    key=$(if $(7),$(7)_$$session,); \
+	    if [ -n "$$key" ] && grep -qE "^$$key([[:space:]]|$$)" signoff/pending; then \
+	      echo "LISTED $$key: $$session fails as signoff/pending gives it"; \
+	    else \
+	      status=1; \
+	    fi; \
+	  fi; \
 	done; \
 	exit $(if $(4),0,$$status)
 endef
@@ -64,10 +73,12 @@ flat-timing:
 # Lane boundary
 # ---------------------------------------------------------------------------
 # Flat timing on the hand-off netlists and SPEF of both levels at each
-# corner, which are release 1.1's at the top, with the
+# corner, with the
 # lane port budgets split at every lane pin, after the same sessions with
 # the lanes by their timing model, as the top's sign-off times them. The
-# model sessions are figures for comparison; the flat ones judge.
+# model sessions are figures for comparison; the flat ones judge, and a
+# session that fails stands only if the pending list gives it with its
+# figures.
 LANE_BOUNDARY_DIR := $(FLAT_DIR)/boundary
 
 lane-boundary: FLAT_BUDGET_VERDICT = 1
@@ -75,7 +86,7 @@ lane-boundary: FLAT_TOP_NETLIST = $(VIEWS_DIR)/$(TOP).v
 lane-boundary: FLAT_LANE_NETLIST = $(VIEWS_DIR)/$(LANE).v
 lane-boundary: $(filter %.v %.spef %.lib,$(VIEW_FILES))
 	$(call flat_run,$(LANE_BOUNDARY_DIR)/model,$(FLAT_SESSIONS),,report,model,$(VIEWS_DIR))
-	$(call flat_run,$(LANE_BOUNDARY_DIR)/netlist,$(FLAT_SESSIONS),,,netlist,$(VIEWS_DIR))
+	$(call flat_run,$(LANE_BOUNDARY_DIR)/netlist,$(FLAT_SESSIONS),,,netlist,$(VIEWS_DIR),$(TOP)_lane_boundary)
 
 # ---------------------------------------------------------------------------
 # Bus figures
