@@ -5,6 +5,12 @@
 Bus plan of lk_tracker
 ======================
 
+Revision 7 covers release 2.0, a new base placed and routed again from the
+RTL on release 1.2's floorplan with clock gates inferred by synthesis. The
+figures of section 2 come from its routed top, run Z9, on the flow's
+nominal extraction. The figures of sections 3 and 4 are revision 4's, from
+the routed top of run F1, and were not taken again.
+
 Revision 6 covers release 1.2. Its second ECO (run Y2) repeats three
 nets of the spine and the south strip with spare buffers, which carry no
 bus, and its route held every other wire but those of 118 nets whose wires
@@ -61,7 +67,7 @@ Settings            77     ``lk_regs`` working set            none (static durin
 
 The figures are printed by ``make bus-figures`` on the routed top. The
 figures of each bus are given in the following table. Lengths and layers
-are read from the routed wires of run S4 (stage 6_final), repeaters are the
+are read from the routed wires of run Z9 (stage 6_final), repeaters are the
 buffers on the bus's nets, and the slack is the worst of the
 bus's paths in the flat timing of both levels (slow corner for setup, fast
 for hold). A net counts as feedthrough where its wires cross a lane's
@@ -71,23 +77,25 @@ outline.
 Bus                 Bits   Longest   Mean     Repeaters  Over a lane  Setup    Hold     Layers (share of length)
                            (um)      (um)                (nets)       (ns)     (ns)
 ==================  =====  ========  =======  =========  ===========  =======  =======  =========================================
-Window requests     22     2,632.3   50.3     359        0            +0.637   +0.170   M2 19%, M3 28%, M4 23%, M5 24%, TM1 6%
-Template requests   26     1,382.1   64.9     410        0            +0.696   +0.170   M2 10%, M3 24%, M4 4%, M5 55%, TM1 7%
-Bank reads          236    1,198.5   148.1    134        0            +2.764   +0.147   M2 8%, M3 29%, M4 10%, M5 29%, TM1 25%
-Window returns      135    1,921.8   195.2    1,656      0            +0.404   +0.153   M2 16%, M3 18%, M4 34%, M5 28%, TM1 5%
-Template returns    70     2,028.8   169.8    1,714      0            +0.404   +0.153   M2 13%, M3 14%, M4 26%, M5 41%, TM1 6%
-Row stream          72     2,928.0   327.0    2,632      0            +0.328   +0.152   M2 9%, M3 27%, M4 15%, M5 43%, TM1 6%
-Dispatch            40     2,593.9   173.7    251        0            +3.198   +0.153   M2 29%, M3 18%, M4 33%, M5 16%, TM1 4%
-Results             63     1,589.1   231.4    81         0            +2.998   +0.138   M2 21%, M3 16%, M4 49%, M5 13%, TM1 2%
-Settings            77     2,280.6   848.1    119        0            +3.305   +0.149   M2 23%, M3 10%, M4 44%, M5 16%, TM1 7%
+Window requests     22      1,362.9     31.1        367  0             +0.552   +0.158  M2 28%, M3 36%, M4 22%, M5 13%, TM1 1%
+Template requests   26        733.0     36.5        462  0             +0.516   +0.146  M2 22%, M3 37%, M4 12%, M5 29%
+Bank reads          236     1,782.9    304.2        296  0             +2.587   +0.152  M2 7%, M3 29%, M4 14%, M5 42%, TM1 8%
+Window returns      135     3,794.3    196.5      1,867  0             +0.557   +0.130  M2 14%, M3 19%, M4 29%, M5 31%, TM1 7%
+Template returns    70      3,794.3    181.2      2,946  0             +0.557   +0.130  M2 10%, M3 18%, M4 22%, M5 44%, TM1 6%
+Row stream          72      5,577.4    376.1      2,762  0             +0.035   +0.097  M2 8%, M3 31%, M4 15%, M5 41%, TM1 6%
+Dispatch            40      2,531.0    321.9         99  0             +3.446   +0.137  M2 30%, M3 17%, M4 30%, M5 16%, TM1 7%
+Results             63      1,937.0    277.4         29  0             +2.315   +0.140  M2 20%, M3 15%, M4 50%, M5 12%, TM1 2%
+Settings            77      2,264.2    749.6        136  0             +3.207   +0.141  M2 27%, M3 10%, M4 42%, M5 13%, TM1 8%
 ==================  =====  ========  =======  =========  ===========  =======  =======  =========================================
 
-No bus crosses a lane, and every bus has positive slack. The row stream
-keeps the least (+0.328 ns, against +0.179 ns in run F1). Its longest net
-fell from 3,634.8 um in run C4 to 2,837.8 um in run F1, and reads 2,928.0
-um in run S4, once the row station was placed in the spine rows level with
-the row-stream channel and the writer's registers at the bank columns' edge
-between pairs 1 and 2
+No bus crosses a lane, and every bus has positive slack on the flow's
+extraction. The row stream keeps the least (+0.035 ns, against +0.328 ns in
+run S4), at two inputs whose capture registers sit on the earliest leaves
+of the tree, and on the hand-off views it misses by 0.035 ns (LK Tracker
+Integration Notes, section 9.2). Its longest net reads 5,577.4 um, against
+2,928.0 um in run S4, with the row station placed in the spine rows level
+with the row-stream channel and the writer's registers at the bank columns'
+edge between pairs 1 and 2
 (runs/top_row_stream_clocks.rst). The return buses carry most of the other
 repeaters, because each segment runs a tier's full height with up to eight
 loads.

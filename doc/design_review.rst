@@ -19,7 +19,8 @@ come from one reading of the release 1.1 plan (spare cells, the ECO files
 and the change of ID and STATUS[3]) for faults at limits, errors and mode
 changes, and were fixed in that plan before its work began. G1 to G4 come
 from one reading of the release 1.2 plan (the hand-off views closed by a
-second metal-only ECO) in the same way.
+second metal-only ECO) in the same way, and P1 to P4 from one reading of
+the release 2.0 plan (power recovery by clock gating on a new base).
 
 The status column tells which tests exist and pass now and which are
 planned. The bench runs pass at P = 1 at the slow-corner period. The protocol
@@ -314,6 +315,68 @@ holds their results yet. The findings are listed in the following table.
        hold for the setup list and the worst figures, but 11 output hold
        endpoints and 14 top-side hold shares read 0.001 ns lower, which
        stands as an unmet floor
+   * - P1
+     - An enable registered beside its gate loads the group one cycle late:
+       a request station would grant a request with the previous address,
+       and a lane's response registers would take row r+1's data under row
+       r's valid.
+     - High
+     - No enable is delayed by a register. Synthesis gates only registers
+       that hold through their own enable multiplexer, from the RTL's own
+       enable, and the one RTL change (the lane's response registers) takes
+       the valid pins themselves as its enable.
+     - The locked bench's ``latency``, ``lanes`` and ``lite`` runs on the RTL
+       and, through the command's gate-level simulation, on both levels'
+       netlists; the gates' enable checks in the command's timing, flat
+       timing and the lane boundary
+     - Passes: no gate's enable is registered; the ``latency``, ``lanes``
+       and ``lite`` runs pass on the RTL and on both levels' synthesized
+       and final netlists in the command's gate-level simulation (runs Z6
+       and Z9); the 1,296 gate enables keep +0.213 ns of setup and +0.250
+       ns of fast hold in flat timing, and the command's timing passes in
+       both modes
+   * - P2
+     - A register that returns to zero each idle cycle for an OR-merged bus
+       (``lk_lane_station``'s ``result_data``) keeps lane 0's result once
+       gated by its valid, and that result is ORed into later ones.
+     - High
+     - Synthesis gates only registers that hold through their enable
+       multiplexer, so ``result_data`` keeps its free-running clock. An RTL
+       change of such a register loads it in its valid cycle and in the cycle
+       after.
+     - The locked bench's ``lanes`` and ``workload`` runs on both levels'
+       final netlists
+     - Passes: ``result_data`` keeps its free-running clock, and a change
+       that loaded it in its valid cycle and the one after was tried and
+       not kept, since synthesis gated nothing by it; the ``lanes`` and
+       ``workload`` runs pass on both levels' final netlists
+   * - P3
+     - Gating written into the RTL moves the mutant draw while the bench
+       cannot gain a test.
+     - High
+     - Gates are inferred from the unchanged RTL with synthesis's hints for
+       equivalence. The one RTL change was made where the power record showed
+       the lane above its target, and kept after the command's draw of the
+       changed RTL stayed within the bars.
+     - The command's mutants at both levels on release 2.0, and the hinted
+       equivalence of the gated netlists
+     - Passes: the lane's draw of the changed RTL keeps 90% and 85% with
+       the same survivors, the top's moves one mutant onto the new enable,
+       which is caught, and keeps 90% and 90%; equivalence with the hints
+       passes at both levels, and the command's own equivalence passes
+   * - P4
+     - The first enable-time rule left out the setup uncertainty, the launch
+       and gate clock arrivals under OCV and the launch's clock-to-output,
+       and overstated the time by about 1.1 ns.
+     - Medium
+     - The rule of the LK Tracker Specification (section 10.1) counts them,
+       and the timing of the gates' enable pins is read, not estimated.
+     - The command's timing in both modes at the slow corner with the gates'
+       enable checks
+     - Passes: the command's timing passes in both modes at every corner
+       with the gates' enable checks (runs Z6 and Z9); flat timing reads
+       the least enable setup at +0.213 ns, and the hand-off views at
+       +0.126 ns
 
 2. Fixes of the Second Review
 =============================

@@ -65,7 +65,7 @@ Lane setup / hold, sign-off           +0.283 / +0.106 ns                    S4, 
 1.2 Release 1.2
 ---------------
 
-Release 1.2 is the hand-off of this block from here on. It changes timing
+Release 1.2 is the hand-off of this block until release 2.0 replaces it. It changes timing
 only: its function, ports, registers and ID are release 1.1's. Its lane is
 the base of run S4, signed off again with the shift reset budget of the
 lane's constraints, and its top is release 1.1's ECO'd top with the second
@@ -90,18 +90,46 @@ Lane boundary, hand-off views         passes in all four placements, both   Y2
                                       modes and both corners
 ====================================  ====================================  ==================
 
+1.3 Release 2.0
+---------------
+
+Release 2.0 is a new base with the function, ports, registers and ID of
+release 1.1, on release 1.2's outline, floorplan, lane placements, pins,
+grid and spare plan. Both levels were synthesized and laid out again with
+clock gates inferred by synthesis, and release 1.2 stays the hand-off until
+the lane boundary check of release 2.0's views closes. Both levels have
+more gated clock than before: a lane's registers are 4,264 of 4,878 behind
+222 gates, and the top's 3,731 of 6,064 behind 408. Each inferred gate
+drives at most eight registers directly, and the lane's timing models carry
+the gated clock's insertion in their clock tree arcs. The figures that
+differ from release 1.2 are given in the following table. The later
+sections give release 2.0's figures where they name run Z6 or Z9, and the
+figures that name other runs were not taken again.
+
+====================================  ====================================  ==================
+Figure                                Value                                 Run
+====================================  ====================================  ==================
+Power, workload, typical corner       73.95 mW (top's own cells 34.28 mW)   Z9, sign-off
+Power of one lane                     9.92 mW                               Z6, lane sign-off
+Setup slack, slow corner, sign-off    +0.130 ns                             Z9, sign-off
+Hold slack, fast corner, sign-off     +0.110 ns                             Z9, sign-off
+Lane setup / hold, sign-off           +0.220 / +0.110 ns                    Z6, lane sign-off
+Synthesized cells, top / lane         29,255 / 19,543                       Z9, Z6
+Lane boundary, hand-off views         open in three sessions (section 9.2)  BZ9
+====================================  ====================================  ==================
+
 2. Views
 ========
 
 The views are built into ``build/views`` by ``make views``, and the LEF and
 Liberty of both levels are committed under ``views/``. The committed views
-are those of release 1.2, the lane of run S4 and the top of run Y2, and the
+are those of release 2.0, the lane of run Z6 and the top of run Z9, and the
 sign-off command compares each committed file with the one that ``make
-views`` builds from the routed databases (the top's from the second ECO's).
+views`` builds from the routed databases.
 ``make model-check`` times every timing model against the routed netlist of
 its level on the same SPEF, and it passed at both levels, in both modes and
-at all three corners in run F1 and again on the views of release 1.2 (24 of
-24). The views and the targets that build them
+at all three corners in run F1, on the views of release 1.2 and on those of
+release 2.0 (24 of 24 each). The views and the targets that build them
 are given in the following table.
 
 ==================  ===================================  ========================  =======================
@@ -321,6 +349,29 @@ South   ``scan_en``, ``test_mode``                      none        held at 0   
 
 9.2 Lane Ports
 --------------
+
+On release 2.0's views (run BZ9) the boundary check does not pass in three
+sessions, which the pending list gives with their figures. The least margin
+of each placement on each side, top share and lane share, is given in the
+following table, with setup at the slow corner and hold at the fast corner.
+
+=========  ==================  ==================  ==================  ==================
+Lane       Func setup          Func hold           Shift setup         Shift hold
+=========  ==================  ==================  ==================  ==================
+u_lane0    +0.265 / +0.099     +0.014 / +0.106     +0.615 / +0.521     +0.014 / +0.106
+u_lane1    +0.177 / +0.097     +0.006 / +0.106     +0.527 / +0.571     +0.006 / +0.106
+u_lane2    +0.202 / +0.089     -0.031 / +0.099     +0.552 / +0.461     -0.031 / +0.099
+u_lane3    +0.263 / +0.103     +0.044 / +0.102     +0.613 / +0.659     -0.022 / +0.102
+=========  ==================  ==================  ==================  ==================
+
+The top-side hold shares of ``u_lane2``'s ``win_rsp_data[93:88]`` are up to
+0.031 ns short, while the lane keeps 0.256 ns and the flat hold at those
+pins holds, and in shift ``u_lane3``'s ``scan_out[2:0]`` are up to 0.022 ns
+short on the top's side. The flat setup of the block misses by 0.035 ns at
+two row-stream inputs (``s_rows_tuser[0]`` and ``s_rows_tdata[5]``), whose
+capture registers sit on the earliest leaves. With the lanes by their
+timing models every session passes, and the sign-off command's timing of
+the top passes. The rest of this section gives release 1.2's figures.
 
 Every lane port is registered inside the lane, and one set of budgets holds
 in all four placements. The budgets, counted from the lane's own mean clock

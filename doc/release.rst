@@ -1,24 +1,25 @@
 .. ---------------------------------------------------------------------------
-.. release.rst : release note of lk_tracker 1.2
+.. release.rst : release note of lk_tracker 2.0
 .. ---------------------------------------------------------------------------
 
 =========================
-LK Tracker Release 1.2
+LK Tracker Release 2.0
 =========================
 
 1. Release
 ==========
 
-Release 1.2 of ``lk_tracker`` is the hard block on IHP SG13G2 at 126 MHz
-of runs S4 and Y2: the lane ``lk_lane`` of run S4, signed off again with
-the shift reset budget of its constraints, and release 1.1's ECO'd top
-(run X5 on the top of run S4) with the second metal-only ECO of run Y2.
-Release 1.2 changes timing only. Its function, ports, registers and ID
-(0x4C4B5402) are release 1.1's, and the outline, pins, SRAMs, lane
-placements and scan chains are release 1.1's too. The figures of this note
-come from commit 76189b5.
+Release 2.0 of ``lk_tracker`` is the hard block on IHP SG13G2 at 126 MHz
+of runs Z6 (lane) and Z9 (top). It is a new base: both levels are
+synthesized and laid out again from the RTL, with release 1.1's change
+folded in, and its clock gates cut the workload power from 110.8 mW to
+73.95 mW. Its function, ports, registers and ID (0x4C4B5402) are
+release 1.1's, and the outline, floorplan, lane placements, pins, supply
+grid, spare plan and scan chains are release 1.2's. Release 1.2 stays the
+hand-off until the lane boundary check of release 2.0's views closes
+(section 5). The figures of this note come from commit 1db3e15.
 
-2. Changes from Release 1.1
+2. Changes from Release 1.2
 ===========================
 
 The changes are given in the following table.
@@ -26,26 +27,21 @@ The changes are given in the following table.
 =======================  ===============================================================
 Item                     Change
 =======================  ===============================================================
-Lane shift constraints   the budget of ``rst_n`` counts from the shift period, since in
-                         shift the pin follows the core synchronizer's second flop; the
-                         lane's layout is unchanged
-Top change               metal-only, on spares: two buffers repeat the settings
-                         registers' load enable and a buffer clone drives its north
-                         branch, two buffers repeat the return tiers' template tag; 19
-                         connections on 12 nets, Metal1 to TopMetal1, no cell added,
-                         removed, resized or moved, 29 nets rerouted
-Hand-off views           the top's LEF and Liberty renewed from run Y2; ``make
-                         lane-boundary`` passes on them in every placement, mode and
-                         corner, and ``make signoff`` fails when it fails
-Shift mode               shift starts no earlier than the second rising ``clk`` edge
-                         after ``rst_n`` is released (LK Tracker Specification, section
-                         2.3)
+RTL                      release 1.1's patch folded in; a lane's response registers
+                         load only in a cycle with ``win_rsp_valid`` or
+                         ``tpl_rsp_valid`` set, with the same value in every cycle
+Clock gates              synthesis infers a latch-based gate for every group of four
+                         or more registers that holds through its enable, 176 in a
+                         lane and 392 at the top, beside the RTL's 46 and 16
+Test enables             every inferred gate's test enable is ``test_mode``, the RTL's
+                         gates keep ``scan_en``; every gate is open in ``shift``
+Layout                   both levels placed and routed again on release 1.2's
+                         floorplan; soft blockages keep logic out of the middle of the
+                         bank pairs' pin channels
+Power                    block 73.95 mW, lane 9.92 mW at the typical corner on
+                         the workload (release 1.2: 110.8 and 15.86 mW)
+Hand-off views           LEF and Liberty of both levels renewed from runs Z6 and Z9
 =======================  ===============================================================
-
-The change list is eco/lk_tracker_1_2.changes, written by
-scripts/eco_timing_changes.py from eco/release_1_2.plan and release 1.1's
-ECO'd netlist and DEF. Release 1.1's list stays in eco/lk_tracker.changes,
-and make applies both in turn.
 
 3. Runs Behind the Figures
 ==========================
@@ -56,47 +52,40 @@ the following table.
 ======================================  ===================================  =====================
 Run                                     Result                               Record
 ======================================  ===================================  =====================
-Lane S4, whole sign-off run with        SIGNOFF PASS, 31 checks, setup       runs/release_1_2_eco
-release 1.2's constraints               +0.283 ns, hold +0.106 ns
-Top S4, whole sign-off run              SIGNOFF PASS, 31 checks              runs/release_1_2_eco
-ECO'd top Y2, whole sign-off run        SIGNOFF PASS, 33 checks, setup       runs/release_1_2_eco
-                                        +0.361 ns, hold +0.109 ns, 29 nets
-                                        rerouted
-Release bars, lane and ECO'd top        SIGNOFF PASS, lane 31 checks, ECO'd  runs/release_1_2_eco
-                                        top 34 checks
-``make lane-boundary``                  passes in every placement, mode      runs/release_1_2_eco
-                                        and corner
-``make top-eco2-flat-timing``           func setup +0.195 ns, fast hold      runs/release_1_2_eco
-                                        +0.088 ns, shift passes
-``make model-check``                    24 of 24 models within margin        runs/release_1_2_eco
-``make signoff``, clean checkout        same layouts, SIGNOFF PASS on the    runs/release_1_2_eco
-                                        lane, the top and the ECO'd top,
-                                        64 min
+Lane Z6, whole sign-off run             SIGNOFF PASS, 30 checks, setup       runs/release_2_0
+                                        +0.220 ns, hold +0.110 ns, 9.92 mW
+Top Z9, whole sign-off run              SIGNOFF PASS, 32 checks, setup       runs/release_2_0
+                                        +0.130 ns, hold +0.110 ns, 73.95 mW
+Release bars, lane and top              not yet run                          runs/release_2_0
+``make lane-boundary`` (BZ9)            open in three sessions, listed       runs/release_2_0
+``make flat-timing``                    func setup +0.035 ns, fast hold      runs/release_2_0
+                                        +0.078 ns, shift passes (VZ9)
+``make model-check``                    24 of 24 models within margin        runs/release_2_0
+``make signoff``, clean checkout        not yet run                          runs/release_2_0
 ======================================  ===================================  =====================
 
-4. Rebuilding Releases 1.1 and 1.0
-==================================
+4. Rebuilding Releases 1.x
+==========================
 
-Release 1.1 is runs S4 and X5. Its RTL patch, change list, flow and views
-stand at commit 8cef798, and ``git checkout 8cef798`` followed by ``make
-signoff`` rebuilds it with its own figures and sign-off runs. Release 1.0
-is run F1, without spares, at commit 18722e8, rebuilt in the same way.
+The locked testbench is now release 1.1's, so the 1.x releases are rebuilt
+from a clone at their commit, outside the project folder. Release 1.2 is
+runs S4 and Y2 at commit e8997fa, release 1.1 runs S4 and X5 at commit
+8cef798, and release 1.0 run F1 at commit 18722e8, and ``git checkout``
+of the commit followed by ``make signoff`` rebuilds each with its own
+figures and sign-off runs.
 
 5. Open Items
 =============
 
-Two items stay open, each in the pending list of the sign-off
-configuration with its figures. The trial global route of the top
-overflowed in release 1.0 and was not taken again. One surviving mutant at
-the top has no killing test, and the others are argued equivalent at the
-ports without proof.
-
-The ECO kept the floors of its plan for every setup endpoint near zero and
-for the worst setup of both readings, but 11 result outputs' hold and 14
-top-side hold shares of lane pins read 0.001 ns lower than in release 1.1,
-and the sign-off command's worst hold 0.006 ps lower (release 1.2 ECO
-record, section 7). The top-side hold shares at the lane
-inputs keep +0.016 ns at least, from the base's repair.
+Three items stay open, each in the pending list of the sign-off
+configuration with its figures. The lane boundary check on release 2.0's
+hand-off views fails in three sessions: the flat setup misses by 0.035 ns
+at two row-stream inputs, and the top's share of the hold budget is 0.031
+ns short at ``u_lane2``'s window data inputs and 0.022 ns at ``u_lane3``'s
+scan outputs in shift, while the sign-off command's timing of the top
+passes. The trial global route of the top overflows by 10,641, which the
+detailed route clears. One surviving mutant at the top has no killing
+test, and the others are argued equivalent at the ports without proof.
 
 The following were not run. No chip-level run was made, so there is no pad
 ring, chip grid or chip-level timing. Density fill, crosstalk, capture at

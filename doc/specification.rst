@@ -32,11 +32,13 @@ displacement update. The kit is IHP SG13G2, with the slow corner at 1.08 V and
 The port list, beat formats and register map are given in the LK Tracker
 Interface.
 
-This specification describes release 1.2 of the block. Release 1.2 changes
-timing only: its function, ports and registers are those of release 1.1,
-and ID still reads 0x4C4B5402. Release 1.1 differs from release 1.0 in two
-registers of the AXI4-Lite slave, as given in the following table. Apart
-from these, the behaviour at the ports is that of release 1.0.
+This specification describes release 2.0 of the block. Release 2.0 changes
+power only: its function, ports, registers and ID (0x4C4B5402) are those of
+release 1.1, whose change is folded into the RTL, and its clock gates are
+given in section 10.1 and its power in section 11. Release 1.2 changed
+timing only. Release 1.1 differs from release 1.0 in two registers of the
+AXI4-Lite slave, as given in the following table. Apart from these, the
+behaviour at the ports is that of release 1.0.
 
 =========  ===========  =====================================================
 Register   Release 1.0  Release 1.1
@@ -161,7 +163,9 @@ before the reset are lost.
 
 The block has two modes. In ``func`` both clocks run at speed. In ``shift``
 the tester drives both clocks at 25 MHz (40 ns) and sets ``scan_en`` and
-``test_mode`` to 1. Every clock gate is then open through its test enable,
+``test_mode`` to 1. Every clock gate is then open through its test enable
+(``scan_en`` for the gates of the RTL's wrapper, ``test_mode`` for those
+that synthesis infers),
 the ``lite_clk`` synchronizer passes ``lite_rst_n`` straight through, and
 every reset copy passes its input straight through. The copies' input is
 the second flop of the core synchronizer, not the ``rst_n`` pin, so each
@@ -176,6 +180,12 @@ and each lane four, and every chain has its own port pair at the top.
 
 3. Sizing
 =========
+
+The figures of this section are those of releases 1.0 to 1.2. Release
+2.0's synthesized netlists have 19,543 cells in a lane (4,878 registers)
+and 29,255 at the top (6,064 registers) by the sign-off command's count
+(runs Z6 and Z9), fewer than before because the inferred clock gates take
+the place of the enable multiplexers.
 
 3.1 Lane
 --------
@@ -751,6 +761,134 @@ bank SRAM clocks lead their output registers by a planned 0.25 ns and at
 most 0.5 ns. The lead is set after the tree by hanging each pair's SRAM
 leaf buffer on the higher branch whose arrival comes nearest it. The
 ``lite_clk`` tree is
-balanced to ``clk`` at the registers that cross between the two. Clock gates
-sit on the lane slot registers, the window buffer rows and the bank output
-registers, and all are open in ``shift``.
+balanced to ``clk`` at the registers that cross between the two.
+
+10.1 Clock Gating
+-----------------
+
+The RTL instantiates a clock gate (``lk_clock_gate``, a latch-based
+``sg13g2_slgcp_1``) on the lane slot registers, the window and template
+buffer rows and the bank output registers. From release 2.0, synthesis also
+infers a gate of the same cell for every group of registers that holds
+through its enable multiplexer in the RTL. The least group width is 4 bits
+and a gate drives at most 8 registers, the kit's fanout limit, so an
+inferred gate drives its registers directly with no tree below it. Groups of
+2 and 3 bits were gated in a trial of the lane and gained 0.01 mW, and
+single bits lost 0.3 mW to the gates' own clock power. The wrapper's test
+enable is ``scan_en``. The flow joins every inferred gate's test enable to
+``test_mode`` before the scan flops are swapped in, so in ``shift`` every
+gate is open.
+
+Synthesis leaves a group ungated where its enable is late or untimed. The
+registers kept from gating by name, and the groups that synthesis left
+ungated, are given in the following table.
+
+==========================================  ========================================================
+Registers                                   Reason
+==========================================  ========================================================
+``u_rst_sync``, ``u_lite_rst_sync``         reset synchronizers, excluded by name, since they must
+                                            see every clock edge
+``u_rst_copy_*``, ``u_lane_rst*``           reset copies, excluded by name, since each releases its
+                                            domain on the edge that the crossing rules count on
+Top registers with an enable from a lane    left ungated by synthesis; in a trial on the result
+output pin                                  stations, an enable from a lane pin got no gate, and the
+                                            same registers enabled from a top register did
+Other top groups left by synthesis          891 enable registers at the top in all (386 in
+                                            ``lk_read_sched``, 271 in ``lk_reorder``, 169 in
+                                            ``lk_regs``, 65 elsewhere), 86 in the lane
+Groups of fewer than 4 bits                 the gate's own clock power exceeds the saving
+==========================================  ========================================================
+
+A gate sits earlier in the tree than its registers, so its enable has less
+time than a register's data. The time for an enable is the period less the
+setup uncertainty (0.24 ns), less the launch register's clock arrival
+(derated by 1.05) against the gate's (derated by 0.95), the launch
+register's clock-to-output, the gate latch's setup and the delay from the
+gate to its registers. For an enable from a lane pin, the pin's share of
+the port budget takes the place of the period. An enable is never delayed
+by a register to meet this, since its group would then load a cycle late.
+The enable pins are timed as setup and hold checks of the gate cell in both
+modes by the sign-off command, by flat timing and by the lane boundary
+check.
+
+Registers that load every cycle are gated only through an RTL change, and
+such a change must leave every register's value unchanged in every cycle.
+Release 2.0 makes one. The lane's response registers (``win_rsp_*_q`` and
+``tpl_rsp_*_q``, 203 bits) load only in a cycle in which ``win_rsp_valid``
+or ``tpl_rsp_valid`` is set, because the return tier behind those pins
+loads its slot, row and data only in the cycle that raises one of the two
+valids.
+
+The gates and the registers behind them at each level of release 2.0 are
+given in the following table, from the final netlists.
+
+=====  ========  ==========  ========  ==========  ==========  ===========
+Level  Inferred  Registers   Wrapper   Registers   Ungated     Ungated,
+       gates     behind      gates     behind      with an     loading
+                                                   enable      every cycle
+=====  ========  ==========  ========  ==========  ==========  ===========
+Lane   176       1,308       46        2,956       86          528
+Top    392       2,707       16        1,024       891         1,442
+=====  ========  ==========  ========  ==========  ==========  ===========
+
+The inferred gates and the registers of each unit are given in the
+following tables, the lane's first.
+
+=================  ========  ==========  ==========  ===========
+Lane unit          Inferred  Registers   Ungated     Ungated,
+                   gates     behind      with an     loading
+                                         enable      every cycle
+=================  ========  ==========  ==========  ===========
+``lk_solve``       51        368         4           46
+``lk_grad``        40        306         0           89
+``lk_lane`` own    32        247         7           225
+``lk_win_fetch``   25        189         25          8
+``lk_mismatch``    14        104         0           91
+``lk_lane_ctrl``   10        69          28          4
+``lk_tpl_fetch``   4         25          22          4
+``lk_warp``        0         0           0           61
+=================  ========  ==========  ==========  ===========
+
+=====================  ========  ==========  ==========  ===========
+Top unit               Inferred  Registers   Ungated     Ungated,
+                       gates     behind      with an     loading
+                                             enable      every cycle
+=====================  ========  ==========  ==========  ===========
+``lk_scheduler``       123       782         43          240
+``lk_return``          68        536         0           196
+``lk_row_in``          60        378         20          2
+``lk_read_sched``      53        344         386         312
+``lk_reorder``         33        248         271         149
+``lk_row_writer``      24        178         2           129
+``lk_lane_station``    20        156         0           256
+``lk_regs``            11        85          169         128
+``lk_bank_pair``       0         0           0           8
+Reset flops            0         0           0           22
+=====================  ========  ==========  ==========  ===========
+
+The 16 wrapper gates at the top are those of the bank pairs (1,024
+registers), and the lane's 46 are those of ``lk_lane_ctrl`` (12 gates, 636
+registers), ``lk_tpl_fetch`` (16, 1,024) and ``lk_win_fetch`` (18, 1,296).
+
+11. Power
+=========
+
+The block's power is the sign-off command's power check on the workload
+run of the testbench, at the typical corner (1.20 V, 25 C) and the
+functional clocks, with the activity of a simulation without cell delays.
+The top counts each lane at the power of the lane's own run. The targets
+and release 2.0's figures are given in the following table.
+
+=========  ===========  ===========  ===========
+Level      Target       Release 2.0  Release 1.2
+=========  ===========  ===========  ===========
+Block      75 mW        73.95 mW     110.8 mW
+Lane       10.5 mW      9.92 mW      15.86 mW
+=========  ===========  ===========  ===========
+
+Clock power at the registers and in the tree was 82% of release 1.2's
+block. Registers on a free-running clock with a load enable took about
+5 uW each, nearly all of it their clock pin, and a clock gate that holds
+its registers in most cycles saves most of that. The power of each level by
+part and by unit, before and after, is given in the power record.
+

@@ -90,6 +90,17 @@ Y2    top X5 with ECO 2  eco         +0.39               +0.11             0    
 Y2    top X5 with ECO 2  sign-off    +0.361              +0.109            0        780,297    release_1_2_eco
 VY2   lane S4, top Y2    flat        +0.195    0.000     +0.088                                release_1_2_eco
 BY2   lane S4, top Y2    flat        +0.052    0.000     +0.087                                release_1_2_eco
+Z1    lane, gated        final       +0.166    0.000     +0.323            0                   release_2_0
+Z6    lane, 12c2701      final       +0.129    0.000     +0.309            0                   release_2_0
+Z6    lane, 12c2701      sign-off    +0.220              +0.110            0        506,410    release_2_0
+Z7    top, gated         global rt.                               25,458                       release_2_0
+Z8    top, 12c2701       final       +0.066    0.000     +0.330            0                   release_2_0
+Z8    top, 12c2701       sign-off    +0.018              +0.110            0        792,960    release_2_0
+Z9    top, 6e26f98       global rt.                               10,641                       release_2_0
+Z9    top, 6e26f98       final       +0.082    0.000     +0.330            0                   release_2_0
+Z9    top, 6e26f98       sign-off    +0.130              +0.110            0        794,680    release_2_0
+VZ9   lane Z6, top Z9    flat        +0.035    0.000     +0.078                                release_2_0
+BZ9   lane Z6, top Z9    flat        -0.035    0.000     +0.078                                release_2_0
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -150,3 +161,15 @@ kept, and Y2 with the held route (runs/release_1_2_eco.rst). VY2 is ``make
 top-eco2-flat-timing`` on the flow's extraction and BY2 ``make
 lane-boundary`` on release 1.2's hand-off views; their hold is the fast
 corner's.
+
+Release 2.0 is a new base, both levels synthesized with inferred clock
+gates and laid out again (runs/release_2_0.rst). Z1 to Z5 are lane trials
+of the gates' least width and of the leaf drivers, of which Z1 is given
+here; each took the sign-off command's power check alone. Z6 is the
+signed-off lane, with the RTL change of its response registers. Z7 is the
+first gated top, whose detailed route was stopped, Z8 the first complete
+one with the pin-channel blockages, and Z9 the signed-off top, whose repair
+rounds read the sign-off corners' extraction. VZ9 is ``make flat-timing``
+on the flow's nominal extraction and BZ9 ``make lane-boundary`` on the
+hand-off views; their hold is the fast corner's.
+

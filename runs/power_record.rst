@@ -415,8 +415,9 @@ With a line of three fields appended to it, the script stopped on
 ``trunc.tsv:20001: expected 6 fields, got 3``, and an activity file with a
 stray Tcl line stopped it on ``act.tcl:5001: unparsed line 'set x 1'``.
 
-The following were not run. No power was measured on a gated netlist, and
-every release 2.0 figure above is an estimate. The flat clock arrival range
+The following were not run for sections 1 to 5. No power was measured on a
+gated netlist there, and every release 2.0 figure of section 4 is an
+estimate; section 6 gives the measured figures. The flat clock arrival range
 is quoted, not recomputed, since the lanes' registers are not in the top's
 timing table. The hold analysis stops eight cells from D and at sixteen
 inputs, beyond which it samples. The power table comes from a workload run
@@ -426,4 +427,25 @@ sign-off.
 6. Measured on release 2.0
 --------------------------
 
-Not yet measured.
+The same script read the sign-off command's tables of release 2.0's lane
+(run Z6) and top (run Z9). The estimate of section 4 and the measured power
+at width 4 and more are given in the following table, in mW.
+
+======  ==============  ==============  ==============
+Level   Estimate        Measured        Target
+======  ==============  ==============  ==============
+Lane    11.00           9.92            10.5
+Top     29.22           34.28           -
+Block   73.21           73.95           75
+======  ==============  ==============  ==============
+
+The lane's figure includes the RTL change to its response registers, which
+the estimate leaves out (without it the lane measured 10.76 mW, run Z1).
+The top's own cells came out 5.06 mW above the estimate. Its registers
+with a load enable and a free-running clock fell from 18.78 to 5.11 mW,
+but 1,090 of them stay ungated, mostly those whose enable comes from a lane
+output pin, which synthesis leaves with their multiplexer. Its tree fell
+only from 13.32 to 10.71 mW, since the 408 gates and their registers keep
+2,229 buffers in all, against the estimate's price of the tree a sink. The
+part and unit tables of both releases are given in the release 2.0 record,
+section 7.
