@@ -117,6 +117,8 @@ The same, fast                   +0.010 to +0.053    +0.017 to +0.091
                                  ns (Y2)             ns (Z9)
 SRAM clock lead, flat, slow      +0.152 to +0.392    -0.046 to +0.397
                                  ns (Y2)             ns (Z9)
+Port registers' spread about     0.053 ns, 458       0.113 ns, 398
+their mean, ``clk``, slow        registers (Y2)      registers (Z9)
 ===============================  ==================  ==================
 
 The lanes' register means stay within 0.15 ns of the top's at both
@@ -125,7 +127,8 @@ clock now comes 0.046 ns after its output registers' (a lead of -0.046 ns
 against the plan's 0.25 ns), which the read path's setup at sign-off
 covers; the project's check bounds the lead from above only. The register
 arrivals of the top come from the command's timing, whose spread is
-narrower than flat timing's (2.532 to 3.049 ns flat on Y2).
+narrower than flat timing's (2.532 to 3.049 ns flat on Y2), and the port
+registers' spread is the command's, against its bound of 0.5 ns.
 
 
 5. Top layout
