@@ -56,7 +56,8 @@ Lane Z6, whole sign-off run             SIGNOFF PASS, 30 checks, setup       run
                                         +0.220 ns, hold +0.110 ns, 9.92 mW
 Top Z9, whole sign-off run              SIGNOFF PASS, 32 checks, setup       runs/release_2_0
                                         +0.130 ns, hold +0.110 ns, 73.95 mW
-Release bars, lane and top              not yet run                          runs/release_2_0
+Release bars, lane and top              SIGNOFF PASS, lane 31 checks (12     runs/release_2_0
+                                        min), top 33 checks (16 min)
 ``make lane-boundary`` (BZ9)            open in three sessions, listed       runs/release_2_0
 ``make flat-timing``                    func setup +0.035 ns, fast hold      runs/release_2_0
                                         +0.078 ns, shift passes (VZ9)

@@ -796,7 +796,8 @@ output pin                                  stations, an enable from a lane pin 
 Other top groups left by synthesis          891 enable registers at the top in all (386 in
                                             ``lk_read_sched``, 271 in ``lk_reorder``, 169 in
                                             ``lk_regs``, 65 elsewhere), 86 in the lane
-Groups of fewer than 4 bits                 the gate's own clock power exceeds the saving
+Groups of fewer than 4 bits                 least width: at 2 and 3 bits a gate's own clock power
+                                            about equals the saving, and at 1 bit exceeds it
 ==========================================  ========================================================
 
 A gate sits earlier in the tree than its registers, so its enable has less

@@ -96,7 +96,8 @@ using synthesis's hints for the inferred gates, flat timing in both modes
 with every gate's enable timed, the timing models, bus figures, scan flush
 through every chain with every gate's functional enable held at 0 and the
 lanes' reset watched in shift, four-state reset and the lane's ECO trial.
-The release bars and a clean-checkout `make signoff` have not been run yet.
+The release bars (`signoff run --release`) pass on the lane (31 checks)
+and on the top (33 checks). CLEAN_README
 
 Open, each listed in `signoff/pending` with its figures:
 
