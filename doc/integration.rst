@@ -236,15 +236,14 @@ resets must be held deasserted while it runs.
 =======
 
 The block has 20 scan chains, each with its own ``scan_in`` and
-``scan_out`` pin on the south edge. The chains of release 1.2's routed
-netlist (run Y2), as ``make top-eco2-scan-flush`` traced them, are given in
-the following table. They are release 1.1's, whose two new flops lengthen
-chains 0 and 2 by one flop each against release 1.0.
+``scan_out`` pin on the south edge. The chains of release 2.0's routed
+netlists (runs Z6 and Z9), as ``make top-scan-flush`` traced them, are
+given in the following table.
 
 ==================  ===========  ============  ====================
 Chains              Level        Clock         Length (flops)
 ==================  ===========  ============  ====================
-0, 1, 2             top          ``clk``       1,956, 1,955, 1,955
+0, 1, 2             top          ``clk``       1,956, 1,956, 1,954
 3                   top          ``lite_clk``  176
 4 + 4k to 7 + 4k    lane k       ``clk``       1,218, 1,220, 1,220,
                                                1,220
@@ -252,13 +251,16 @@ Chains              Level        Clock         Length (flops)
 
 Every chain holds an even number of inverting stages, so a bit leaves its
 chain as it entered. The longest chain takes 1,956 shift cycles, 78.2 us at
-25 MHz, and the flush of run Y2 passes on all 20 chains. The flush bench
+25 MHz, and the flush of run Z9 passes on all 20 chains with every clock
+gate's functional enable held at 0 (1,296 gates), so that only the test
+enables open them. The flush bench
 releases ``rst_n`` in shift mode and starts on the second rising edge after
 the release, and each lane's ``rst_n`` stays at 1 from that edge for the
 10,107 cycles of the flush. The spare flops, whose clock pins are tied, are
-in no chain (54 at the top after the ECOs and 40 in each lane). In shift
-mode the tester sets ``scan_en`` and ``test_mode`` to 1. ``test_mode`` then
-opens every clock gate, makes the lite synchronizer pass its pin and every
+in no chain (66 at the top and 40 in each lane). In shift mode the tester
+sets ``scan_en`` and ``test_mode`` to 1. ``scan_en`` opens the RTL's own
+clock gates and ``test_mode`` those that synthesis inferred, and
+``test_mode`` also makes the lite synchronizer pass its pin and every
 reset copy pass the core synchronizer's second flop, and the 22 flops of
 these are not in any chain. In functional mode ``scan_en`` and
 ``test_mode`` must be 0.

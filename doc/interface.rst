@@ -17,9 +17,10 @@ handshake: a transfer takes place in a cycle in which both valid and ready are
 transfer. Every ready and valid output of the block is driven from a register.
 The behaviour behind the ports is given in the LK Tracker Specification.
 
-This document describes release 1.2, which changes timing only. Its ports
-and registers are those of release 1.1, whose ports are those of release
-1.0 and whose two changed registers section 6.1 gives.
+This document describes release 2.0, which changes power only. Its ports
+and registers are those of release 1.1, as are those of release 1.2, whose
+ports are those of release 1.0 and whose two changed registers section 6.1
+gives.
 
 2. Pins
 =======

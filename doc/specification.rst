@@ -738,6 +738,11 @@ Lane   130 x 250     20        180 um           1 to 2%
 Top    400 x 400     28        300 um           1 to 2%
 =====  ============  ========  ===============  ============
 
+The cluster counts are those of release 1.2. Release 2.0's top holds 33
+clusters, since more of its tiles hold registers, and its lane 20, with the
+least distance bound kept at both levels (282.9 um and 172.8 um, runs Z9
+and Z6).
+
 10. Clocking
 ============
 

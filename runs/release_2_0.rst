@@ -76,7 +76,7 @@ them, and the lane holds 176 gates for 1,308 bits.
 
 The command's mutant draw of the changed RTL was run before the change was
 kept. It caught 27 of 30 (90%, bar 85%) and 17 of 20 control mutants (85%,
-bar 70%), with the same six survivors as release 1.1 (the last now
+bar 70%), with the same six survivors as release 1.2's draw (the last now
 numbered 113), and a fifth control mutant proved equivalent. The lane's
 power fell to 9.92 mW (run Z6).
 
@@ -130,7 +130,6 @@ arrivals of the top come from the command's timing, whose spread is
 narrower than flat timing's (2.532 to 3.049 ns flat on Y2), and the port
 registers' spread is the command's, against its bound of 0.5 ns.
 
-
 5. Top layout
 -------------
 
@@ -156,7 +155,6 @@ capacitance, so those rounds now read the extraction at the sign-off
 corners, and they repair hold at the lanes' clock pins 0.08 ns past the
 clock's uncertainty, for the share that the lanes' budgets leave the top.
 Run Z9 is the result.
-
 
 6. Sign-off
 -----------
@@ -207,7 +205,6 @@ and its final DEFs of both levels equal those of runs Z6 and Z9.
 
 CLEAN_RUN
 
-
 7. Release 1.2 against release 2.0
 ----------------------------------
 
@@ -230,7 +227,9 @@ Total                                15.863          9.919           47.331     
 Block, lanes at their own power                                      110.783         73.951
 ===================================  ==============  ==============  ==============  ==============
 
-The power by unit is given in the following table, in mW.
+The power by unit is given in the following table, in mW. The top's last
+row holds its shared tree, the reset flops and the lanes' clock delay
+buffers.
 
 =====================  ========  ========  =====================  ========  ========
 Lane unit              1.2       2.0       Top unit               1.2       2.0
@@ -240,7 +239,7 @@ Lane unit              1.2       2.0       Top unit               1.2       2.0
 ``lk_solve``           2.707     0.784     ``lk_return``          6.011     3.537
 ``lk_win_fetch``       1.945     0.961     ``lk_reorder``         4.923     3.575
 ``lk_mismatch``        1.825     1.456     ``lk_row_in``          3.366     2.213
-``lk_slot_mem``        0.790     0.791     ``lk_row_writer``      2.645     2.147
+``u_slot_mem`` SRAM    0.790     0.791     ``lk_row_writer``      2.645     2.147
 ``lk_lane_ctrl``       0.753     0.350     ``lk_regs``            2.355     1.796
 ``lk_warp``            0.728     0.769     ``lk_bank_pair``       5.225     5.347
 ``lk_tpl_fetch``       0.596     0.487     ``lk_lane_station``    2.749     1.763
