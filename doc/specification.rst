@@ -739,9 +739,9 @@ Top    400 x 400     28        300 um           1 to 2%
 =====  ============  ========  ===============  ============
 
 The cluster counts are those of release 1.2. Release 2.0's top holds 33
-clusters, since more of its tiles hold registers, and its lane 20, with the
-least distance bound kept at both levels (282.9 um and 172.8 um, runs Z9
-and Z6).
+clusters, since more of its tiles hold registers, and its lane 20. Every
+register lies within the distance bound, at most 282.9 um from its nearest
+cluster at the top and 172.8 um in the lane (runs Z9 and Z6).
 
 10. Clocking
 ============
