@@ -62,7 +62,8 @@ Release bars, lane and top              SIGNOFF PASS, lane 31 checks (12     run
 ``make flat-timing``                    func setup +0.035 ns, fast hold      runs/release_2_0
                                         +0.078 ns, shift passes (VZ9)
 ``make model-check``                    24 of 24 models within margin        runs/release_2_0
-``make signoff``, clean checkout        not yet run                          runs/release_2_0
+``make signoff``, clean checkout        same layouts, SIGNOFF PASS on the    runs/release_2_0
+                                        lane and the top, 78 min
 ======================================  ===================================  =====================
 
 4. Rebuilding Releases 1.x

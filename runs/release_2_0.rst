@@ -203,7 +203,14 @@ the continuous checks on a clean clone of commit 2be6363, with an empty
 HOME, passed 24 steps and failed none in 34 minutes, beside other runs,
 and its final DEFs of both levels equal those of runs Z6 and Z9.
 
-CLEAN_RUN
+One ``make signoff`` on a clean checkout of commit 1db3e15, outside the
+project folder and with an empty HOME, ended with exit 0 in 78 minutes,
+beside a second dry run of the continuous checks (24 passed, 0 failed, 37
+minutes, on commit 7df5048). It rebuilt both levels with final DEFs equal
+to those of runs Z6 and Z9, passed every project step, with the lane
+boundary's three sessions reported as listed, and gave SIGNOFF PASS on the
+lane (30 checks) and the top (32 checks) with the same power, setup and
+hold. Its lock check was not applicable outside the project folder.
 
 7. Release 1.2 against release 2.0
 ----------------------------------

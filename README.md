@@ -97,7 +97,12 @@ with every gate's enable timed, the timing models, bus figures, scan flush
 through every chain with every gate's functional enable held at 0 and the
 lanes' reset watched in shift, four-state reset and the lane's ECO trial.
 The release bars (`signoff run --release`) pass on the lane (31 checks)
-and on the top (33 checks). CLEAN_README
+and on the top (33 checks). One `make signoff` on a clean checkout of
+commit 1db3e15, outside the project folder at the default eight threads,
+rebuilt both levels with the same layouts, passed every project step and
+gave SIGNOFF PASS on the lane (30 checks) and the top (32 checks) with the
+same figures, in 78 minutes beside other runs
+(`runs/release_2_0.rst`, section 6).
 
 Open, each listed in `signoff/pending` with its figures:
 
