@@ -443,6 +443,29 @@ data inputs.
 9.3 Clock Insertion and Skew
 ----------------------------
 
+The clock arrivals of release 2.0 are given in the following table, from
+``make flat-timing`` on runs Z6 and Z9 with the extracted wires of both
+levels and from the two sign-off runs. The lanes' timing models carry the
+gated clock's insertion in their clock tree arcs, and the top's tree lands
+the lanes' registers from them as before.
+
+======================================================  ====================  ====================  ==================
+Figure                                                  Slow corner           Fast corner           Run
+======================================================  ====================  ====================  ==================
+``clk`` at the top's registers, flat                    2.360 to 2.960 ns,    1.048 to 1.339 ns,    Z9
+                                                        mean 2.792 ns         mean 1.250 ns
+Lane register means against the top's mean, flat        4 to 129 ps after     17 to 91 ps after     Z9
+``lite_clk`` at its registers, flat                     2.645 to 2.662 ns     1.133 to 1.146 ns     Z9
+SRAM clock lead over its output registers, flat         -0.046 to 0.397 ns    -0.028 to 0.169 ns    Z9
+Top port registers, spread about their mean             within 113 ps         within 53 ps          Z9, sign-off
+Lane port registers, spread about their mean            within 62 ps          within 28 ps          Z6, lane sign-off
+======================================================  ====================  ====================  ==================
+
+One bank SRAM's clock arrives after its output registers' (a lead of
+-0.046 ns at the slow corner), against the plan's 0.25 ns; the read path
+meets setup at sign-off. The rest of this section gives release 1.2's
+figures.
+
 The clock arrivals that the top and the lanes meet are given in the
 following table. The flat figures come from run Y2's ``make
 top-eco2-flat-timing`` with the extracted wires of both levels, and the
