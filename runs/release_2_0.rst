@@ -191,10 +191,14 @@ misses by 0.035 ns at ``s_rows_tuser[0]`` and 0.002 ns at
 (2.52 ns against the budget's reference of 2.955 ns), and the top's hold
 share is 0.031 ns short at ``u_lane2``'s ``win_rsp_data[93:88]`` and
 0.022 ns at ``u_lane3``'s ``scan_out[2:0]`` in shift. The sessions with the
-lanes by their timing models pass. Two attempts were made: repair on the
-sign-off corners' extraction, and the hold margin at the lanes' clock pins.
-A third, delaying the clock of the row-stream capture registers, was not
-made.
+lanes by their timing models pass. Three attempts were made: repair on the
+sign-off corners' extraction and the hold margin of 0.08 ns at the lanes'
+clock pins, both kept (run Z9), and a trial from Z9's clock tree with that
+margin raised to 0.13 ns, whose second repair round added 225 hold buffers,
+rerouted 2,382 nets around an overflow of 8,777 near the p2 pin channel's
+mouth and stopped on 17,443 routing violations, which the extraction
+refused (not kept). Delaying the clock of the row-stream capture registers
+was not tried.
 
 The release bars (``signoff run --release``) pass on the build of runs Z6
 and Z9 at commit 1db3e15: the lane with 31 checks in 12 minutes and the top
