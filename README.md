@@ -120,8 +120,13 @@ Open, each listed in `signoff/pending` with its figures:
   the others are argued equivalent at the ports, not proved
   (`runs/function_checks.rst`).
 
-Density fill and crosstalk were not run, and the IR drop is static with
-ideal supplies. The records of the runs that led here are listed in
+Not listed as open but weaker than planned: 1,090 registers at the top
+that hold through feedback keep a free-running clock (5.11 mW), mostly
+those whose enable comes from a lane output pin, which synthesis leaves
+ungated, and one bank SRAM's clock arrives 0.046 ns after its output
+registers' against a planned lead of 0.25 ns, which sign-off's timing
+covers. Density fill and crosstalk were not run, and the IR drop is static
+with ideal supplies. The records of the runs that led here are listed in
 `runs/index.rst`.
 
 ## Building and testing
