@@ -98,7 +98,9 @@ Pin                 Dir   Width  Function
 The n-th feature accepted after ``rst_n`` gets the sequence number n mod 256.
 ``s_feat_tready`` falls one cycle after 256 features are outstanding, that is
 accepted and not yet handed out by an ``m_res`` transfer, and rises one cycle
-after the count drops below 256.
+after the count drops below 256. An ``m_res`` transfer leaves the count one
+cycle after it, so a feature accepted in the cycle of a transfer with 255
+outstanding also lowers ``s_feat_tready`` for one cycle.
 
 2.4 Results
 -----------
@@ -202,8 +204,9 @@ between ``clk`` and ``lite_clk``   a counter read and a CLEAR, the    transfers 
                                    cycles after the request
 =================================  =================================  =================================  =================================
 
-A CLEAR that a reset cuts must clear all three counters or none of them, and
-one whose response arrived must clear them all.
+A CLEAR that a lite reset cuts acts before the reset takes hold, or not at
+all. A CLEAR that a reset cuts must clear all three counters or none of them,
+and one whose response arrived must clear them all.
 
 3. Stream Order and Feature Rules
 =================================
@@ -257,8 +260,9 @@ end that keeps them never has a good feature rejected.
 4. Every pair has at least one good feature. Only a dispatched feature records
    its pair, so a pair whose features are all rejected, or that has none,
    leaves the first features of the pair after it to be rejected as late
-   pairs. A pair without corners sends one good feature, and the receiver
-   discards its result.
+   pairs. A breach can also stall the row stream until ``rst_n``. A pair
+   without corners sends one good feature, and the receiver discards its
+   result.
 
 Features may run ahead of the rows by any number of pairs. A feature of a
 later pair waits in the queue until the band reaches its pair, and holds no
@@ -302,17 +306,18 @@ The figures are given in the following table. The block is built with
 P = 1 pixel a cycle in each lane, and the bounds on the lane figures are
 stated for four pixels a cycle, so the lane figures scale with 4/P.
 
-===================================================  ===============  ================
+===================================================  ===============  ==================
 Figure                                               Bound            By design
-===================================================  ===============  ================
+===================================================  ===============  ==================
 Row beat handshake to its bank write                 4 cycles         3 or 4
-Lane window request to the first row back            8 cycles         6, uncontended
+Lane window request to the first row back            8 cycles         6 isolated, 7 for
+                                                                      a lone feature
 Lane iteration interval at P = 1                     64 cycles        64
 128 features, three levels, eight iterations,        64,000 cycles    49,152 plus fill
 from the last needed row to the last result, P = 1                    and drain
 The same scaled to four pixels a cycle               16,000 cycles    12,288 plus fill
                                                                       and drain
-===================================================  ===============  ================
+===================================================  ===============  ==================
 
 The window latency grows while rows stream, because writes take a bank pair
 ahead of reads, and when lanes contend for a pair. With every row stored a
@@ -378,7 +383,8 @@ An AXI4-Lite read and write in the same cycle      The two channels are independ
 The registers are 32 bits wide at the byte addresses in the following table.
 Writes to read-only or unused addresses are ignored, and reads of unused
 addresses return 0. ``s_axil_wstrb`` is honoured byte by byte on the
-read-write registers, which read back as written, not as clamped.
+read-write registers, which read back as written, not as clamped. Bits
+outside a register's field are not stored and read 0.
 
 =======  ===========  ======  ===========  =====================================================
 Address  Name         Access  Reset        Function
@@ -401,17 +407,25 @@ Address  Name         Access  Reset        Function
 0x02C    WIN_LAT_MAX  RO      0            largest window latency seen, lane request register
                                            to lane input register, in cycles
 0x030    ROW_LAT_MAX  RO      0            largest row write latency seen, in cycles
-0x034    CLEAR        WO      -            writing 1 to bit 0 clears 0x020 to 0x030 and
-                                           STATUS[3]
+0x034    CLEAR        WO      -            writing 1 to bit 0 with WSTRB[0] = 1 clears
+                                           0x020 to 0x030 and STATUS[3], reads 0
 =======  ===========  ======  ===========  =====================================================
 
 Each register write reaches ``clk`` as one event. The counters count ``clk``
-events exactly, so a result in every cycle is counted in every cycle.
-WIN_LAT_MAX records contended requests too, so the uncontended latency is read
-after CLEAR and one isolated request. A reset of one domain alone leaves the
-other domain's registers as they are, as the LK Tracker Specification,
-section 2.2, describes. ``lite_rst_n`` alone clears neither the counters nor
-STATUS[3], and ``rst_n`` returns both to 0.
+events exactly, so a result in every cycle is counted in every cycle. A reset
+of one domain alone leaves the other domain's registers as they are, as the
+LK Tracker Specification, section 2.2, describes. ``lite_rst_n`` alone clears
+neither the counters nor STATUS[3], and ``rst_n`` returns both to 0.
+
+A feature stops running when its result reaches the reorder buffer.
+STATUS[0] therefore reads 0, and a waiting setting loads, while a result
+waits for ``m_res_tready``.
+
+WIN_LAT_MAX records window requests only, contended ones included. An
+isolated window request after CLEAR reads 6. A lone feature reads 7, because
+the first window request of each level meets the lane's own template rows,
+and one template row is granted first unless the request is the lane's first
+after ``rst_n``.
 
 STATUS[3] is set by the event of a result of status 3 (rejected), which is
 registered one cycle after that result's ``m_res`` handshake, in the same

@@ -152,11 +152,14 @@ A reset of one domain alone leaves the other domain's registers as they are.
   ``clk`` register during the core reset returns that register's reset
   value.
 
+After both resets together, STATUS[2] can read 1 until the first idle cycle.
+
 After ``rst_n`` the row input discards the beats of each frame and level
 until it sees a beat with the start-of-image bit for that frame and level, and
 counts rows by ``tlast`` from there. ``s_rows_tready`` stays 1 while beats are
-discarded. Sequence numbers restart at 0, and results of features accepted
-before the reset are lost.
+discarded. The first pair after ``rst_n`` may have either parity. Sequence
+numbers restart at 0, and results of features accepted before the reset are
+lost.
 
 2.3 Modes
 ---------
@@ -375,10 +378,10 @@ the image.
 ------------------------
 
 Each accepted feature gets the sequence number acceptance count mod 256 and is
-queued in ``u_feat_queue`` at that address. ``s_feat_tready`` falls while 256
-features are outstanding, that is accepted and not yet handed out by an
-``m_res`` handshake. A sequence number can therefore never be reused while its
-reorder-buffer entry is live.
+queued in ``u_feat_queue`` at that address. ``s_feat_tready`` follows the
+count of outstanding features as the LK Tracker Interface, section 2.3, gives.
+That count is never below the true one, so a sequence number is never reused
+while its reorder-buffer entry is live.
 
 5.2 Dispatch
 ------------
@@ -442,13 +445,17 @@ the level where the limit was hit for status 2.
 5.6 Pair Change
 ---------------
 
-The band's pair is the parity of the last accepted row beat. The first beat of
-another pair is held in the input station, with ``s_rows_tready`` low, until
-no feature of the current pair is queued or running. All rows of the band are
-then marked empty and the new pair begins. A queued feature of the next pair
-waits at the head until the band has changed pair. The out-of-order mark
-starts afresh at the change. The held beat is released two cycles after the
-change and is excused from the row write latency measurement.
+The band's pair is the parity of the last stored row beat. A beat of level 3,
+and a beat discarded after ``rst_n`` before its start-of-image bit, never
+starts a pair change or changes STATUS[1]. The first beat of another pair is
+held in the input station, with ``s_rows_tready`` low, until no feature of the
+current pair is queued or running. All rows of the band are then marked empty
+and the new pair begins. A queued feature of the next pair waits at the head
+until the band has changed pair. The out-of-order mark starts afresh at the
+change. The held beat is released two cycles after the change, and within 12
+cycles once no feature of the current pair is queued or running and the last
+run of features accepted in consecutive cycles has ended. It is excused from
+the row write latency measurement.
 
 5.7 Reorder Buffer
 ------------------
@@ -555,11 +562,11 @@ Cycle  Register or edge
 6      lane input register
 =====  ===========================================
 
-The first row is therefore back after 6 cycles by construction, against a
-bound of 8. WIN_LAT_MAX records every request, contended or not, so a
-measurement of the uncontended figure clears it first. When the first rows
-of two or more lanes return in one cycle, their latencies are compared, a
-tie going to the lower lane, and the register keeps the largest of them,
+An isolated window request therefore has its first row back after 6 cycles,
+against a bound of 8. The first window request of a level can take 7, because
+it meets the lane's own template rows (LK Tracker Interface, section 6). When
+the first rows of two or more lanes return in one cycle, WIN_LAT_MAX compares
+their latencies, a tie going to the lower lane, and keeps the largest of them,
 never a combination of two.
 
 A contended request waits at the cycle-2 register, and its latency grows by

@@ -60,7 +60,7 @@ The table gives each target with its value in release 2.0. Figures marked
 | Pixels per cycle (sizing parameter) | 1 to 4 | 1 | `runs/lane_trial_synthesis.rst` |
 | Throughput, 128 features, 3 levels, 8 iterations | 16,000 cycles at 4 pixels | 49,260 at 1 pixel = 12,315 | bench run `workload` |
 | Lane iteration interval | 16 cycles at 4 pixels | 64 at 1 pixel = 16 | bench run `workload` |
-| Window request to first row | 8 cycles | 7 | bench runs `latency`, `lanes` |
+| Window request to first row | 8 cycles | 7, that of a lone feature | bench runs `latency`, `lanes` |
 | Row beat to bank write | 4 cycles | 4 | bench run `latency` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | run Z6 |
 | Lane routed setup / hold (sign-off) | 0 ns | +0.220 / +0.110 ns, 0 DRC, LVS clean, 1,308.00 x 506.52 um | run Z6 |
