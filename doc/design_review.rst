@@ -106,7 +106,8 @@ holds their results yet. The findings are listed in the following table.
      - With results held, feature 257 overwrites the reorder-buffer entry of a
        live result.
      - Medium
-     - ``s_feat_tready`` falls at 256 outstanding features.
+     - ``s_feat_tready`` falls once 256 features are outstanding, counted
+       as the LK Tracker Interface, section 2.3, gives.
      - Bench backpressure, protocol models (depth)
      - Passes, models exist
    * - R10
