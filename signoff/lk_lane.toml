@@ -24,18 +24,27 @@ sdc  = ["constraints/lk_lane_shift.sdc"]
 # Port budgets
 # ---------------------------------------------------------------------------
 # One set for all four placements, the time outside the lane as the lane's
-# constraints give it: 2.4 ns inside the lane at most ports, 3.0 ns on the
-# reset, 1.7 ns on the request and result valids and 1.0 ns on the request
-# level, row and column. The spine stations shift with the lane, so shift
-# keeps the same budgets, and the scan ports keep 10 ns in the lane.
-[[timing.port]]
-name      = "*"
-modes     = ["func", "shift"]
-input_ns  = [0.0, 4.696]
-output_ns = [0.0, 5.296]
-driver    = "sg13g2_buf_4"
-load_ff   = 250
+# constraints give it: 2.4 ns inside the lane at the registered ports, 3.0 ns
+# on the reset, 1.7 ns on the request and result valids and 1.0 ns on the
+# request level, row and column. The spine stations shift with the lane, so
+# shift keeps the functional budgets against its own clock, the reset keeps
+# 3.0 ns of the shift period, and the scan ports keep 10 ns in the lane.
+#
+# The first entry that names a port binds it, so every named group stands
+# ahead of the catch-all, which binds only the driver and load.
 
+# Reset
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 4.696]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 36.76]
+
+# Registered inputs
 [[timing.port]]
 name      = "test_mode"
 modes     = ["func", "shift"]
@@ -66,6 +75,33 @@ name      = "tpl_rsp_*"
 modes     = ["func", "shift"]
 input_ns  = [0.0, 5.296]
 
+# Registered outputs
+[[timing.port]]
+name      = "res_req"
+modes     = ["func", "shift"]
+output_ns = [0.0, 5.296]
+
+[[timing.port]]
+name      = "res_data*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 5.296]
+
+[[timing.port]]
+name      = "win_req_slot*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 5.296]
+
+[[timing.port]]
+name      = "win_req_word*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 5.296]
+
+[[timing.port]]
+name      = "tpl_req_slot*"
+modes     = ["func", "shift"]
+output_ns = [0.0, 5.296]
+
+# Valids
 [[timing.port]]
 name      = "res_valid"
 modes     = ["func", "shift"]
@@ -81,36 +117,61 @@ name      = "tpl_req_valid"
 modes     = ["func", "shift"]
 output_ns = [0.0, 5.996]
 
+# Request level, row and column
 [[timing.port]]
 name      = "win_req_level*"
 modes     = ["func", "shift"]
-output_ns = [0.0, 6.796]
+output_ns = [0.0, 6.696]
 
 [[timing.port]]
 name      = "win_req_row*"
 modes     = ["func", "shift"]
-output_ns = [0.0, 6.796]
+output_ns = [0.0, 6.696]
 
 [[timing.port]]
 name      = "tpl_req_level*"
 modes     = ["func", "shift"]
-output_ns = [0.0, 6.796]
+output_ns = [0.0, 6.696]
 
 [[timing.port]]
 name      = "tpl_req_row*"
 modes     = ["func", "shift"]
-output_ns = [0.0, 6.796]
+output_ns = [0.0, 6.696]
 
 [[timing.port]]
 name      = "tpl_req_col*"
 modes     = ["func", "shift"]
-output_ns = [0.0, 6.796]
+output_ns = [0.0, 6.696]
+
+# Scan ports
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 5.296]
 
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 5.296]
+
+[[timing.port]]
+name      = "scan_in*"
 modes     = ["shift"]
 input_ns  = [0.0, 29.76]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
 output_ns = [0.0, 29.76]
+
+# Catch-all
+[[timing.port]]
+name      = "*"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 4.696]
+output_ns = [0.0, 5.296]
+driver    = "sg13g2_buf_4"
+load_ff   = 250
 
 # ---------------------------------------------------------------------------
 # Committed views
