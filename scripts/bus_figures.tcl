@@ -555,9 +555,10 @@ foreach bus $bus_names {
     if {[dict exists $slack $bus,hold]} {
         set hold [format %.3f [tcl::mathfunc::min {*}[dict get $slack $bus,hold]]]
     }
-    foreach value [list $setup $hold] {
+    foreach value [list $setup $hold] check {setup hold} {
         if {$value ne "missing" && $value < 0} {
             lappend negative $bus
+            puts [format "MISS bus_%s %s %.3f" $check $bus $value]
         }
     }
 
@@ -753,5 +754,7 @@ if {[llength $missing]} {
     puts "BUS INCOMPLETE [llength $missing] figures missing: [join $missing {, }]"
 }
 if {[llength $negative] || [llength $unmatched] || [llength $missing]} {
+    puts "BUS VERDICT FAIL"
     exit 1
 }
+puts "BUS VERDICT PASS"

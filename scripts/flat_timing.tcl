@@ -8,6 +8,7 @@ set corner     $::env(FLAT_CORNER)
 set session    ${mode}_${corner}
 set reports    $::env(FLAT_REPORTS)
 set failures   {}
+set misses     0
 
 file mkdir $reports
 
@@ -20,6 +21,13 @@ proc fail {message} {
     puts "FLAT ERROR $message"
 }
 
+# A negative slack or budget margin, one line each, so that a miss that
+# signoff/pending lists can be told from any other
+proc miss {kind object value} {
+    incr ::misses
+    puts [format "MISS %s %s %.3f" $kind $object $value]
+}
+
 proc print_paths {title path_ends} {
     puts $title
     foreach path_end $path_ends {
@@ -30,8 +38,12 @@ proc print_paths {title path_ends} {
 
 proc verdict {} {
     set seconds [expr {[clock seconds] - $::start_time}]
-    if {[llength $::failures]} {
-        puts "FLAT $::session FAIL after $seconds s$::verdict_note: [join $::failures {; }]"
+    if {[llength $::failures] || $::misses} {
+        set reasons $::failures
+        if {$::misses} {
+            lappend reasons "$::misses misses"
+        }
+        puts "FLAT $::session FAIL after $seconds s$::verdict_note: [join $reasons {; }]"
         exit 1
     }
     puts "FLAT $::session PASS after $seconds s$::verdict_note"
@@ -210,7 +222,14 @@ foreach check $checks {
     figure ${prefix}_tns_ns               [format %.3f $total]
     figure ${prefix}_failing_endpoints    $failing
     if {$worst < 0} {
-        fail "$check slack [format %.3f $worst] ns at $failing endpoints"
+        puts "FLAT $check slack [format %.3f $worst] ns at $failing endpoints"
+        foreach path_end [find_timing_paths -path_delay $side -slack_max 0.0 -group_path_count 100000 \
+                              -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+            set slack [get_property $path_end slack]
+            if {$slack < 0} {
+                miss $check [get_full_name [get_property $path_end endpoint]] $slack
+            }
+        }
     }
 
     report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
@@ -504,6 +523,14 @@ foreach lane $lanes {
                     puts $near_channel [format "%-8s %-20s %-6s %-6s %9.3f %9.3f" \
                                             $name $port $direction $check $lane_margin $top_margin]
                 }
+                if {$::env(FLAT_BUDGET_VERDICT)} {
+                    if {$top_margin < 0} {
+                        miss ${check}_budget_top $name/$port $top_margin
+                    }
+                    if {$lane_margin < 0} {
+                        miss ${check}_budget_lane $name/$port $lane_margin
+                    }
+                }
                 if {![llength $top_worst] || $top_margin < [lindex $top_worst 0]} {
                     set top_worst [list $top_margin $port]
                 }
@@ -540,7 +567,7 @@ foreach lane $lanes {
                                [lindex $flat_worst 0] [lindex $top_worst 0] [lindex $lane_worst 0] \
                                [lindex $flat_worst 1] [lindex $top_worst 1] [lindex $lane_worst 1]]
             if {$::env(FLAT_BUDGET_VERDICT) && ([lindex $top_worst 0] < 0 || [lindex $lane_worst 0] < 0)} {
-                fail "$name $direction $check misses the lane port budget (top [format %.3f [lindex $top_worst 0]], lane [format %.3f [lindex $lane_worst 0]] ns)"
+                puts "FLAT $name $direction $check misses the lane port budget (top [format %.3f [lindex $top_worst 0]], lane [format %.3f [lindex $lane_worst 0]] ns)"
             }
         }
     }
