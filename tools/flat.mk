@@ -6,11 +6,14 @@ FLAT_DIR      := $(BUILD)/flat
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_LANES    := u_lane0 u_lane1 u_lane2 u_lane3
 
-# Routed netlists and extracted parasitics of both levels
+# Routed netlists of both levels. The routed sessions read each corner's
+# extraction from the hand-off views, with the capacitance that sign-off
+# takes at that corner; the nominal files serve only the placed top below.
 FLAT_TOP_NETLIST  ?= $(TOP_DIR)/6_final.v
 FLAT_TOP_SPEF     ?= $(TOP_DIR)/6_final.spef
 FLAT_LANE_NETLIST ?= $(LANE_DIR)/6_final.v
 FLAT_LANE_SPEF    ?= $(LANE_DIR)/6_final.spef
+FLAT_CORNER_SPEF  := $(filter %.spef,$(VIEW_FILES))
 
 # Drivers with loads and without parasitics that a session accepts
 FLAT_UNANNOTATED_MAX ?= 10
@@ -32,9 +35,10 @@ flat_liberty = $(CELL_LIB_$(1)) $(foreach m,$(TOP_MACROS),$(call sram_lib,$(m),$
 # $(1) output folder, $(2) sessions, $(3) script run after the checks,
 # $(4) set where the sessions only serve another report, $(5) model where
 # the lanes are timed by their timing model, $(6) a folder of SPEF files by
-# level and corner in place of the single files above, $(7) a key prefix
-# under which a failing session that signoff/pending lists (PREFIX_SESSION)
-# is reported as listed and does not fail the target
+# level and corner in place of the single files above, $(7) a key prefix:
+# a session passes only where it reaches its verdict with no error, and
+# its misses stand only where the pending row PREFIX_SESSION lists each of
+# them with a slack no worse
 define flat_run
 	@mkdir -p $(1)
 	@status=0; \
@@ -52,22 +56,15 @@ define flat_run
 	  FLAT_TOP_PARASITICS=$(or $(FLAT_TOP_PARASITICS),extracted) FLAT_REPORTS=$(1) FLAT_THEN=$(3) \
 	  flock -s $(TOP_DIR)/.lock flock -s $(LANE_DIR)/.lock \
 	    $(ROUTER) $(ROUTER_LOG) $(1)/$$session.log scripts/flat_timing.tcl > /dev/null; \
-	  result=$$?; \
-	  grep -h -E "^FIGURE|^FLAT|^BUS|^Error" $(1)/$$session.log; \
-	  if [ $$result -ne 0 ]; then \
-	    key=$(if $(7),$(7)_$$session,); \
-	    if [ -n "$$key" ] && grep -qE "^$$key([[:space:]]|$$)" signoff/pending; then \
-	      echo "LISTED $$key: $$session fails as signoff/pending gives it"; \
-	    else \
-	      status=1; \
-	    fi; \
-	  fi; \
+	  grep -h -E "^FIGURE|^FLAT|^BUS|^MISS|^Error" $(1)/$$session.log; \
+	  $(if $(4),,python3 scripts/listed_misses.py $(1)/$$session.log --verdict "^FLAT $$session (PASS|FAIL) after" \
+	    $(if $(7),--key $(7)_$$session) || status=1;) \
 	done; \
 	exit $(if $(4),0,$$status)
 endef
 
-flat-timing:
-	$(call flat_run,$(FLAT_DIR),$(FLAT_SESSIONS),)
+flat-timing: $(FLAT_CORNER_SPEF)
+	$(call flat_run,$(FLAT_DIR),$(FLAT_SESSIONS),,,,$(VIEWS_DIR),$(TOP)_flat)
 
 # ---------------------------------------------------------------------------
 # Lane boundary
@@ -77,8 +74,7 @@ flat-timing:
 # lane port budgets split at every lane pin, after the same sessions with
 # the lanes by their timing model, as the top's sign-off times them. The
 # model sessions are figures for comparison; the flat ones judge, and a
-# session that fails stands only if the pending list gives it with its
-# figures.
+# miss stands only where the pending list gives it with its figure.
 LANE_BOUNDARY_DIR := $(FLAT_DIR)/boundary
 
 lane-boundary: FLAT_BUDGET_VERDICT = 1
@@ -92,23 +88,24 @@ lane-boundary: $(filter %.v %.spef %.lib,$(VIEW_FILES))
 # Bus figures
 # ---------------------------------------------------------------------------
 # The routed top where it exists, else its global route. The functional
-# sessions give each bus its slack before the layout session reads them.
+# sessions give each bus its slack before the layout session reads them,
+# and a bus with negative slack stands only where the pending row
+# lk_tracker_bus_figures lists it.
 BUS_DATABASE ?= $(firstword $(wildcard $(TOP_DIR)/6_final.odb $(TOP_DIR)/5_route.odb $(TOP_DIR)/3_groute.odb))
 BUS_SESSIONS := func_slow func_fast
 
-# $(1) output folder
+# $(1) output folder, $(2) a folder of SPEF files by level and corner
 define bus_run
-	$(call flat_run,$(1)/bus,$(BUS_SESSIONS),scripts/bus_figures.tcl,report)
+	$(call flat_run,$(1)/bus,$(BUS_SESSIONS),scripts/bus_figures.tcl,report,,$(2))
 	@test -n "$(BUS_DATABASE)" || { echo "BUS ERROR no routed or globally routed top in $(TOP_DIR)"; exit 1; }
 	@BUS_DATABASE=$(BUS_DATABASE) BUS_SLACK="$(foreach s,$(BUS_SESSIONS),$(1)/bus/$(s).log)" \
 	flock -s $(TOP_DIR)/.lock $(ROUTER) $(ROUTER_LOG) $(1)/bus_figures.log scripts/bus_figures.tcl > /dev/null; \
-	status=$$?; \
-	grep -h -E "^FIGURE|^BUS|^  |^Bus|^[a-z_]+ +[0-9]|^Error" $(1)/bus_figures.log; \
-	exit $$status
+	grep -h -E "^FIGURE|^BUS|^MISS|^  |^Bus|^[a-z_]+ +[0-9]|^Error" $(1)/bus_figures.log; \
+	python3 scripts/listed_misses.py $(1)/bus_figures.log --verdict "^BUS VERDICT (PASS|FAIL)$$" --key $(TOP)_bus_figures
 endef
 
-bus-figures:
-	$(call bus_run,$(FLAT_DIR))
+bus-figures: $(FLAT_CORNER_SPEF)
+	$(call bus_run,$(FLAT_DIR),$(VIEWS_DIR))
 
 # ---------------------------------------------------------------------------
 # Placed top, for development only
