@@ -152,6 +152,26 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@grep -h -E "^FIGURE|^Total " $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
+# Scripted cell changes on a routed level, between its route and its final
+# stage, from the change list that $(1)_TIMING_CHANGES names
+define timing_eco_rules
+$(BUILD)/$(1)/5_eco.stamp: $(BUILD)/$(1)/5_route.odb $($(1)_TIMING_CHANGES) $(call macro_views,$(1)) FORCE
+	$$(call write_stamp,$(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $($(1)_TIMING_CHANGES) flow/$(1)/timing_eco.tcl \
+	  flow/common/eco.tcl flow/common/handoff_parasitics.tcl flow/common/route_layers.tcl $(call flow_common,setup) \
+	  $(call flow_hooks,$(1),route) $($(1)_SDC) $(call macro_views,$(1)),$(THREADS) $$(shell $(ROUTER_VERSION)))
+
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco.stamp
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	FLOW_DESIGN=$(1) FLOW_BLOCK_DIR=flow/$(1) FLOW_RESULTS=$(BUILD)/$(1) \
+	FLOW_INPUT=$(BUILD)/$(1)/5_route.odb FLOW_STAGE=5_eco FLOW_THREADS=$(THREADS) FLOW_CHANGES=$($(1)_TIMING_CHANGES) \
+	FLOW_SDC="$(firstword $($(1)_SDC))" FLOW_MODE_SDC="$($(1)_SDC)" \
+	FLOW_MACRO_LEF="$($(1)_MACRO_LEF)" FLOW_MACRO_LIB_SLOW="$($(1)_MACRO_LIB_slow)" \
+	FLOW_MACRO_LIB_TYP="$($(1)_MACRO_LIB_typ)" FLOW_MACRO_LIB_FAST="$($(1)_MACRO_LIB_fast)" \
+	flock $(BUILD)/$(1)/.lock $(ROUTER) $(ROUTER_LOG) $(BUILD)/$(1)/logs/5_eco.log flow/$(1)/timing_eco.tcl > /dev/null \
+	  || { tail -30 $(BUILD)/$(1)/logs/5_eco.log; exit 1; }
+	@grep -h -E "^FIGURE" $(BUILD)/$(1)/logs/5_eco.log || true
+endef
+
 # Macro views by level: kit SRAMs, and at the top the lane's abstract
 lk_lane_SDC            := $(LANE_SDC)
 lk_lane_CLOCK_GATE_MIN_BITS := $(LANE_CLOCK_GATE_MIN_BITS)
@@ -166,6 +186,7 @@ lk_tracker_CLOCK_GATE_MIN_BITS := $(TOP_CLOCK_GATE_MIN_BITS)
 lk_tracker_CLOCK_GATE_MAX_BITS := $(TOP_CLOCK_GATE_MAX_BITS)
 lk_tracker_CLOCK_GATE_EXCEPT   := $(TOP_CLOCK_GATE_EXCEPT)
 lk_tracker_PLACE_SETTINGS := $(ROUTER_SETTINGS)
+lk_tracker_TIMING_CHANGES := eco/lk_tracker_timing.changes
 lk_tracker_MACRO_LEF   := $(foreach m,$(TOP_MACROS),$(call sram_lef,$(m))) $(LANE_VIEWS)/$(LANE).lef
 $(foreach c,slow typ fast,$(eval lk_tracker_MACRO_LIB_$(c) := $(foreach m,$(TOP_MACROS),$(call sram_lib,$(m),$(SRAM_CORNER_$(c)))) $(LANE_VIEWS)/$(LANE)_func_$(c).lib))
 
@@ -191,7 +212,8 @@ $(call stage_rules,$(1),3_place,place,$(BUILD)/$(1)/2_floorplan.odb,$(PLACE_INPU
 $(call stage_rules,$(1),3_groute,groute,$(BUILD)/$(1)/3_place.odb,$(GROUTE_INPUTS))
 $(call stage_rules,$(1),4_cts,cts,$(BUILD)/$(1)/3_place.odb,$(CTS_INPUTS))
 $(call stage_rules,$(1),5_route,route,$(BUILD)/$(1)/4_cts.odb,$(ROUTE_INPUTS))
-$(call stage_rules,$(1),6_final,final,$(BUILD)/$(1)/5_route.odb,$(FINAL_INPUTS))
+$(if $($(1)_TIMING_CHANGES),$(call timing_eco_rules,$(1)))
+$(call stage_rules,$(1),6_final,final,$(BUILD)/$(1)/$(if $($(1)_TIMING_CHANGES),5_eco,5_route).odb,$(FINAL_INPUTS))
 
 $(2)-synth:     $(BUILD)/$(1)/1_synth.v
 $(2)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
@@ -460,7 +482,7 @@ $(2)-route-check: $(BUILD)/$(1)/$(3).odb
 endef
 
 $(eval $(call route_check_rules,$(LANE),lane,6_final,5_route_repair_drc.rpt))
-$(eval $(call route_check_rules,$(TOP),top,6_final,5_route_repair_drc.rpt))
+$(eval $(call route_check_rules,$(TOP),top,6_final,$(if $(lk_tracker_TIMING_CHANGES),5_eco_drc.rpt,5_route_repair_drc.rpt)))
 
 
 # ---------------------------------------------------------------------------

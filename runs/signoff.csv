@@ -21,7 +21,7 @@ lk_tracker,bench_pixels_per_cycle,1
 lk_tracker,bench_row_write_latency_cycles,4
 lk_tracker,bench_track_cycles,49260
 lk_tracker,bench_window_latency_cycles,7
-lk_tracker,cell_area_um2,794684
+lk_tracker,cell_area_um2,795066
 lk_tracker,core_area_um2,6.78416e+06
 lk_tracker,die_area_um2,6.97199e+06
 lk_tracker,excepted_endpoints,314
@@ -30,12 +30,12 @@ lk_tracker,hold_slack_ns,0.110145
 lk_tracker,iteration_cycles_at_4_pixels,16
 lk_tracker,max_delays_ns,15.522
 lk_tracker,period_ns,7.936
-lk_tracker,power_mw,73.9506
-lk_tracker,setup_slack_ns,0.130475
+lk_tracker,power_mw,73.9607
+lk_tracker,setup_slack_ns,0.206446
 lk_tracker,synth_cells,29255
 lk_tracker,timed_endpoints,42413
 lk_tracker,track_cycles_at_4_pixels,12315
-lk_tracker,wire_length_um,5.82936e+06
+lk_tracker,wire_length_um,5.83166e+06
 lk_tracker_eco,bench_iteration_cycles,64
 lk_tracker_eco,bench_pixels_per_cycle,1
 lk_tracker_eco,bench_row_write_latency_cycles,4
