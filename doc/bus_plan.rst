@@ -5,11 +5,16 @@
 Bus plan of lk_tracker
 ======================
 
+Revision 8 covers release 2.0 with the top's cell changes after routing
+(run Z12), and takes the slack of section 2 at the sign-off corners'
+extraction, the slow corner at 1.12 times the extracted capacitance and the
+fast corner at 0.88 times. The figures of sections 3 and 4 are revision
+4's, from the routed top of run F1, and were not taken again.
+
 Revision 7 covers release 2.0, a new base placed and routed again from the
-RTL on release 1.2's floorplan with clock gates inferred by synthesis. The
-figures of section 2 come from its routed top, run Z9, on the flow's
-nominal extraction. The figures of sections 3 and 4 are revision 4's, from
-the routed top of run F1, and were not taken again.
+RTL on release 1.2's floorplan with clock gates inferred by synthesis, with
+the figures of section 2 from its routed top, run Z9, on the flow's
+nominal extraction.
 
 Revision 6 covers release 1.2. Its second ECO (run Y2) repeats three
 nets of the spine and the south strip with spare buffers, which carry no
@@ -67,35 +72,37 @@ Settings            77     ``lk_regs`` working set            none (static durin
 
 The figures are printed by ``make bus-figures`` on the routed top. The
 figures of each bus are given in the following table. Lengths and layers
-are read from the routed wires of run Z9 (stage 6_final), repeaters are the
-buffers on the bus's nets, and the slack is the worst of the
-bus's paths in the flat timing of both levels (slow corner for setup, fast
-for hold). A net counts as feedthrough where its wires cross a lane's
-outline.
+are read from the routed wires of run Z12 (stage 6_final), repeaters are
+the buffers on the bus's nets, and the slack is the worst of the bus's
+paths in the flat timing of both levels on the hand-off SPEF of each corner
+(slow corner for setup, fast for hold). A net counts as feedthrough where
+its wires cross a lane's outline.
 
 ==================  =====  ========  =======  =========  ===========  =======  =======  =========================================
 Bus                 Bits   Longest   Mean     Repeaters  Over a lane  Setup    Hold     Layers (share of length)
                            (um)      (um)                (nets)       (ns)     (ns)
 ==================  =====  ========  =======  =========  ===========  =======  =======  =========================================
-Window requests     22      1,362.9     31.1        367  0             +0.552   +0.158  M2 28%, M3 36%, M4 22%, M5 13%, TM1 1%
-Template requests   26        733.0     36.5        462  0             +0.516   +0.146  M2 22%, M3 37%, M4 12%, M5 29%
-Bank reads          236     1,782.9    304.2        296  0             +2.587   +0.152  M2 7%, M3 29%, M4 14%, M5 42%, TM1 8%
-Window returns      135     3,794.3    196.5      1,867  0             +0.557   +0.130  M2 14%, M3 19%, M4 29%, M5 31%, TM1 7%
-Template returns    70      3,794.3    181.2      2,946  0             +0.557   +0.130  M2 10%, M3 18%, M4 22%, M5 44%, TM1 6%
-Row stream          72      5,577.4    376.1      2,762  0             +0.035   +0.097  M2 8%, M3 31%, M4 15%, M5 41%, TM1 6%
-Dispatch            40      2,531.0    321.9         99  0             +3.446   +0.137  M2 30%, M3 17%, M4 30%, M5 16%, TM1 7%
-Results             63      1,937.0    277.4         29  0             +2.315   +0.140  M2 20%, M3 15%, M4 50%, M5 12%, TM1 2%
-Settings            77      2,264.2    749.6        136  0             +3.207   +0.141  M2 27%, M3 10%, M4 42%, M5 13%, TM1 8%
+Window requests     22      1,362.9     31.1        367  0             +0.417   +0.157  M2 28%, M3 36%, M4 21%, M5 13%, TM1 1%
+Template requests   26        726.3     36.5        462  0             +0.340   +0.145  M2 22%, M3 38%, M4 12%, M5 28%
+Bank reads          236     1,782.9    304.2        296  0             +2.188   +0.150  M2 7%, M3 29%, M4 14%, M5 42%, TM1 8%
+Window returns      135     3,794.3    196.3      1,867  0             +0.126   +0.126  M2 14%, M3 19%, M4 29%, M5 31%, TM1 7%
+Template returns    70      3,794.3    181.2      2,946  0             +0.126   +0.132  M2 10%, M3 18%, M4 22%, M5 44%, TM1 6%
+Row stream          72      5,577.4    376.1      2,762  0             +0.047   +0.104  M2 8%, M3 31%, M4 15%, M5 41%, TM1 6%
+Dispatch            40      2,543.9    320.8         99  0             +3.113   +0.138  M2 30%, M3 17%, M4 30%, M5 16%, TM1 7%
+Results             63      1,938.6    277.5         29  0             +1.989   +0.138  M2 20%, M3 16%, M4 50%, M5 12%, TM1 2%
+Settings            77      2,271.1    750.4        136  0             +2.847   +0.141  M2 26%, M3 10%, M4 42%, M5 13%, TM1 8%
 ==================  =====  ========  =======  =========  ===========  =======  =======  =========================================
 
-No bus crosses a lane, and every bus has positive slack on the flow's
-extraction. The row stream keeps the least (+0.035 ns, against +0.328 ns in
-run S4), at two inputs whose capture registers sit on the earliest leaves
-of the tree, and on the hand-off views it misses by 0.035 ns (LK Tracker
-Integration Notes, section 9.2). Its longest net reads 5,577.4 um, against
-2,928.0 um in run S4, with the row station placed in the spine rows level
-with the row-stream channel and the writer's registers at the bank columns'
-edge between pairs 1 and 2
+No bus crosses a lane, and every bus has positive slack at the sign-off
+corners' extraction. The row stream keeps the least (+0.047 ns), from
+``s_rows_tdata[55]`` to the input station. Its input buffers drive 0.3 to
+0.4 pF of wire to the station, so those of the paths with the least slack
+are enlarged after routing, and two capture registers behind the decode of
+``s_rows_tuser[0]`` take their clock through a buffer of their own
+(release 2.0 record, section 8). Its longest net reads 5,577.4 um, against 2,928.0 um in run
+S4, with the row station placed in the spine rows level with the
+row-stream channel and the writer's registers at the bank columns' edge
+between pairs 1 and 2
 (runs/top_row_stream_clocks.rst). The return buses carry most of the other
 repeaters, because each segment runs a tier's full height with up to eight
 loads.

@@ -333,9 +333,9 @@ holds their results yet. The findings are listed in the following table.
      - Passes: no gate's enable is registered; the ``latency``, ``lanes``
        and ``lite`` runs pass on the RTL and on both levels' synthesized
        and final netlists in the command's gate-level simulation (runs Z6
-       and Z9); the 1,296 gate enables keep +0.213 ns of setup and +0.250
-       ns of fast hold in flat timing, and the command's timing passes in
-       both modes
+       and Z12); the 1,296 gate enables keep +0.116 ns of setup and +0.240
+       ns of fast hold in flat timing at the sign-off corners' extraction,
+       and the command's timing passes in both modes
    * - P2
      - A register that returns to zero each idle cycle for an OR-merged bus
        (``lk_lane_station``'s ``result_data``) keeps lane 0's result once
@@ -375,9 +375,9 @@ holds their results yet. The findings are listed in the following table.
      - The command's timing in both modes at the slow corner with the gates'
        enable checks
      - Passes: the command's timing passes in both modes at every corner
-       with the gates' enable checks (runs Z6 and Z9); flat timing reads
-       the least enable setup at +0.213 ns, and the hand-off views at
-       +0.126 ns
+       with the gates' enable checks (runs Z6 and Z12); flat timing at the
+       sign-off corners' extraction reads the least enable setup at
+       +0.116 ns
 
 2. Fixes of the Second Review
 =============================

@@ -96,26 +96,27 @@ Lane boundary, hand-off views         passes in all four placements, both   Y2
 Release 2.0 is a new base with the function, ports, registers and ID of
 release 1.1, on release 1.2's outline, floorplan, lane placements, pins,
 grid and spare plan. Both levels were synthesized and laid out again with
-clock gates inferred by synthesis, and release 1.2 stays the hand-off until
-the lane boundary check of release 2.0's views closes. Both levels have
+clock gates inferred by synthesis, and the routed top takes 30 cell
+changes that close flat timing and the lane boundary at the sign-off
+corners' extraction (section 9.2). Release 2.0 is the hand-off. Both levels have
 more gated clock than before: a lane's registers are 4,264 of 4,878 behind
 222 gates, and the top's 3,731 of 6,064 behind 408. Each inferred gate
 drives at most eight registers directly, and the lane's timing models carry
 the gated clock's insertion in their clock tree arcs. The figures that
 differ from release 1.2 are given in the following table. The later
-sections give release 2.0's figures where they name run Z6 or Z9, and the
+sections give release 2.0's figures where they name run Z6 or Z12, and the
 figures that name other runs were not taken again.
 
 ====================================  ====================================  ==================
 Figure                                Value                                 Run
 ====================================  ====================================  ==================
-Power, workload, typical corner       73.95 mW (top's own cells 34.28 mW)   Z9, sign-off
+Power, workload, typical corner       73.96 mW (top's own cells 34.29 mW)   Z12, sign-off
 Power of one lane                     9.92 mW                               Z6, lane sign-off
-Setup slack, slow corner, sign-off    +0.130 ns                             Z9, sign-off
-Hold slack, fast corner, sign-off     +0.110 ns                             Z9, sign-off
+Setup slack, slow corner, sign-off    +0.206 ns                             Z12, sign-off
+Hold slack, fast corner, sign-off     +0.110 ns                             Z12, sign-off
 Lane setup / hold, sign-off           +0.220 / +0.110 ns                    Z6, lane sign-off
-Synthesized cells, top / lane         29,255 / 19,543                       Z9, Z6
-Lane boundary, hand-off views         open in three sessions (section 9.2)  BZ9
+Synthesized cells, top / lane         29,255 / 19,543                       Z12, Z6
+Lane boundary, hand-off views         passes in all eight sessions          BZ12
 ====================================  ====================================  ==================
 
 2. Views
@@ -123,7 +124,7 @@ Lane boundary, hand-off views         open in three sessions (section 9.2)  BZ9
 
 The views are built into ``build/views`` by ``make views``, and the LEF and
 Liberty of both levels are committed under ``views/``. The committed views
-are those of release 2.0, the lane of run Z6 and the top of run Z9, and the
+are those of release 2.0, the lane of run Z6 and the top of run Z12, and the
 sign-off command compares each committed file with the one that ``make
 views`` builds from the routed databases.
 ``make model-check`` times every timing model against the routed netlist of
@@ -237,7 +238,7 @@ resets must be held deasserted while it runs.
 
 The block has 20 scan chains, each with its own ``scan_in`` and
 ``scan_out`` pin on the south edge. The chains of release 2.0's routed
-netlists (runs Z6 and Z9), as ``make top-scan-flush`` traced them, are
+netlists (runs Z6 and Z12), as ``make top-scan-flush`` traced them, are
 given in the following table.
 
 ==================  ===========  ============  ====================
@@ -251,7 +252,7 @@ Chains              Level        Clock         Length (flops)
 
 Every chain holds an even number of inverting stages, so a bit leaves its
 chain as it entered. The longest chain takes 1,956 shift cycles, 78.2 us at
-25 MHz, and the flush of run Z9 passes on all 20 chains with every clock
+25 MHz, and the flush of run Z12 passes on all 20 chains with every clock
 gate's functional enable held at 0 (1,296 gates), so that only the test
 enables open them. The flush bench
 releases ``rst_n`` in shift mode and starts on the second rising edge after
@@ -352,28 +353,29 @@ South   ``scan_en``, ``test_mode``                      none        held at 0   
 9.2 Lane Ports
 --------------
 
-On release 2.0's views (run BZ9) the boundary check does not pass in three
-sessions, which the pending list gives with their figures. The least margin
-of each placement on each side, top share and lane share, is given in the
-following table, with setup at the slow corner and hold at the fast corner.
+On release 2.0's views (run BZ12) each side of every lane pin meets its
+share in all four placements, in both modes and at both corners. The least
+margin of each placement on each side, top share and lane share, is given
+in the following table, with setup at the slow corner and hold at the fast
+corner.
 
 =========  ==================  ==================  ==================  ==================
 Lane       Func setup          Func hold           Shift setup         Shift hold
 =========  ==================  ==================  ==================  ==================
 u_lane0    +0.265 / +0.099     +0.014 / +0.106     +0.615 / +0.521     +0.014 / +0.106
-u_lane1    +0.177 / +0.097     +0.006 / +0.106     +0.527 / +0.571     +0.006 / +0.106
-u_lane2    +0.202 / +0.089     -0.031 / +0.099     +0.552 / +0.461     -0.031 / +0.099
-u_lane3    +0.263 / +0.103     +0.044 / +0.102     +0.613 / +0.659     -0.022 / +0.102
+u_lane1    +0.176 / +0.097     +0.006 / +0.106     +0.527 / +0.571     +0.006 / +0.106
+u_lane2    +0.202 / +0.089     +0.004 / +0.099     +0.552 / +0.461     +0.004 / +0.099
+u_lane3    +0.264 / +0.103     +0.044 / +0.102     +0.613 / +0.659     +0.044 / +0.102
 =========  ==================  ==================  ==================  ==================
 
-The top-side hold shares of ``u_lane2``'s ``win_rsp_data[93:88]`` are up to
-0.031 ns short, while the lane keeps 0.256 ns and the flat hold at those
-pins holds, and in shift ``u_lane3``'s ``scan_out[2:0]`` are up to 0.022 ns
-short on the top's side. The flat setup of the block misses by 0.035 ns at
-two row-stream inputs (``s_rows_tuser[0]`` and ``s_rows_tdata[5]``), whose
-capture registers sit on the earliest leaves. With the lanes by their
-timing models every session passes, and the sign-off command's timing of
-the top passes. The rest of this section gives release 1.2's figures.
+The least hold share is +0.004 ns, on the top side of ``u_lane2``'s
+``win_rsp_row[3]``, and 527 top-side hold shares lie under 0.1 ns. The top
+reaches ``u_lane2``'s ``disp_tag[6]``, ``disp_x[2]`` and eleven
+``win_rsp_data`` pins, and takes ``u_lane3``'s ``scan_out[3:0]``, through a
+delay cell of its own (``sg13g2_dlygate4sd1_1``), which the top's cell
+changes after routing add, since the lanes' timing models do not show these
+shares to the top's repair. The least setup share is +0.089 ns, on the lane
+side of ``u_lane2``'s request level and column outputs. The rest of this section gives release 1.2's figures.
 
 Every lane port is registered inside the lane, and one set of budgets holds
 in all four placements. The budgets, counted from the lane's own mean clock
@@ -444,25 +446,26 @@ data inputs.
 ----------------------------
 
 The clock arrivals of release 2.0 are given in the following table, from
-``make flat-timing`` on runs Z6 and Z9 with the extracted wires of both
-levels and from the two sign-off runs. The lanes' timing models carry the
-gated clock's insertion in their clock tree arcs, and the top's tree lands
-the lanes' registers from them as before.
+``make flat-timing`` on runs Z6 and Z12 with the hand-off SPEF of both
+levels at each corner and from the two sign-off runs. The lanes' timing
+models carry the gated clock's insertion in their clock tree arcs, and the
+top's tree lands the lanes' registers from them as before.
 
 ======================================================  ====================  ====================  ==================
 Figure                                                  Slow corner           Fast corner           Run
 ======================================================  ====================  ====================  ==================
-``clk`` at the top's registers, flat                    2.360 to 2.960 ns,    1.048 to 1.339 ns,    Z9
-                                                        mean 2.792 ns         mean 1.250 ns
-Lane register means against the top's mean, flat        4 to 129 ps after     17 to 91 ps after     Z9
-``lite_clk`` at its registers, flat                     2.645 to 2.662 ns     1.133 to 1.146 ns     Z9
-SRAM clock lead over its output registers, flat         -0.046 to 0.397 ns    -0.028 to 0.169 ns    Z9
-Top port registers, spread about their mean             within 113 ps         within 53 ps          Z9, sign-off
+``clk`` at the top's registers, flat                    2.461 to 3.095 ns,    1.003 to 1.282 ns,    Z12
+                                                        mean 2.907 ns         mean 1.197 ns
+Lane register means against the top's mean, flat        5 ps before to 134    21 to 89 ps after     Z12
+                                                        ps after
+``lite_clk`` at its registers, flat                     2.672 to 2.691 ns     1.122 to 1.135 ns     Z12
+SRAM clock lead over its output registers, flat         -0.079 to 0.392 ns    -0.013 to 0.172 ns    Z12
+Top port registers, spread about their mean             within 112 ps         within 54 ps          Z12, sign-off
 Lane port registers, spread about their mean            within 62 ps          within 28 ps          Z6, lane sign-off
 ======================================================  ====================  ====================  ==================
 
 One bank SRAM's clock arrives after its output registers' (a lead of
--0.046 ns at the slow corner), against the plan's 0.25 ns; the read path
+-0.079 ns at the slow corner), against the plan's 0.25 ns; the read path
 meets setup at sign-off. The rest of this section gives release 1.2's
 figures.
 

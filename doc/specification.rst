@@ -187,7 +187,7 @@ and each lane four, and every chain has its own port pair at the top.
 The figures of this section are those of releases 1.0 to 1.2. Release
 2.0's synthesized netlists have 19,543 cells in a lane (4,878 registers)
 and 29,255 at the top (6,064 registers) by the sign-off command's count
-(runs Z6 and Z9), fewer than before because the inferred clock gates take
+(runs Z6 and Z12), fewer than before because the inferred clock gates take
 the place of the enable multiplexers.
 
 3.1 Lane
@@ -748,7 +748,7 @@ Top    400 x 400     28        300 um           1 to 2%
 The cluster counts are those of release 1.2. Release 2.0's top holds 33
 clusters, since more of its tiles hold registers, and its lane 20. Every
 register lies within the distance bound, at most 282.9 um from its nearest
-cluster at the top and 172.8 um in the lane (runs Z9 and Z6).
+cluster at the top and 172.8 um in the lane (runs Z12 and Z6).
 
 10. Clocking
 ============

@@ -101,6 +101,13 @@ Z9    top, 6e26f98       final       +0.082    0.000     +0.330            0    
 Z9    top, 6e26f98       sign-off    +0.130              +0.110            0        794,680    release_2_0
 VZ9   lane Z6, top Z9    flat        +0.035    0.000     +0.078                                release_2_0
 BZ9   lane Z6, top Z9    flat        -0.035    0.000     +0.078                                release_2_0
+Z10   lane Z6            sign-off    +0.220              +0.110            0        506,410    release_2_0
+Z11   top Z9, changes    eco         +0.111              +0.104            0                   release_2_0
+BZ11  lane Z6, top Z11   flat        -0.011    -0.011    +0.075                                release_2_0
+Z12   top Z9, changes    eco         +0.126              +0.104            0                   release_2_0
+Z12   top Z9, changes    sign-off    +0.206              +0.110            0        795,070    release_2_0
+VZ12  lane Z6, top Z12   flat        +0.047    0.000     +0.075                                release_2_0
+BZ12  lane Z6, top Z12   flat        +0.047    0.000     +0.075                                release_2_0
 ====  =================  ==========  ========  ========  ======  ========  =======  =========  ====================
 
 An "e" marks the synthesis tool's own estimate with layout allowances. Cell
@@ -171,5 +178,10 @@ first gated top, whose detailed route was stopped, Z8 the first complete
 one with the pin-channel blockages, and Z9 the signed-off top, whose repair
 rounds read the sign-off corners' extraction. VZ9 is ``make flat-timing``
 on the flow's nominal extraction and BZ9 ``make lane-boundary`` on the
-hand-off views; their hold is the fast corner's.
+hand-off views; their hold is the fast corner's. Z10 is the lane's whole
+sign-off run on Z6's layout with each named port budget binding. Z11 and
+Z12 are the top of Z9 with cell changes after the route, each at the
+sign-off corners' extraction in its stage; Z11 was the first change list
+and Z12 is the signed-off top. VZ12 is ``make flat-timing`` and BZ12
+``make lane-boundary``, both on the hand-off SPEF of each corner.
 
