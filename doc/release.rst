@@ -10,14 +10,14 @@ LK Tracker Release 2.0
 ==========
 
 Release 2.0 of ``lk_tracker`` is the hard block on IHP SG13G2 at 126 MHz
-of runs Z6 (lane) and Z9 (top). It is a new base: both levels are
+of runs Z6 (lane) and Z12 (top). It is a new base: both levels are
 synthesized and laid out again from the RTL, with release 1.1's change
 folded in, and its clock gates cut the workload power from 110.8 mW to
-73.95 mW. Its function, ports, registers and ID (0x4C4B5402) are
+73.96 mW. Its function, ports, registers and ID (0x4C4B5402) are
 release 1.1's, and the outline, floorplan, lane placements, pins, supply
-grid, spare plan and scan chains are release 1.2's. Release 1.2 stays the
-hand-off until the lane boundary check of release 2.0's views closes
-(section 5). The figures of this note come from commit 1db3e15.
+grid, spare plan and scan chains are release 1.2's. Release 2.0 replaces
+release 1.2 as the hand-off. The figures of this note come from commit
+f760e5a.
 
 2. Changes from Release 1.2
 ===========================
@@ -37,10 +37,12 @@ Test enables             every inferred gate's test enable is ``test_mode``, the
                          gates keep ``scan_en``; every gate is open in ``shift``
 Layout                   both levels placed and routed again on release 1.2's
                          floorplan; soft blockages keep logic out of the middle of the
-                         bank pairs' pin channels
-Power                    block 73.95 mW, lane 9.92 mW at the typical corner on
+                         bank pairs' pin channels; 30 cell changes on the routed top
+                         (row-stream input buffers, two capture clocks, delay cells
+                         at 17 lane pins)
+Power                    block 73.96 mW, lane 9.92 mW at the typical corner on
                          the workload (release 1.2: 110.8 and 15.86 mW)
-Hand-off views           LEF and Liberty of both levels renewed from runs Z6 and Z9
+Hand-off views           LEF and Liberty of both levels renewed from runs Z6 and Z12
 =======================  ===============================================================
 
 3. Runs Behind the Figures
@@ -52,18 +54,20 @@ the following table.
 ======================================  ===================================  =====================
 Run                                     Result                               Record
 ======================================  ===================================  =====================
-Lane Z6, whole sign-off run             SIGNOFF PASS, 30 checks, setup       runs/release_2_0
-                                        +0.220 ns, hold +0.110 ns, 9.92 mW
-Top Z9, whole sign-off run              SIGNOFF PASS, 32 checks, setup       runs/release_2_0
-                                        +0.130 ns, hold +0.110 ns, 73.95 mW
-Release bars, lane and top              SIGNOFF PASS, lane 31 checks (12     runs/release_2_0
-                                        min), top 33 checks (16 min)
-``make lane-boundary`` (BZ9)            open in three sessions, listed       runs/release_2_0
-``make flat-timing``                    func setup +0.035 ns, fast hold      runs/release_2_0
-                                        +0.078 ns, shift passes (VZ9)
+Lane Z10, whole sign-off run            SIGNOFF PASS, 30 checks, setup       runs/release_2_0
+(layout of Z6)                          +0.220 ns, hold +0.110 ns, 9.92 mW
+Top Z12, whole sign-off run             SIGNOFF PASS, 32 checks, setup       runs/release_2_0
+                                        +0.206 ns, hold +0.110 ns, 73.96 mW
+Release bars, lane and top              SIGNOFF PASS, lane 31 checks (19     runs/release_2_0
+                                        min), top 33 checks (27 min)
+``make lane-boundary`` (BZ12)           passes all eight sessions            runs/release_2_0
+``make flat-timing``, corners'          func setup +0.047 ns, fast hold      runs/release_2_0
+extraction (VZ12)                       +0.075 ns, shift passes
+``make bus-figures``                    every bus positive, row stream       doc/bus_plan
+                                        +0.047 ns
 ``make model-check``                    24 of 24 models within margin        runs/release_2_0
 ``make signoff``, clean checkout        same layouts, SIGNOFF PASS on the    runs/release_2_0
-                                        lane and the top, 78 min
+                                        lane and the top, 69 min
 ======================================  ===================================  =====================
 
 4. Rebuilding Releases 1.x
@@ -79,15 +83,11 @@ figures and sign-off runs.
 5. Open Items
 =============
 
-Three items stay open, each in the pending list of the sign-off
-configuration with its figures. The lane boundary check on release 2.0's
-hand-off views fails in three sessions: the flat setup misses by 0.035 ns
-at two row-stream inputs, and the top's share of the hold budget is 0.031
-ns short at ``u_lane2``'s window data inputs and 0.022 ns at ``u_lane3``'s
-scan outputs in shift, while the sign-off command's timing of the top
-passes. The trial global route of the top overflows by 10,641, which the
-detailed route clears. One surviving mutant at the top has no killing
-test, and the others are argued equivalent at the ports without proof.
+Two items stay open, each in the pending list of the sign-off
+configuration with its figures. The trial global route of the top
+overflows by 10,641, which the detailed route clears. One surviving mutant
+at the top has no killing test, and the others are argued equivalent at the
+ports without proof.
 
 The following were not run. No chip-level run was made, so there is no pad
 ring, chip grid or chip-level timing. Density fill, crosstalk, capture at

@@ -10,7 +10,7 @@ Release 1.2 dissipates 110.8 mW on the workload at the typical corner, and
 1 to 3). Release 2.0 lays out both levels again from the RTL, with release
 1.1's change folded in and clock gates inferred by synthesis. Its function,
 ports, registers and ID (0x4C4B5402) are release 1.1's, and the testbench
-and its cases are release 1.1's, unchanged. Runs Z1 to Z9 are listed in
+and its cases are release 1.1's, unchanged. Runs Z1 to Z12 are listed in
 the run table. Every run is at eight threads.
 
 1. Base
@@ -198,7 +198,7 @@ margin raised to 0.13 ns, whose second repair round added 225 hold buffers,
 rerouted 2,382 nets around an overflow of 8,777 near the p2 pin channel's
 mouth and stopped on 17,443 routing violations, which the extraction
 refused (not kept). Delaying the clock of the row-stream capture registers
-was not tried.
+was not tried. Section 8 closes these misses.
 
 The release bars (``signoff run --release``) pass on the build of runs Z6
 and Z9 at commit 1db3e15: the lane with 31 checks in 12 minutes and the top
@@ -291,13 +291,91 @@ overflow is 10,641 against 10,301 on release 1.0, and the least top-side
 hold share at a lane pin is -0.031 ns (BZ9) against +0.016 ns (BY2).
 
 
-8. Not run or open
+8. Flat checks at the corners' extraction and the top's cell changes
+--------------------------------------------------------------------
+
+``make flat-timing`` and ``make bus-figures`` read the nominal extraction
+at both corners, while sign-off, the hand-off views and ``make
+lane-boundary`` read the slow corner at 1.12 times the extracted
+capacitance and the fast corner at 0.88 times. Both targets now read the
+hand-off views' SPEF of each corner. A failing session of any of the three
+targets stands only where the pending list gives each of its misses with a
+slack no worse than measured, and a session that does not reach its
+verdict fails. The lane's sign-off configuration held every lane port to
+its catch-all budget, which stood first, and now gives each named group
+ahead of it (run Z10: SIGNOFF PASS with 30 checks and the figures of run
+Z6; its constraint check fails on a copy that asks 6.796 ns of the request
+level, where the constraints give 6.696 ns).
+
+On run Z9's layout the corners' reading gave a flat setup of -0.035 ns,
+against +0.035 ns on the nominal one, at ``s_rows_tuser[0]`` and
+``s_rows_tdata[5]``, with the lane boundary's hold misses of run BZ9. The
+row-stream inputs count from the mean clock arrival of every register, the
+lanes' included (2.955 ns at the slow corner, flat), while the top's own
+timing with the lanes' models counts from the top's registers alone, so the
+top's repair saw these paths with more slack. Their input buffers
+(``sg13g2_buf_2`` and ``_4``) drive 0.29 to 0.39 pF of wire to the input
+station, and the path from ``s_rows_tuser[0]`` to the row writer has no
+larger cells to give. The top-side hold shares are not seen by the top's
+repair either, since the lanes' models do not split the budget.
+
+A stage after the top's route (``flow/lk_tracker/timing_eco.tcl``)
+applies a change list (``eco/lk_tracker_timing.changes``) to the routed
+database: it inserts and resizes cells with every other cell locked,
+legalizes the changed ones, and routes their nets again. The first list
+(run Z11) resized the buffer of ``s_rows_tdata[5]``, clocked the capture
+register of ``s_rows_tuser[0]`` through a buffer of its own, and put a
+delay cell before each of the thirteen ``u_lane2`` pins and behind each of
+the four ``u_lane3`` scan outputs that missed. Every listed miss closed,
+but the flat reading's reference pin moved from 2.955 to 2.973 ns, since the
+mean falls between the top's registers and the lanes', where few pins lie,
+and ``s_rows_tvalid`` then missed by 0.011 ns. The list of run Z12 also
+enlarges the ten other input buffers on the row-stream paths with the
+least slack and clocks the second register behind the decode of
+``s_rows_tuser[0]`` through a buffer of its own: 30 cells changed, 73 nets
+routed again in 33 s, with no router marker, antenna or open net. Flat
+timing at the corners then passes every session, and so do the lane
+boundary and the bus figures.
+
+The figures before and after the cell changes are given in the following
+table, from the sign-off command's runs (Z9, Z12) and the project's flat
+targets on the hand-off views at the corners' extraction.
+
+=========================================  ==================  ==================
+Figure                                     Z9                  Z12
+=========================================  ==================  ==================
+Flat setup, func, slow                     -0.035 ns           +0.047 ns
+Flat hold, fast, both modes                +0.078 ns           +0.075 ns
+Gate enables, flat setup / fast hold       +0.126 / +0.240 ns  +0.116 / +0.240 ns
+Least top-side hold share at a lane pin    -0.031 ns           +0.004 ns
+Least lane-side share                      +0.089 ns           +0.089 ns
+Row-stream bus setup                       -0.035 ns           +0.047 ns
+Sign-off setup, slow / hold, fast          +0.130 / +0.110 ns  +0.206 / +0.110 ns
+Workload power, block                      73.951 mW           73.961 mW
+IR drop, VDD / VSS                         0.66% / 0.22%       0.61% / 0.19%
+Standard-cell area (sign-off command)      794,680 um2         795,070 um2
+=========================================  ==================  ==================
+
+The project's checks on the build of runs Z10 and Z12 pass: equivalence
+of the top's final netlist with the RTL under synthesis's hints (8 s, exit
+0), the scan flush with 1,296 gates held and the lanes' reset watched, the
+routed-level exit rules and floorplan checks, and the model check (24 of
+24). The release bars pass on the same build, the lane with 31 checks in 19
+minutes and the top with 33 checks in 27 minutes, beside other runs. One
+``make signoff`` on a clean checkout of commit f760e5a, outside the project
+folder with an empty HOME, ended with exit 0 in 69 minutes: it rebuilt both
+levels with final DEFs and views equal to those of runs Z6 and Z12, passed
+every project step, and gave SIGNOFF PASS on the lane (30 checks) and the
+top (32 checks) with the same power, setup and hold; its lock check was not
+applicable outside the project folder. A dry run of the continuous checks
+on a clean clone of commit 2a0086c, with an empty HOME, passed 25 steps and
+failed none in 31 minutes beside it, with the same final DEFs.
+
+9. Not run or open
 ------------------
 
 The following stay open or were not run.
 
-- The lane boundary check on release 2.0's hand-off views (section 6), so
-  release 1.2 stays the hand-off.
 - The trial global route's overflow, 10,641 (section 5).
 - The surviving mutants, five at the top and six in the lane, as in the
   pending list.
@@ -305,7 +383,8 @@ The following stay open or were not run.
   (386 in ``lk_read_sched``), and 1,090 registers that hold through
   feedback stay on a free-running clock at the top, 5.11 mW by the power
   record's reading.
-- One bank SRAM's clock comes 0.046 ns after its output registers'.
+- One bank SRAM's clock comes 0.079 ns after its output registers' at the
+  slow corner's extraction (0.046 ns on the nominal one).
 - Density fill and crosstalk were not run, and the IR drop is static with
   ideal supplies.
 
